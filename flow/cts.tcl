@@ -14,6 +14,19 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# The unit guides served global placement. Left in place, they pulled the
+# root gates back from the entry into their units' regions (up to 1,100 um)
+# and took the tree's cells after their loads, so they are removed here.
+set guides 0
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+    incr guides
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "cts: $guides placement guides removed"
+
 # ------------------------------------------------------------------------------
 # Root clock gates
 # ------------------------------------------------------------------------------
@@ -41,6 +54,7 @@ foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     $gate setPlacementStatus PLACED
     set x [expr {$x + $gate_pitch}]
 }
+
 detailed_placement
 foreach gate $root_gates { $gate setPlacementStatus FIRM }
 puts "cts: [llength $root_gates] root gates placed at the entry, x [format %.1f $entry_x] um"
@@ -63,6 +77,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.25 -max_slew 0.2 -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# The builder leaves the gated branches up to 1.2 ns apart; early branches
+# are padded at their heads (clock.tcl) at the slow corner.
+source $flow_dir/clock.tcl
+pad_clock_trees ss_100C_1v60 3
 
 # ------------------------------------------------------------------------------
 # Constraints with the tree

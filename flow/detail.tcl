@@ -20,8 +20,17 @@ set_max_fanout 24 [current_design]
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Buffers are planned for every net at once, so that the resets and scan_en
-# get balanced trees rather than chains grown one limit at a time.
+# The resets and scan_en get trees of their own (fanout.tcl), whose nets the
+# repair leaves alone; the nets from their drivers to the tree tops stay open
+# to it.
+source $flow_dir/fanout.tcl
+set fanout_buffers [fanout_trees 300 16 6]
+set fanout_nets [get_nets -of_objects [get_pins [lmap buffer $fanout_buffers { string cat $buffer /X }]]]
+set_dont_touch $fanout_nets
+set_dont_touch [get_cells $fanout_buffers]
+detailed_placement
+
+# Buffers for the other nets are planned at once.
 estimate_parasitics -placement
 repair_limits -pre_placement
 detailed_placement
@@ -42,6 +51,10 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Later repairs may size the tree buffers again.
+unset_dont_touch $fanout_nets
+unset_dont_touch [get_cells $fanout_buffers]
 
 save_stage 2_place
 write_verilog [file join $build_dir 2_place.v]

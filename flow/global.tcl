@@ -100,7 +100,8 @@ set strips {
     builder   {u_builder.*}
     transmit  {u_tx_fifo_y.* u_tx_fifo_c.* u_merge.*}
 }
-set guide_density 0.55
+set guide_density 0.30
+set place_density 0.45
 
 set strip_low   $band_low
 set strip_high  $band_high
@@ -243,14 +244,14 @@ buffer_ports
 # nets cross the band to both bank columns, otherwise left global routing some
 # 8,000 tracks over capacity and detailed routing did not close.
 hook placement
-global_placement -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # ------------------------------------------------------------------------------
 # Scan stitching
 # ------------------------------------------------------------------------------
 
 stitch_scan_chains
-global_placement -incremental -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
+global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # The pin registers are released only now, for the legalizer to settle them on rows.
 foreach register $pinned { $register setPlacementStatus PLACED }

@@ -1,0 +1,205 @@
+# ==============================================================================
+# clock.tcl: clock tree walk and delay padding of early branches
+# ==============================================================================
+
+# Sourced by cts.tcl. The tree builder balances the branches behind the clock
+# gates against the rest of each tree only coarsely (signoff-2: 1.2 ns of core
+# clock skew at the slow corner). After the trees are built, each branch whose
+# latest sink is early against the clock's latest sink gets delay cells at its
+# head, from the root down, until every branch ends within the padding
+# threshold of the latest. Padding only adds delay, so the insertion delay
+# stays that of the latest branch.
+
+# Cells of the clock network other than sinks: buffers, inverters, clock gates
+# and the delay cells that padding adds.
+proc clock_tree_cell {master} {
+    set name [$master getName]
+    return [expr {[string match *clkbuf* $name] || [string match *clkinv* $name] || [string match *dlclkp* $name]
+        || [string match *clkdlybuf* $name] || [string match *__buf_* $name] || [string match *__inv_* $name]}]
+}
+
+proc is_clock_gate {master} {
+    return [string match *dlclkp* [$master getName]]
+}
+
+# Register clock pins and the macros' clk0 and clk1 pins are sinks.
+proc clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} { return [regexp {^clk[01]$} $pin] }
+    return [expr {$pin eq "CLK" && ![is_clock_gate $master]}]
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# insert_buffer returns the new instance; its name serves both databases.
+proc inst_name {inst} {
+    if {[catch {get_full_name $inst} name]} { set name [$inst getName] }
+    return $name
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Tree walk
+# ------------------------------------------------------------------------------
+
+# Children of a node: the tree cells and the sinks on its output net. The
+# port itself is a node whose net is the port's.
+proc node_net {node} {
+    if {[string match port:* $node]} {
+        return [[[ord::get_db_block] findBTerm [string range $node 5 end]] getNet]
+    }
+    return [[clock_output $node] getNet]
+}
+
+proc walk_node {node} {
+    set net [node_net $node]
+    set children {}
+    set sinks {}
+    if {$net eq "NULL"} { return [list $children $sinks] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[clock_sink $iterm]} {
+            lappend sinks [pin_name $iterm]
+        } elseif {[clock_tree_cell [[$iterm getInst] getMaster]]} {
+            lappend children [$iterm getInst]
+        }
+    }
+    return [list $children $sinks]
+}
+
+# Latest arrival of the sinks below each node, in ::latest(node), and the
+# latest over the whole clock in the return value.
+proc measure_node {node} {
+    lassign [walk_node $node] children sinks
+    set latest -1e9
+    foreach pin $sinks {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { error "clock: no arrival at $pin" }
+        set latest [expr {max($latest, $arrival)}]
+        incr ::sink_count
+        if {$arrival < $::earliest} { set ::earliest $arrival }
+        if {$arrival > $::latest_arrival} { set ::latest_arrival $arrival; set ::latest_pin $pin }
+    }
+    set ::direct($node) $latest
+    foreach child $children { set latest [expr {max($latest, [measure_node $child])}] }
+    set ::latest($node) $latest
+    return $latest
+}
+
+# ------------------------------------------------------------------------------
+# Padding
+# ------------------------------------------------------------------------------
+
+# Delay cells and their delay at the slow corner into one clock buffer input,
+# a little over the Liberty value so that a head is padded short rather than
+# long; the next round measures again.
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.42
+    sky130_fd_sc_hd__clkbuf_1        0.22
+}
+set pad_threshold 0.12
+set pad_count 0
+
+proc um_location {inst} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Delay cells stand beside the node that they drive, so that each drives a
+# short wire; the legalizer settles them.
+proc pad_head {node amount} {
+    set input [clock_input $node]
+    set pin [pin_name $input]
+    set location [um_location $node]
+    set added 0.0
+    foreach {cell delay} $::delay_cells {
+        while {$amount - $added >= $delay} {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clkpad -net_name clkpad \
+                -location $location]
+            set pin "[inst_name $buffer]/A"
+            set added [expr {$added + $delay}]
+            incr ::pad_count
+        }
+    }
+    return $added
+}
+
+# A node whose latest sink is earlier than the clock's latest by more than the
+# threshold, beyond what its ancestors were given, is padded at its input.
+proc pad_node {node target above} {
+    set room [expr {$target - $::latest($node) - $above}]
+    if {![string match port:* $node] && $room > $::pad_threshold} {
+        set above [expr {$above + [pad_head $node $room]}]
+    }
+    lassign [walk_node $node] children sinks
+    # Sinks that share a driver with a later branch, such as the registers
+    # beside a nested gate, get a buffer of their own, padded at its head.
+    set room [expr {$target - $::direct($node) - $above}]
+    if {[llength $sinks] && [llength $children] && $room > $::pad_threshold} {
+        set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+        set sx 0.0
+        set sy 0.0
+        foreach pin $sinks {
+            lassign [um_location [[ord::get_db_block] findInst [file dirname $pin]]] x y
+            set sx [expr {$sx + $x / [llength $sinks]}]
+            set sy [expr {$sy + $y / [llength $sinks]}]
+        }
+        set group [insert_buffer -buffer_cell $cell -load_pins [get_pins $sinks] -buffer_name clkgroup -net_name clkgroup \
+            -location [list $sx $sy]]
+        set group [[ord::get_db_block] findInst [inst_name $group]]
+        pad_head $group [expr {$room - 0.25}]
+        incr ::pad_count
+    }
+    foreach child $children { pad_node $child $target $above }
+}
+
+proc clock_spread {port corner} {
+    set ::sink_count 0
+    set ::earliest 1e9
+    set ::latest_arrival -1e9
+    set ::latest_pin none
+    set latest [measure_node port:$port]
+    return [list $::sink_count $::earliest $latest]
+}
+
+proc pad_clock_trees {corner rounds} {
+    foreach port {clk_core clk_rx clk_tx} {
+        for {set round 1} {$round <= $rounds} {incr round} {
+            detailed_placement
+            estimate_parasitics -placement
+            array unset ::latest
+            array unset ::direct
+            lassign [clock_spread $port $corner] count earliest latest
+            puts [format "clock: %-8s round %d  %5d sinks  earliest %.3f  latest %.3f ns at %s" $port $round $count $earliest $latest $::latest_pin]
+            set before $::pad_count
+            pad_node port:$port $latest 0.0
+            puts "clock: $port round $round added [expr {$::pad_count - $before}] delay cells"
+            if {$::pad_count == $before} break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        array unset ::latest
+        array unset ::direct
+        lassign [clock_spread $port $corner] count earliest latest
+        puts [format "clock: %-8s padded  %5d sinks  earliest %.3f  latest %.3f ns  spread %.3f ns" $port $count $earliest $latest [expr {$latest - $earliest}]]
+    }
+}
