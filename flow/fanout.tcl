@@ -6,9 +6,10 @@
 # scan enable became chains of up to 55 buffers of fanout one (recovery missed
 # by 2 ns at the clock tree stage). Each such net gets a tree here instead:
 # its loads are split in halves across the longer side of their bounding box
-# until a group holds at most leaf_size pins, each group gets a buffer at its
-# centre, and the group buffers are split the same way with branch_size, up to
-# the driver. The tree is kept out of the repair that follows.
+# until a group holds at most leaf_size pins (and, at the leaves, lies within
+# 400 um of half perimeter), each group gets a buffer at its centre, and the
+# group buffers are split the same way with branch_size, up to the driver.
+# The tree is kept out of the repair that follows.
 
 proc fanout_location {iterm} {
     set dbu [[ord::get_db_block] getDefUnits]
@@ -16,17 +17,22 @@ proc fanout_location {iterm} {
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Splits a list of {name x y} items into groups of at most size items.
-proc fanout_split {items size} {
-    if {[llength $items] <= $size} { return [list $items] }
+# Splits a list of {name x y} items into groups of at most size items,
+# each within a box of at most fanout_span um of half perimeter.
+set fanout_span 400.0
+
+proc fanout_split {items size span} {
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && $span_x + $span_y <= $span)} {
+        return [list $items]
+    }
     set index [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -real -index $index $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [fanout_split [lrange $sorted 0 $half-1] $size] [fanout_split [lrange $sorted $half end] $size]]
+    return [concat [fanout_split [lrange $sorted 0 $half-1] $size $span] [fanout_split [lrange $sorted $half end] $size $span]]
 }
 
 proc fanout_tree {net_name leaf_size branch_size} {
@@ -45,7 +51,9 @@ proc fanout_tree {net_name leaf_size branch_size} {
     set buffers {}
     while {[llength $items] > $branch_size} {
         set next {}
-        foreach group [fanout_split $items $size] {
+        # Only leaf groups are bounded in span; above them each level halves the count.
+        set span [expr {$levels ? 1e9 : $::fanout_span}]
+        foreach group [fanout_split $items $size $span] {
             set sx 0.0
             set sy 0.0
             foreach item $group {
@@ -67,18 +75,27 @@ proc fanout_tree {net_name leaf_size branch_size} {
     return $buffers
 }
 
-# Every signal net with more than min_loads loads: the reset muxes' outputs
-# and the scan enable.
+# Every signal net with more than min_loads loads (the reset muxes' outputs
+# and the scan enable), and each net into the clock gates' test enables with
+# more than leaf_size loads (test mode, which the repairs see as a constant
+# and grew into chains of weak buffers).
 proc fanout_trees {min_loads leaf_size branch_size} {
     set block [ord::get_db_block]
     set names {}
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm SCE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > $leaf_size && [$net getName] ni $names} { lappend names [$net getName] }
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $min_loads} continue
         set clock 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk0 clk1}} { set clock 1; break }
         }
-        if {!$clock} { lappend names [$net getName] }
+        if {!$clock && [$net getName] ni $names} { lappend names [$net getName] }
     }
     set buffers {}
     foreach name $names {

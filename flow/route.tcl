@@ -52,20 +52,35 @@ detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-# Decap and fill cells go in before detailed routing, so the router sees them
-# and no wire has to keep its spacing to cells placed after it.
-filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lreverse $fill_cells]]
-global_connect
-
-# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc [file join $build_dir 5_route_drc.rpt] -verbose 1
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# The estimates of global routing left 469 pins over the 0.75 ns transition
+# limit once the wires were extracted (repair and antenna buffers on long
+# nets), so limits and timing are repaired again on wires extracted with the
+# slow corner's rules, and the changed nets routed again.
+# The limits are aimed 10% under the SDC's.
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
+    -design_args {-slew_margin 10 -cap_margin 10}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Decap and fill cells go into the rows that are left, after the last repair;
+# the placement is checked before they fill the tie cells' padding.
+check_placement -verbose
+filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lreverse $fill_cells]]
+global_connect
 check_antennas -report_file [file join $build_dir 5_route_antenna.rpt]
 
 save_stage 5_route
