@@ -3,6 +3,7 @@
 # ==============================================================================
 
 BUILD       ?= build/flow
+ECO         ?= build/eco
 CORE_PERIOD ?= 12.5
 PLACED_DEF  := $(BUILD)/2_place.def
 PYTHON_EXE  ?= python3
@@ -16,7 +17,7 @@ SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constra
 .DEFAULT_GOAL := place
 
 .PHONY: ci bench synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
-        picture signoff signoff-timing FORCE
+        picture signoff signoff-timing eco eco-signoff handoff handoff-eco FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -40,6 +41,7 @@ $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC
 $(eval $(call content_stamp,route,flow/route.tcl flow/setup.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl flow/setup.tcl))
 $(eval $(call content_stamp,gds,flow/gds.py))
+$(eval $(call content_stamp,eco,eco/eco.tcl flow/setup.tcl flow/cells.tcl $(SDC)))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -79,6 +81,53 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/final $(BUILD)/5_route.odb
 # The GDS is merged by KLayout from the final DEF and the kit's cell and SRAM layouts.
 $(BUILD)/6_final.gds: $(BUILD)/stamps/gds $(BUILD)/6_final.odb
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@
+
+# ------------------------------------------------------------------------------
+# ECO revision (12.0 ns): timing ECO rounds on the routed base database
+# ------------------------------------------------------------------------------
+
+$(ECO)/6_final.odb: $(BUILD)/stamps/eco $(BUILD)/6_final.odb
+	mkdir -p $(ECO)
+	rm -rf $(ECO)/views && cp -r $(BUILD)/views $(ECO)/views
+	$(ECO_PNR) eco/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+	grep "^eco:" $(ECO)/eco.log
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO)/6_final.def $@
+
+$(ECO)/ir_sources.toml: $(ECO)/6_final.gds scripts/ir_sources.py
+	python3 scripts/ir_sources.py $(ECO)/6_final.def $@
+
+eco: $(ECO)/6_final.gds
+
+# The ECO revision's sign-off and the check scripts on its database
+eco-signoff: $(ECO)/6_final.gds $(ECO)/ir_sources.toml
+	status=0; \
+	signoff run signoff/alioth_anc_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization FINAL_STAGE=$(ECO)/6_final \
+	    SCRIPTS_BUILD=build/scripts_eco SPEF_DIR=build/signoff/alioth_anc_eco/parasitics CORE_PERIOD=12.0 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views: GDS, LEF abstract, netlist, SPEF and Liberty per corner, SDC
+# ------------------------------------------------------------------------------
+
+HANDOFF ?= build/handoff
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)/base
+	for corner in $(CORNERS); do \
+	    STAGE_DIR=$(BUILD) HANDOFF=$(HANDOFF)/base CORNER=$$corner CORE_PERIOD=12.5 $(PNR) flow/handoff.tcl \
+	        > $(HANDOFF)/base/$$corner.log 2>&1 || exit 1; grep "^handoff:" $(HANDOFF)/base/$$corner.log; done
+	cp $(BUILD)/6_final.gds $(HANDOFF)/base/alioth_anc.gds
+
+handoff-eco: $(ECO)/6_final.gds
+	mkdir -p $(HANDOFF)/eco
+	for corner in $(CORNERS); do \
+	    STAGE_DIR=$(ECO) HANDOFF=$(HANDOFF)/eco CORNER=$$corner $(ECO_PNR) flow/handoff.tcl \
+	        > $(HANDOFF)/eco/$$corner.log 2>&1 || exit 1; grep "^handoff:" $(HANDOFF)/eco/$$corner.log; done
+	cp $(ECO)/6_final.gds $(HANDOFF)/eco/alioth_anc.gds
 
 synth:     $(BUILD)/synth/alioth_anc.v
 floorplan: $(BUILD)/1_floorplan.odb
