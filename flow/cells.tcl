@@ -14,7 +14,7 @@ set sram_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef     $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef     $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lef     $view_dir/sky130_fd_sc_hd_merged.lef
 set macro_names  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set macro_lefs   [lmap macro $macro_names { file join $view_dir $macro.lef }]
 set macro_libs   [lmap macro $macro_names { file join $view_dir $macro.lib }]
@@ -39,6 +39,7 @@ set dont_use_cells {
     sky130_fd_sc_hd__dlxtn_*        sky130_fd_sc_hd__dlxtp_*
     sky130_fd_sc_hd__dlrbn_*        sky130_fd_sc_hd__dlrbp_*
     sky130_fd_sc_hd__dlrtn_*        sky130_fd_sc_hd__dlrtp_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # Scan cells come only from the swap after the floorplan.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl: run-time copies of the SRAM macro views
+# views.tcl: run-time copies of the SRAM macro views and the cell LEF
 # ==============================================================================
 
 source [file join [file dirname [info script]] cells.tcl]
@@ -42,3 +42,26 @@ foreach macro $macro_names {
     write_text $view_dir/$macro.lef $lef
     puts "views: $macro"
 }
+
+# The cell LEF leaves out the contact under the first li1 shape of the
+# set-flop scan cells' SET_B pin. The router put its own contact beside it,
+# and the two merged into one 0.30 um contact, which breaks ct.1_b (three
+# markers in the kit's deck on the routed layout of commit 3cd4a4b). The
+# copy gives that shape its contact, as the pin's second shape has.
+set cells [read_text $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
+set shape {RECT 6.640000 1.445000 7.065000 1.765000 ;}
+set fixed 0
+foreach size {1 2 4} {
+    set macro sky130_fd_sc_hd__sdfstp_$size
+    set start [string first "MACRO $macro\n" $cells]
+    set end   [string first "END $macro\n" $cells $start]
+    set pin   [string first "PIN SET_B" $cells $start]
+    set at    [string first $shape $cells $pin]
+    if {$start < 0 || $pin < 0 || $pin > $end || $at < 0 || $at > $end} { error "views: $macro has no SET_B shape at 6.64 um" }
+    set indent "      "
+    set cells [string replace $cells $at [expr {$at + [string length $shape] - 1}] \
+        "$shape\n${indent}LAYER mcon ;\n${indent}  RECT 6.640000 1.445000 6.810000 1.615000 ;"]
+    incr fixed
+}
+write_text $view_dir/sky130_fd_sc_hd_merged.lef $cells
+puts "views: cell LEF with the SET_B contact of $fixed set-flop scan cells"
