@@ -38,7 +38,7 @@ $(eval $(call content_stamp,floorplan,$(SDC) flow/cells.tcl flow/setup.tcl flow/
 $(eval $(call content_stamp,global,flow/global.tcl flow/scan.tcl flow/setup.tcl))
 $(eval $(call content_stamp,detail,flow/detail.tcl flow/fanout.tcl flow/setup.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC)))
-$(eval $(call content_stamp,route,flow/route.tcl flow/setup.tcl))
+$(eval $(call content_stamp,route,flow/route.tcl flow/clock.tcl flow/antenna_check.tcl flow/antenna_fix.tcl flow/setup.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl flow/setup.tcl))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,eco,eco/eco.tcl flow/setup.tcl flow/cells.tcl $(SDC)))
@@ -70,9 +70,26 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts $(BUILD)/2_place.odb
 	$(PNR) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep "^cts:" $(BUILD)/cts.log
 
+# The layout tool's antenna check passed a net that OpenROAD's, as sign-off
+# runs it, fails; that check runs on the routed stage, and each pin that it
+# lists gets a diode.
+ANTENNA_CHECK = BUILD_DIR=$(BUILD) openroad -no_splash -exit
+
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route $(BUILD)/4_cts.odb
 	$(PNR) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -E "GRT-9010|GRT-9011|DRT-0199|ANT-000" $(BUILD)/route.log | tail -6
+	STAGE=5_route ANTENNA_LIST=$(BUILD)/antenna_list.txt $(ANTENNA_CHECK) flow/antenna_check.tcl \
+	    > $(BUILD)/antenna_check.log 2>&1 || (tail -20 $(BUILD)/antenna_check.log; exit 1)
+	grep "^antenna_check:" $(BUILD)/antenna_check.log
+	if [ -s $(BUILD)/antenna_list.txt ]; then \
+	    ANTENNA_LIST=$(BUILD)/antenna_list.txt $(PNR) flow/antenna_fix.tcl > $(BUILD)/antenna_fix.log 2>&1 \
+	        || (tail -20 $(BUILD)/antenna_fix.log; exit 1); \
+	    grep "^antenna_fix:" $(BUILD)/antenna_fix.log; \
+	    STAGE=5_route ANTENNA_LIST=$(BUILD)/antenna_left.txt $(ANTENNA_CHECK) flow/antenna_check.tcl \
+	        > $(BUILD)/antenna_check_after.log 2>&1 || (tail -20 $(BUILD)/antenna_check_after.log; exit 1); \
+	    grep "^antenna_check:" $(BUILD)/antenna_check_after.log; \
+	    if [ -s $(BUILD)/antenna_left.txt ]; then echo "antenna_check: FAIL, pins still over a ratio"; exit 1; fi; \
+	fi
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final $(BUILD)/5_route.odb
 	$(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)

@@ -117,6 +117,7 @@ set delay_cells {
 }
 set pad_threshold 0.12
 set pad_count 0
+set padded_heads {}
 
 proc um_location {inst} {
     set dbu [[ord::get_db_block] getDefUnits]
@@ -129,6 +130,7 @@ proc um_location {inst} {
 proc pad_head {node amount} {
     set input [clock_input $node]
     set pin [pin_name $input]
+    if {[$input getNet] ne "NULL"} { lappend ::padded_heads [[$input getNet] getName] }
     set location [um_location $node]
     set added 0.0
     foreach {cell delay} $::delay_cells {
@@ -146,7 +148,10 @@ proc pad_head {node amount} {
 # A node whose latest sink is earlier than the clock's latest by more than the
 # threshold, beyond what its ancestors were given, is padded at its input.
 proc pad_node {node target above} {
+    # A branch that reaches no sink is left as it is.
+    if {$::latest($node) < -1e8} { return }
     set room [expr {$target - $::latest($node) - $above}]
+    if {$room > 3.0} { error "clock: branch at [expr {[string match port:* $node] ? $node : [$node getName]}] is [format %.2f $room] ns early" }
     if {![string match port:* $node] && $room > $::pad_threshold} {
         set above [expr {$above + [pad_head $node $room]}]
     }
@@ -154,7 +159,7 @@ proc pad_node {node target above} {
     # Sinks that share a driver with a later branch, such as the registers
     # beside a nested gate, get a buffer of their own, padded at its head.
     set room [expr {$target - $::direct($node) - $above}]
-    if {[llength $sinks] && [llength $children] && $room > $::pad_threshold} {
+    if {[llength $sinks] && [llength $children] && $room > $::pad_threshold && $room < 3.0} {
         set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
         set sx 0.0
         set sy 0.0
@@ -163,6 +168,7 @@ proc pad_node {node target above} {
             set sx [expr {$sx + $x / [llength $sinks]}]
             set sy [expr {$sy + $y / [llength $sinks]}]
         }
+        lappend ::padded_heads [[node_net $node] getName]
         set group [insert_buffer -buffer_cell $cell -load_pins [get_pins $sinks] -buffer_name clkgroup -net_name clkgroup \
             -location [list $sx $sy]]
         set group [[ord::get_db_block] findInst [inst_name $group]]
@@ -179,6 +185,42 @@ proc clock_spread {port corner} {
     set ::latest_pin none
     set latest [measure_node port:$port]
     return [list $::sink_count $::earliest $latest]
+}
+
+# Padding of the routed trees. Routed wires of some clock nets carry up to
+# 2.4 times the capacitance that placement estimates gave them, so the
+# branches are padded again on extracted wires: each round extracts with the
+# slow corner's rules, pads the early branches beside their heads, and routes
+# the changed nets incrementally. The parent net of each padded head loses
+# its wires and is routed again.
+proc pad_routed_clock_trees {rules spef rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+        read_spef $spef
+        set ::padded_heads {}
+        set before $::pad_count
+        global_route -start_incremental
+        foreach port {clk_core clk_rx clk_tx} {
+            array unset ::latest
+            array unset ::direct
+            lassign [clock_spread $port ss_100C_1v60] count earliest latest
+            puts [format "clock: routed %-8s round %d  earliest %.3f  latest %.3f ns  spread %.3f ns at %s" \
+                $port $round $earliest $latest [expr {$latest - $earliest}] $::latest_pin]
+            pad_node port:$port $latest 0.0
+        }
+        set added [expr {$::pad_count - $before}]
+        puts "clock: routed round $round added $added delay cells"
+        foreach net_name [lsort -unique $::padded_heads] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_placement
+        global_route -end_incremental
+        if {!$added} break
+        detailed_route
+    }
 }
 
 proc pad_clock_trees {corner rounds} {

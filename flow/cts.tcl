@@ -14,50 +14,14 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# The unit guides served global placement. Left in place, they pulled the
-# root gates back from the entry into their units' regions (up to 1,100 um)
-# and took the tree's cells after their loads, so they are removed here.
-set guides 0
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-    incr guides
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-puts "cts: $guides placement guides removed"
-
-# ------------------------------------------------------------------------------
-# Root clock gates
-# ------------------------------------------------------------------------------
-
-# The units' root gates stand in one row north of the clk_core pin, so that the
-# gated branches start where the free branch does and the tree builder can
-# balance both from the entry. The row is kept clear of the configuration pins
-# and spread wide, because the tree's first levels gather around it.
-set entry [lindex [[$block findBTerm clk_core] getBPins] 0]
-set entry_x [um [expr {([[$entry getBBox] xMin] + [[$entry getBBox] xMax]) / 2}]]
-set entry_y [um [[$block getCoreArea] yMin]]
-
+# The root gates were set at the clock entry, and the unit guides removed,
+# at the placement stage (detail.tcl).
 set root_gates {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_[a-z_]+\.u_cg\.u_cell$} $name]} { lappend root_gates $inst }
 }
-if {[llength $root_gates] != 12} { error "cts: [llength $root_gates] root clock gates found, 12 expected" }
-
-set gate_pitch 40.0
-set gate_row   [expr {$entry_y + 22 * 2.72}]
-set x [expr {$entry_x - $gate_pitch * ([llength $root_gates] - 1) / 2.0}]
-foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $root_gates] {
-    $gate setLocation [dbu $x] [dbu $gate_row]
-    $gate setPlacementStatus PLACED
-    set x [expr {$x + $gate_pitch}]
-}
-
-detailed_placement
-foreach gate $root_gates { $gate setPlacementStatus FIRM }
-puts "cts: [llength $root_gates] root gates placed at the entry, x [format %.1f $entry_x] um"
+if {[llength $root_gates] != 12 || [llength [$block getRegions]]} { error "cts: root gates or guides not as the placement stage left them" }
 
 # ------------------------------------------------------------------------------
 # Clock trees

@@ -71,11 +71,17 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 10 -cap_margin 10}
 
-# Routing spread the core clock's sinks from 0.22 ns (padded, placement
-# estimates) to 0.66 ns at the slow corner (sign-off parasitics of commit
-# 3cd4a4b), so the routed trees are evened out again on extracted wires.
-repair_clock_tree -max_skew 0.35 -judge_by skew -rounds 3 \
-    -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]]
+# Routing spread the core clock's sinks from 0.20 ns (padded on placement
+# estimates) to 0.97 ns at the slow corner, since some routed clock nets
+# carry up to 2.4 times their estimated capacitance. The router's own clock
+# tree repair undid its rounds there (hold), so the early branches are
+# padded again on extracted wires (clock.tcl), in one round, and limits and
+# hold are repaired once more.
+source $flow_dir/clock.tcl
+pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 1
+repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
+    -design_args {-slew_margin 10 -cap_margin 10}
 
 # ------------------------------------------------------------------------------
 # Fill

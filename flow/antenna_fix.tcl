@@ -1,0 +1,52 @@
+# ==============================================================================
+# antenna_fix.tcl: diodes on the pins that the antenna check lists
+# ==============================================================================
+
+# ANTENNA_LIST from the environment: the net and pin pairs written by
+# antenna_check.tcl. Each listed pin gets a diode beside its cell, the net
+# loses its wires, and the changed nets are routed again. The routed stage
+# is saved under its own name again.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+open_stage 5_route
+set_propagated_clock [all_clocks]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set diode  [$db findMaster sky130_fd_sc_hd__diode_2]
+
+set channel [open $::env(ANTENNA_LIST) r]
+set pairs [split [string trim [read $channel]] \n]
+close $channel
+
+# The fill cells make room for the diodes and go back in afterwards.
+remove_fillers
+global_route -start_incremental
+set count 0
+foreach pair $pairs {
+    if {[string trim $pair] eq ""} continue
+    lassign $pair net_name pin_name
+    set net  [$block findNet $net_name]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$net eq "NULL" || $inst eq "NULL"} { error "antenna_fix: $net_name or $pin_name not found" }
+    set cell [odb::dbInst_create $block $diode antenna_fix_$count]
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm DIODE] connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr count
+}
+detailed_placement
+global_route -end_incremental
+filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lreverse $fill_cells]]
+global_connect
+detailed_route -output_drc [file join $build_dir 5_route_drc.rpt] -verbose 1
+puts "antenna_fix: $count diodes added"
+
+save_stage 5_route
+write_verilog [file join $build_dir 5_route.v]
