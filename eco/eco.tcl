@@ -33,9 +33,17 @@ set dbu   [$block getDefUnits]
 # Base cells
 # ------------------------------------------------------------------------------
 
-# Fillers are taken out to give the repair room and put back at the end; all
-# other cells are locked where the base placed them.
-remove_fillers
+# Fill and decap cells (named FILLER_ by the route stage) are taken out to
+# give the repair room and put back at the end; all other cells are locked
+# where the base placed them.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "eco: $fillers fill and decap cells taken out"
 set base_cells [dict create]
 set base_status [dict create]
 foreach inst [$block getInsts] {
@@ -46,7 +54,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $base_cells] base cells read from $base_db, clk_core at $::env(CORE_PERIOD) ns"
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# No placement padding here: the locked base cells keep the places and
+# neighbours that the base flow gave them.
 foreach corner $corners {
     puts [format "eco: before %-14s setup %7.3f ns   hold %7.3f ns (placement estimates)" $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

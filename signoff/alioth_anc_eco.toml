@@ -31,7 +31,8 @@ max    = 12.0
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a timing ECO on the routed base database: sizes and buffers only, macros, pins, grid and clock tree unchanged, no base cell moved"
+except = ["FILLER_*"]
+reason = "a timing ECO on the routed base database: sizes and buffers only, macros, pins, grid and clock tree unchanged, no base cell moved; the fill and decap cells are taken out for room and laid again"
 
 # ------------------------------------------------------------------------------
 # Modes
