@@ -46,12 +46,12 @@ R8     medium    Audio could land on the line after a switching      Line events
                  line.                                               held off that line without using its carry.
 R9     medium    VANC packets were placed in HANC.                   Descriptors keep their space; VANC planned on       bench ``vanc``              closed
                                                                      vertical blanking lines.
-R10    high      Enable flops on the ungated branch were clocked     Enable registers are balanced sinks of the tree.    clock skew at every corner  open
+R10    high      Enable flops on the ungated branch were clocked     Enable registers are balanced sinks of the tree.    clock skew at every corner  closed
                  1.8 to 2.4 ns early against a 0.6 ns skew limit.                                                        on the routed layout
 R11    high      The outline fitted 17,600 cells, not 37,000.        Outline from the first synthesis with scan flops.   floorplan check             closed
 R12    medium    Starting the builder at HANC lost 11 to 14 words,   The builder fills each FIFO one line ahead, with    bench ``workload``,         closed
                  so a 708-word plan ran into SAV.                    end-of-line markers.                                ``formats``
-R13    medium    No sky130hd cell meets the macros' 40 ps slew       Strong drivers beside the pins, listed macro pins,  electrical check on the     open
+R13    medium    No sky130hd cell meets the macros' 40 ps slew       Strong drivers beside the pins, listed macro pins,  electrical check on the     closed
                  limit on 196 address and mask pins.                 a derived SDC limit.                                routed layout
 S1     high      Slots indexed by line number collide at the frame   Slots and banks indexed by a free-running line      bench ``queue``             closed
                  wrap (1,125 is not a multiple of 16).               sequence; line numbers only for blanking rules.
@@ -79,21 +79,25 @@ was seen to fail on a builder with its mark stage one cycle early. R11 is
 closed by the floorplan check, which reads 46.01% utilization at the
 floorplan (``make check-floorplan``).
 
-Three rows stay open, each with its figures from the two full sign-off
-runs (signoff-1 on the fourth route, signoff-2 on the current design, both
-in ``runs/``):
+R10 and R13 are closed by the whole sign-off run signoff-5 on the routed
+layout of commit 5ba47fe (``runs/``), and S5 stays open:
 
-- R10: the clock report reads a core clock skew of 1.20 ns and an insertion
-  delay of 5.42 ns at ss_100C_1v60 in signoff-1 (2.26 ns and 6.50 ns in
-  signoff-2), against 0.6 ns and 3.5 ns. The tree
-  builder balances the enable registers and macro clock pins with the
-  latest gated sinks by adding buffer levels ahead of the root gates. The
-  limits are met at tt_025C_1v80 and ff_n40C_1v95.
-- R13: the electrical check passes the listed SRAM address and mask pins,
-  but fails on 325 other pins over the 0.75 ns transition limit at
-  ss_100C_1v60 (repair buffers and nets that received antenna diodes after
-  the last repair), so the row is not closed by that check yet.
-- S5: the idle power check reads 31.0% of full-load standard-cell power on
-  the routed layout of signoff-1 (32.3% in signoff-2) against 15%. The register group gates of section 11.1
-  of the specification took it from 47.0% to 30.3% at the clock tree
-  stage; the free branch of the core clock tree is most of what remains.
+- R10: the clock report reads a core clock skew of 0.397 ns at
+  ss_100C_1v60, 0.255 ns at tt_025C_1v80 and 0.174 ns at ff_n40C_1v95 in
+  both modes, the twelve enable registers and eighteen macro clock pins
+  included (signoff-1: 1.20 ns; signoff-2: 2.26 ns). The skew came down
+  once the unit guides were removed before the tree and the early branches
+  were padded on placement estimates and again on extracted wires. The
+  same report reads an insertion delay of 4.865 ns at ss_100C_1v60 against
+  the specification's 3.5 ns, which is not part of R10's fix and stays in
+  ``signoff/pending``.
+- R13: the electrical check passes, with the listed SRAM address and mask
+  pins held to the SDC's limit and no other pin over 0.75 ns (signoff-1:
+  325 pins over).
+- S5: the idle power check reads 31.8% of full-load standard-cell power on
+  the routed layout of signoff-5 (32.3% in signoff-2) against 15%. The
+  register group gates of section 11.1 of the specification took it from
+  47.0% to 30.3% at the clock tree stage. At idle the free core clock tree
+  takes 3.14 mW, the clk_tx and clk_rx trees 0.82 and 0.63 mW and the
+  video-rate registers of the merge and the rx FIFO 0.67 and 0.56 mW
+  (signoff-3), so the video path alone is about 12% of full load.

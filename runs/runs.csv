@@ -11,3 +11,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-25-route-8,49a60af,route,-2.297,-52.06,0.085,211,0,,,as route 7 with setup repair after the second limit repair (scripts not kept); recovery unchanged
 2026-12-25-signoff-2,436fd52,signoff,0.288,,-0.045,11223,2193,579397,57600,make signoff from a clean checkout; SIGNOFF FAIL: routing antenna drc lvs slack(hold) clocks electrical rebuilt; global route overflow 11223 and 1572 router violations left in the filter and packer band
 2026-12-25-place-2,436fd52,place,1.536,0.000,0.609,,,,43719,placement of the clean-checkout run signoff-2 (make timing); +1.036 ns at 12.0 ns; ideal clocks and placement parasitics
+2026-12-25-cts-2,88b16d7,cts,0.388,,0.372,446,,,,scratch runs: guides at 30% and placement density 0.45 (global route 205 edges over by 209 tracks); reset and scan enable trees; guides removed before the tree: core latency 4.37 to 4.62 ns at ss on estimates; figures at global route
+2026-12-25-route-9,1630d3c,route,1.188,,0.039,446,0,,,sign-off slack/electrical/clocks: 469 slew pins over 0.75 ns; routing and antennas clean
+2026-12-25-route-10,1630d3c,route,1.188,,0.077,,0,,,trial with repair on extracted wires after detailed routing (scripts of 81c4701 without the test enable tree): 22 slew pins; clock-pin slew 151.17 ps at tt on 30 pins
+2026-12-25-route-11,81c4701,route,1.244,,0.083,219,0,,,repair on extracted wires and test enable tree: sign-off slack electrical and clocks pass
+2026-12-25-signoff-3,81c4701,signoff,1.2435,,0.0833,219,0,569280,,make signoff in the working checkout; SIGNOFF FAIL: drc (6 ct.1_b at sdfstp_1 SET_B; 15 npc.2 at and2_0) record; clock report skew 0.655 ns and insertion 4.811 ns at ss; idle 30.5%
+2026-12-25-signoff-4,1f535e4,signoff,0.6716,,0.1363,,0,570610,,make signoff --record; cell LEF contact fix and and2_0 kept out; SIGNOFF FAIL: antenna (1 net; the layout tool's check passed it) clocks (port skew 0.510 ns) electrical (6 pins on the test enable) rebuilt (outline one site wider); drc passes
+2026-12-25-signoff-5,5ba47fe,signoff,1.5236,,0.0634,219,0,568070,,make signoff --record; SIGNOFF PASS (30 passed); own checks: clock report insertion 4.865 ns at ss (skew 0.397 ns); idle 31.8%; scan flush reset utilization pass

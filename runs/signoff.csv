@@ -4,16 +4,16 @@ alioth_anc,bench_idle_start_ns,58196
 alioth_anc,bench_plan_cycles,16
 alioth_anc,bench_workload_end_ns,362312
 alioth_anc,bench_workload_start_ns,51731
-alioth_anc,cell_area_um2,579397
-alioth_anc,core_area_um2,6.35883e+06
-alioth_anc,die_area_um2,6.46683e+06
+alioth_anc,cell_area_um2,568066
+alioth_anc,core_area_um2,6.35984e+06
+alioth_anc,die_area_um2,6.46785e+06
 alioth_anc,excepted_endpoints,774
 alioth_anc,exceptions,6
-alioth_anc,hold_slack_ns,-0.044944
+alioth_anc,hold_slack_ns,0.063442
 alioth_anc,max_delays_ns,65.968
 alioth_anc,period_ns,12.5
-alioth_anc,power_mw,83.5811
-alioth_anc,setup_slack_ns,0.288411
-alioth_anc,synth_cells,34938
+alioth_anc,power_mw,83.4462
+alioth_anc,setup_slack_ns,1.52364
+alioth_anc,synth_cells,35022
 alioth_anc,timed_endpoints,36214
-alioth_anc,wire_length_um,5.79424e+06
+alioth_anc,wire_length_um,5.48053e+06
