@@ -671,6 +671,15 @@ against 22.27 mW (23.8%) at the same stage, with all testbench runs passing.
 It changes the clock distribution of sections 8 and 14 and is not part of
 this design yet.
 
+On the signed-off routed layout (run signoff-5, sign-off's parasitics at
+tt_025C_1v80) the check reads 8.28 mW idle against 26.05 mW at full load,
+or 31.8%. By instance power with the idle run's activity on the layout of
+run signoff-3, the free core clock tree takes 3.14 mW at idle, the clk_tx
+and clk_rx trees 0.82 and 0.63 mW, and the video-rate registers of the
+merge, the rx FIFO and the tx FIFOs 0.67, 0.56 and 0.23 mW. The video path
+alone is thus about 12% of full load, and the 15% limit would leave the
+whole core clock about 0.7 mW at idle; the limit is not met.
+
 12 Floorplan
 ============
 
@@ -724,8 +733,14 @@ the queue writer, the packers, the builder and bank mux, then the tx FIFOs
 and merge. The rx ports enter through the middle west channel and the video
 ports of the east edge through the middle east channel. The configuration
 unit stands at the south middle, beside its pins and the core clock entry.
-Placement uses region guides, and the channels between and beside macros
-carry soft blockages, except where port and capture registers must stand.
+Placement uses region guides, each unit's strip filled to 30% about the
+band's middle, with a placement density of 0.45; the channels between and
+beside macros carry soft blockages, except where port and capture
+registers must stand. At 55% the band's logic filled 465 um of its height
+and global routing overflowed by 11,223 tracks (signoff-2); at 30% it spans
+about 830 um and routes clean (signoff-3). The guides serve global
+placement only and are removed before the clock trees are built, because
+the legalizer otherwise pulls clock cells back into their units' regions.
 
 12.3 Macro pin drivers
 ----------------------
@@ -750,14 +765,31 @@ vccd1 and vssd1 pins.
 14 Clock distribution
 =====================
 
-The core clock enters at the south middle. Its root gates stand near the
-entry, and the tree trunks run north through the band and branch into the
-channels to the macros' clk0 and clk1 pins. Insertion delay is at most
-3.5 ns and skew at most 0.6 ns per domain, macro clock pins and enable
+The core clock enters at the south middle. Its root gates stand in a row
+beside the entry, and the tree trunks run north through the band and branch
+into the channels to the macros' clk0 and clk1 pins. Insertion delay is at
+most 3.5 ns and skew at most 0.6 ns per domain, macro clock pins and enable
 registers included, at every corner. The farthest macro clock pin is about
-3.3 mm of route from the entry, which leaves 0.2 to 0.4 ns of margin on
-insertion at the slow corner. The video clocks enter on their edges, and
-their trees stay local to the FIFO ends and the merge.
+3.3 mm of route from the entry; the plan assumed 0.2 to 0.4 ns of margin on
+insertion at the slow corner, but the built tree has 12 to 17 cells of
+about 0.3 ns each on that path and its insertion delay is 4.4 to 4.6 ns
+there (run cts-2), so the insertion limit is not met at the slow corner.
+The video clocks enter on their edges, and their trees stay local to the
+FIFO ends and the merge.
+
+The trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a slew aim of
+0.2 ns at the slow corner, which keeps register clock pins under 150 ps at
+the typical corner. The tree builder balances the branches behind the
+clock gates only to about 0.25 ns, so every branch whose latest sink ends
+more than 0.12 ns before the clock's latest sink is padded with delay cells
+at its head, from the root down (``flow/clock.tcl``). Padding only adds
+delay, so it leaves the insertion delay of the latest branch unchanged.
+
+The resets and the scan and test enables are distributed as buffer trees
+built by bisection of their loads (``flow/fanout.tcl``): 16 loads a leaf
+and 6 a branch, leaves of the test enable within 400 um. Left to the
+electrical repair, the core reset became a chain of 55 buffers and missed
+recovery by 2 ns.
 
 15 Test
 =======
@@ -844,3 +876,30 @@ the same address returns the new word. A read and a write of one address
 issued in the same cycle leave the read word undefined, and the write
 completes. No unit issues such a pair, and an assertion in each wrapper
 checks it.
+
+17 ECO revision
+===============
+
+The ECO revision reaches 12.0 ns through timing ECO rounds on the routed
+base database, with no functional change (``eco/eco.tcl``, ``make eco``).
+A round reads the base revision's final database with the core period at
+12.0 ns, takes the fill and decap cells out, locks every other base cell
+where it stands, repairs setup (0.1 ns margin), hold and limits on wires
+extracted with the slow corner's rules, routes the changed nets again, and
+lays the fill back. The round fails if it adds and resizes more than 1,500
+instances in all, moves a base cell by more than 15 um, or removes one.
+Macros, pins, the power grid and the clock-gate cells do not move, since
+they are locked or fixed.
+
+The ECO revision is signed off by ``signoff/alioth_anc_eco.toml``
+(``make eco-signoff``), which includes the same limits, runs the func mode
+at a 12.0 ns core period with the base revision's uncertainty, sets a goal
+of 12.0 ns on the period, and compares the database with the base under a
+``[frozen]`` table: logic, pins, pin order, outline, clock tree and
+placement kept, fill and decap cells excepted. The equivalence check
+compares its netlist with the frozen synthesized netlist.
+
+On the base layout of run signoff-5 the routed setup slack at 12.0 ns is
++0.815 ns and hold +0.082 ns on the router's extraction, so the rounds
+found no change worth keeping, and the ECO database differs from the base
+only in its fill (run eco-1).

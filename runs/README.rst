@@ -29,6 +29,13 @@ route-7    49a60af  route         -2.286    -52.12    0.080      211       0
 route-8    49a60af  route         -2.297    -52.06    0.085      211       0
 signoff-2  436fd52  signoff       0.288               -0.045     11223     2193   579397      57600
 place-2    436fd52  place         1.536     0.000     0.609                                   43719
+cts-2      88b16d7  cts           0.388               0.372      446
+route-9    1630d3c  route         1.188               0.039      446       0
+route-10   1630d3c  route         1.188               0.077                0
+route-11   81c4701  route         1.244               0.083      219       0
+signoff-3  81c4701  signoff       1.2435              0.0833     219       0      569280
+signoff-4  1f535e4  signoff       0.6716              0.1363               0      570610
+signoff-5  5ba47fe  signoff       1.5236              0.0634     219       0      568070      57561
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 The bench and verification runs are recorded in ``tb/README.rst``. The

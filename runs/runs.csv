@@ -17,4 +17,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-25-route-11,81c4701,route,1.244,,0.083,219,0,,,repair on extracted wires and test enable tree: sign-off slack electrical and clocks pass
 2026-12-25-signoff-3,81c4701,signoff,1.2435,,0.0833,219,0,569280,,make signoff in the working checkout; SIGNOFF FAIL: drc (6 ct.1_b at sdfstp_1 SET_B; 15 npc.2 at and2_0) record; clock report skew 0.655 ns and insertion 4.811 ns at ss; idle 30.5%
 2026-12-25-signoff-4,1f535e4,signoff,0.6716,,0.1363,,0,570610,,make signoff --record; cell LEF contact fix and and2_0 kept out; SIGNOFF FAIL: antenna (1 net; the layout tool's check passed it) clocks (port skew 0.510 ns) electrical (6 pins on the test enable) rebuilt (outline one site wider); drc passes
-2026-12-25-signoff-5,5ba47fe,signoff,1.5236,,0.0634,219,0,568070,,make signoff --record; SIGNOFF PASS (30 passed); own checks: clock report insertion 4.865 ns at ss (skew 0.397 ns); idle 31.8%; scan flush reset utilization pass
+2026-12-25-signoff-5,5ba47fe,signoff,1.5236,,0.0634,219,0,568070,57561,make signoff --record; SIGNOFF PASS (30 passed); own checks: clock report insertion 4.865 ns at ss (skew 0.397 ns); idle 31.8%; scan flush reset utilization pass
