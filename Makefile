@@ -191,7 +191,7 @@ timing: $(BUILD)/2_place.odb
 
 picture: $(BUILD)/2_place.odb $(BUILD)/6_final.odb
 	mkdir -p doc/figures
-	STAGE=2_place IMAGE=doc/figures/placed.png $(PICTURE) flow/picture.tcl
+	STAGE=2_place IMAGE=doc/figures/placed.png WIDTH=1200 $(PICTURE) flow/picture.tcl
 	STAGE=6_final IMAGE=doc/figures/layout.png $(PICTURE) flow/picture.tcl
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,8 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def [file join $build_dir $::env(STAGE).def]
 
 # The supply grid would hide the cells, so it is left out of the picture.
-save_image -width 800 \
+# Below about 1,000 pixels the viewer leaves the standard cells out.
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE)

@@ -28,11 +28,14 @@ gds   = "$eco_dir/6_final.gds"
 figure = "period_ns"
 max    = 12.0
 
+# The workload run's core clock at the ECO period, as the func mode signs off.
+[power]
+workload = "test=workload,seed=1 +period_ns=12.0"
+
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "a timing ECO on the routed base database: sizes and buffers only, macros, pins, grid and clock tree unchanged, no base cell moved; the fill and decap cells are taken out for room and laid again"
+reason = "a timing ECO on the routed base database: sizes and buffers only, macros, pins, grid and clock tree unchanged, no base cell moved; the fill and decap cells, taken out for room, are laid again in the same places"
 
 # ------------------------------------------------------------------------------
 # Modes
