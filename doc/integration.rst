@@ -1,0 +1,107 @@
+.. ============================================================================
+.. integration.rst: notes for chip integration of the hardened block
+.. ============================================================================
+
+================================
+Alioth-ANC integration notes
+================================
+
+1 Revisions and views
+=====================
+
+Two revisions of the block are built from this repository, both from the
+same frozen netlist:
+
+==========  ==========  =====================================================  ========================
+Revision    clk_core    Database and GDS                                       Sign-off configuration
+==========  ==========  =====================================================  ========================
+base        12.5 ns     ``build/flow/6_final.odb``, ``.def``, ``.gds``          ``signoff/alioth_anc.toml``
+ECO         12.0 ns     ``build/eco/6_final.odb``, ``.def``, ``.gds``           ``signoff/alioth_anc_eco.toml``
+==========  ==========  =====================================================  ========================
+
+``make handoff`` (base) and ``make handoff-eco`` write the views that chip
+integration reads into ``build/handoff/base`` and ``build/handoff/eco``:
+
+- ``alioth_anc.gds``, the merged layout, with the kit's cell and SRAM
+  layouts;
+- ``alioth_anc.lef``, an abstract whose occupied layers are blocked over
+  the die (signal layers met1 to met4, supply straps on met5);
+- ``alioth_anc.v``, the final netlist;
+- ``alioth_anc_CORNER.spef`` and ``alioth_anc_CORNER.lib`` for
+  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session
+  that loads that corner alone, so that the fast view holds no slow delay;
+- the constraints ``alioth_anc_func.sdc``, ``alioth_anc_shift.sdc`` and
+  ``alioth_anc_common.sdc``, which they source. The common file sources the
+  sign-off command's SDC helper (``at_mean_arrival``) for its port budgets,
+  so a chip-level tool without that helper needs the budgets of section 4
+  set against its own clock arrivals.
+
+The timing models are written with sharp edges (0.05 ns) at the inputs in
+place of the SDC's ``buf_4`` driver, so that the chip's own drivers count
+once. The SRAM macros have typical views only, so every path through them,
+and their power, are estimates.
+
+2 Outline, pins and supplies
+============================
+
+The die is 2,932.04 x 2,205.92 um with the core at 10.12, 10.88 um,
+2,911.80 x 2,184.16 um (run signoff-5). The pins stand on the edges as
+follows, on met3 on the west and east edges and met2 on the north and
+south edges:
+
+=========  ==============================================================  =======================================
+Edge       Pins                                                            Place
+=========  ==============================================================  =======================================
+west       ``rx_*``, ``clk_rx``, ``rst_rx_n``                              the middle channel of the west banks
+east       ``pgm_*``, ``tx_*``, ``clk_tx``, ``rst_tx_n``                   the middle channel of the east banks
+south      ``cfg_*``, ``clk_core``, ``rst_core_n``                         within 250 um of the middle
+north      ``scan_*``, ``test_mode``                                       over the logic band
+=========  ==============================================================  =======================================
+
+The supplies are VPWR and VGND. The block's supply pins are its met5
+straps, which the chip grid feeds at their west and east ends; the static
+IR drop was judged with those ends as the sources and 3 mW in each SRAM
+macro (``signoff/alioth_anc.sources.toml``). The SRAM macros connect
+through their vccd1 and vssd1 pins inside the block.
+
+3 Clocks
+========
+
+The three clocks are mutually asynchronous. Their latency from the port to
+the register clock pins, macro clock pins included, was read on the
+signed-off base layout with sign-off's parasitics (run signoff-5, clock
+report):
+
+==========  ==================  ==================  ==================
+Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
+==========  ==================  ==================  ==================
+clk_core    4.469 to 4.865      2.454 to 2.709      1.610 to 1.785
+clk_rx      2.533 to 2.656      1.422 to 1.481      0.934 to 0.977
+clk_tx      2.283 to 2.369      1.251 to 1.334      0.825 to 0.892
+==========  ==================  ==================  ==================
+
+The core clock's insertion delay at the slow corner is over the
+specification's 3.5 ns (see ``signoff/pending``). A chip that balances its
+own tree against the block should take these figures, or the timing
+models, which carry the clock tree delays.
+
+4 Port timing
+=============
+
+The port budgets of the specification are the limits of sign-off and are
+set in ``constraints/alioth_anc_common.sdc`` against the mean arrival of
+each clock at its registers. Inputs are driven by a ``buf_4`` and outputs
+load 20 fF. In function mode ``scan_en`` and ``test_mode`` are 0; in shift
+mode both are 1 and the three resets are held inactive.
+
+The resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain (specification, section 2).
+
+5 Known limits
+==============
+
+- Idle power is 31.8% of full-load standard-cell power on the base layout,
+  against the specification's 15% (``signoff/pending``).
+- The core clock's insertion delay is 4.865 ns at ss_100C_1v60 against
+  3.5 ns.
+- SRAM timing and power come from typical-only views.
