@@ -17,6 +17,8 @@ BUILD = os.environ.get("POWER_BUILD", "build/scripts/idle_power")
 JOBS = os.environ.get("POWER_JOBS", "4")
 BENCH_ROOT = os.environ.get("BENCH_ROOT", ".")
 LIMIT = 0.15
+# The bench runs clk_core at the revision's period: 12.5 ns base, 12.0 ns ECO.
+CORE_PERIOD = os.environ.get("CORE_PERIOD", "12.5")
 SCOPE = "power_trace/bench/dut"
 RUNS = ("workload", "idle")
 
@@ -98,7 +100,7 @@ def build(bench):
 # ------------------------------------------------------------------------------
 
 def simulate(binary, plusargs, log_path):
-    command = [binary, *plusargs, "+period_ns=12.5", "+verilator+rand+reset+2"]
+    command = [binary, *plusargs, f"+period_ns={CORE_PERIOD}", "+verilator+rand+reset+2"]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     with open(log_path, errors="replace") as log:

@@ -62,6 +62,7 @@ BENCH_ROOT ?= .
 
 idle-power:
 	POWER_TOOL="$(SCRIPT_PNR)" POWER_BUILD=$(SCRIPTS_BUILD)/idle_power POWER_JOBS=$(SCRIPT_THREADS) BENCH_ROOT=$(BENCH_ROOT) \
+	    CORE_PERIOD=$(CORE_PERIOD) \
 	    python3 scripts/idle_power.py $(FINAL_NETLIST) $(POWER_DB)
 
 .DEFAULT_GOAL := $(scripts_default_goal)
