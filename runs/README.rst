@@ -8,7 +8,7 @@ Runs
 
 Every layout and sign-off run that decided something is listed in the
 following table, which repeats ``runs.csv``. Slack is setup and hold at
-ss_100C_1v60 for 12.5 ns unless the record says otherwise, overflow is the
+ss_100C_1v60 for 12.5 ns unless the record says otherwise (eco-1: 12.0 ns), overflow is the
 global router's count, and DRC counts router violations, or KLayout
 markers for a sign-off run. Each run's record in ``records/`` gives the
 failing paths or report lines, the diagnosis and the figures before and
@@ -36,6 +36,8 @@ route-11   81c4701  route         1.244               0.083      219       0
 signoff-3  81c4701  signoff       1.2435              0.0833     219       0      569280
 signoff-4  1f535e4  signoff       0.6716              0.1363               0      570610
 signoff-5  5ba47fe  signoff       1.5236              0.0634     219       0      568070      57561
+eco-1      270a3c6  signoff       1.0236              0.0634               0      568070      57561
+signoff-6  789f213  signoff       1.5236              0.0634     219       0      568070      57561
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 The bench and verification runs are recorded in ``tb/README.rst``. The

@@ -18,3 +18,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-25-signoff-3,81c4701,signoff,1.2435,,0.0833,219,0,569280,,make signoff in the working checkout; SIGNOFF FAIL: drc (6 ct.1_b at sdfstp_1 SET_B; 15 npc.2 at and2_0) record; clock report skew 0.655 ns and insertion 4.811 ns at ss; idle 30.5%
 2026-12-25-signoff-4,1f535e4,signoff,0.6716,,0.1363,,0,570610,,make signoff --record; cell LEF contact fix and and2_0 kept out; SIGNOFF FAIL: antenna (1 net; the layout tool's check passed it) clocks (port skew 0.510 ns) electrical (6 pins on the test enable) rebuilt (outline one site wider); drc passes
 2026-12-25-signoff-5,5ba47fe,signoff,1.5236,,0.0634,219,0,568070,57561,make signoff --record; SIGNOFF PASS (30 passed); own checks: clock report insertion 4.865 ns at ss (skew 0.397 ns); idle 31.8%; scan flush reset utilization pass
+2026-12-25-eco-1,270a3c6,signoff,1.0236,,0.0634,,0,568070,57561,ECO revision at 12.0 ns: make eco (0 changes kept) and make eco-signoff --record; SIGNOFF PASS alioth_anc_eco (31 passed; frozen 0 changes); idle 31.6% at 12.0 ns
+2026-12-25-signoff-6,789f213,signoff,1.5236,,0.0634,219,0,568070,57561,make signoff from a clean checkout; SIGNOFF PASS; every figure equal to signoff-5
