@@ -8,8 +8,9 @@ Whole sign-off of the spread, repaired layout
 ``make signoff`` ran in the working checkout at commit 81c4701, with the
 shortened pending list of commit d700207, on the layout of run route-11
 rebuilt by make at 8 threads. Sign-off ran every check without
-``--record``, then the project's own checks. The verdict was SIGNOFF FAIL with 29 checks passed; drc and
-record failed, and frozen, levels and faults did not apply.
+``--record``, then the project's own checks. The verdict was SIGNOFF
+FAIL with 29 checks passed; drc and record failed, and frozen, levels and
+faults did not apply.
 
 .. code-block:: text
 
