@@ -712,8 +712,11 @@ against 90, queue writer 7,000 against 2,500, packers 8,000 against 4,500,
 transmit FIFOs 2,800 against 1,200), and placement adds about 8,600 slew
 buffers on the long nets of a 2.9 mm core, of which about 4,000 come from
 the design-wide 0.75 ns transition limit. The outline at 46% utilization
-with scan flops is 2,911.80 x 2,184.16 um (run place-1), which the figures
-above already include.
+with scan flops is 2,911.80 x 2,184.16 um (run signoff-5; 2,911.34 um wide
+before ``and2_0`` was kept out of synthesis), which the figures above
+already include. The signed-off layout holds 57,561 placed cells (run
+signoff-5), the clock trees, the buffer trees of section 14, the repairs
+on extracted wires and the hold cells included.
 
 12.2 Macros
 -----------
@@ -901,5 +904,6 @@ compares its netlist with the frozen synthesized netlist.
 
 On the base layout of run signoff-5 the routed setup slack at 12.0 ns is
 +0.815 ns and hold +0.082 ns on the router's extraction, so the rounds
-found no change worth keeping, and the ECO database differs from the base
-only in its fill (run eco-1).
+found no change worth keeping, and the ECO database is the base laid again
+(run eco-1). Sign-off of the ECO revision reads setup +1.024 ns at 12.0 ns
+and hold +0.063 ns, with no change under the ``[frozen]`` table, and passes.
