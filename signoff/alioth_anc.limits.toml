@@ -101,3 +101,13 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_plan_cycles"
 max    = 16
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die 2,932.04 x 2,205.92 um (core 2,911.80 x 2,184.16 um), the 4:3 outline at
+# 46% utilization of the design as frozen.
+[[goal]]
+figure = "die_area_um2"
+max    = 6468000
