@@ -45,12 +45,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization x core = cells + macros + tap_share x (core - macro keep-outs)
-set core_area   [expr {($cell_area + $macro_area - $tap_share * $macro_keep) / ($utilization - $tap_share)}]
-set core_width  [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+# The outline is fixed at RTL freeze (specification, section 12.1): core
+# 2,911.80 x 2,184.16 um, die 2,932.04 x 2,205.92 um, from the design at 46%
+# utilization. The utilization that this outline gives the netlist is reported
+# here and on the final layout.
+set core_width  2911.80
+set core_height 2184.16
+set planned     [expr {($cell_area + $macro_area - $tap_share * $macro_keep) / ($utilization - $tap_share)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (fixed; 46%% would take %.0f um2)" \
+    $cell_area $macro_area $core_width $core_height $planned]
 
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
