@@ -70,7 +70,9 @@ module anc_desc_ram (
 
   // The port gate passes the request's edge, the edge that returns csb to 1
   // and the edge that clears the sampled flag. The capture gate passes only
-  // the edge after the macro's sample, two edges after the request's.
+  // the edge after the macro's sample, two edges after the request's. Both
+  // take the free clock, so that each stands at the clock entry with a trunk
+  // of its own (specification, section 14).
   logic read_gate_en;
   logic read_gclk;
   logic capture_gclk;
@@ -118,17 +120,20 @@ module anc_desc_ram (
   // Macro
   // ----------------------------------------------------------------------------
 
-  // Port 0 only writes, so its read data stays open.
+  // Each port's clock pin takes its port gate's clock, so the macro sees the
+  // edge that loads its port registers, the edge at which it samples them and
+  // the edge that returns csb to 1, and no other (specification, section
+  // 11.1). Port 0 only writes, so its read data stays open.
   /* verilator lint_off PINCONNECTEMPTY */
   sky130_sram_1kbyte_1rw1r_32x256_8 u_ram (
-    .clk0   (clk_wr),
+    .clk0   (write_gclk),
     .csb0   (write_csb_q),
     .web0   (1'b0),
     .wmask0 (write_mask_q),
     .addr0  (write_addr_q),
     .din0   (write_data_q),
     .dout0  (),
-    .clk1   (clk_rd),
+    .clk1   (read_gclk),
     .csb1   (read_csb_q),
     .addr1  (read_addr_q),
     .dout1  (ram_dout)
