@@ -87,12 +87,16 @@ module anc_filter
   // ==========================================================================
 
   // The table changes only on a configuration write, so it takes a gate of
-  // its own below the root gate and stays still through lookups.
+  // its own and stays still through lookups. The gate takes the free clock,
+  // beside the root gate rather than below it, so that the table's deep tree
+  // does not follow two gates in series (specification, section 14); the
+  // root gate is open whenever a write is pending (write_gate_open), so the
+  // table loads on the same edges as below it.
   filter_t [FILTER_ENTRIES-1:0] entry_q;
   logic                         table_gclk;
 
   anc_clock_gate u_cg_table (
-    .clk       (gclk),
+    .clk       (clk),
     .en        (write_pending_q),
     .test_mode (test_mode),
     .gclk      (table_gclk)
