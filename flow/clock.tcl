@@ -113,7 +113,7 @@ set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.42
-    sky130_fd_sc_hd__clkbuf_1        0.22
+    sky130_fd_sc_hd__clkbuf_1        0.30
 }
 set pad_threshold 0.12
 set pad_count 0
@@ -160,7 +160,7 @@ proc pad_node {node target above} {
     # beside a nested gate, get a buffer of their own, padded at its head.
     set room [expr {$target - $::direct($node) - $above}]
     if {[llength $sinks] && [llength $children] && $room > $::pad_threshold && $room < 3.0} {
-        set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+        set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
         set sx 0.0
         set sy 0.0
         foreach pin $sinks {
@@ -223,7 +223,7 @@ proc pad_routed_clock_trees {rules spef rounds} {
     }
 }
 
-proc pad_clock_trees {corner rounds} {
+proc pad_clock_trees {corner rounds {headroom 0.0}} {
     foreach port {clk_core clk_rx clk_tx} {
         for {set round 1} {$round <= $rounds} {incr round} {
             detailed_placement
@@ -233,7 +233,7 @@ proc pad_clock_trees {corner rounds} {
             lassign [clock_spread $port $corner] count earliest latest
             puts [format "clock: %-8s round %d  %5d sinks  earliest %.3f  latest %.3f ns at %s" $port $round $count $earliest $latest $::latest_pin]
             set before $::pad_count
-            pad_node port:$port $latest 0.0
+            pad_node port:$port [expr {$latest - $headroom}] 0.0
             puts "clock: $port round $round added [expr {$::pad_count - $before}] delay cells"
             if {$::pad_count == $before} break
         }
@@ -243,5 +243,19 @@ proc pad_clock_trees {corner rounds} {
         array unset ::direct
         lassign [clock_spread $port $corner] count earliest latest
         puts [format "clock: %-8s padded  %5d sinks  earliest %.3f  latest %.3f ns  spread %.3f ns" $port $count $earliest $latest [expr {$latest - $earliest}]]
+    }
+}
+
+# The spread of each clock on extracted wires, for the log.
+proc report_routed_spread {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+    foreach port {clk_core clk_rx clk_tx} {
+        array unset ::latest
+        array unset ::direct
+        lassign [clock_spread $port ss_100C_1v60] count earliest latest
+        puts [format "clock: routed %-8s final    earliest %.3f  latest %.3f ns  spread %.3f ns at %s" \
+            $port $earliest $latest [expr {$latest - $earliest}] $::latest_pin]
     }
 }

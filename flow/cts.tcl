@@ -14,38 +14,47 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# The root gates were set at the clock entry, and the unit guides removed,
+# The entry gates were set at the clock entry, and the unit guides removed,
 # at the placement stage (detail.tcl).
-set root_gates {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_[a-z_]+\.u_cg\.u_cell$} $name]} { lappend root_gates $inst }
-}
-if {[llength $root_gates] != 12 || [llength [$block getRegions]]} { error "cts: root gates or guides not as the placement stage left them" }
+source $flow_dir/trunk.tcl
+if {[llength [trunk_entry_gates]] != 41 || [llength [$block getRegions]]} { error "cts: entry gates or guides not as the placement stage left them" }
 
 # ------------------------------------------------------------------------------
-# Clock trees
+# Trunk and clock trees
 # ------------------------------------------------------------------------------
+
+# The core clock's trunk is built from the floorplan (trunk.tcl): a root
+# buffer at the entry, a repeater chain from each entry gate to a tap beside
+# its loads, and one for the free branch. The tree builder then builds only
+# below the taps and on the video clocks, and leaves the trunk as it stands.
+build_core_trunks
+set tree_nets [trunk_tree_nets]
+fix_core_trunks
+puts "cts: [llength $tree_nets] nets for the tree builder"
 
 # Skew is bounded well under the specification's 0.6 ns, leaving room for
-# routing and the other corners. The enable registers on the free branch are
-# ordinary sinks, balanced against the gated branches. Only the two strongest
-# clock buffers are used and the slew aim is 0.2 ns at the slow corner, which
-# keeps register clock pins under 150 ps at the typical corner with the
-# fewest levels. A sink slew aim or weaker buffers added a nanosecond of
-# insertion delay.
+# routing and the other corners. Only the two strongest clock buffers are
+# used and the slew aim is 0.2 ns at the slow corner, which keeps register
+# clock pins under 150 ps at the typical corner with the fewest levels.
 set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set_cts_config -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.25 -max_slew 0.2 -apply_ndr none
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 0.25 -max_slew 0.2 -apply_ndr none
+merge_tree_roots
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# The builder leaves the gated branches up to 1.2 ns apart; early branches
-# are padded at their heads (clock.tcl) at the slow corner.
+# Early branches are padded at their heads (clock.tcl) at the slow corner, to
+# within 0.8 ns of the latest only. Placement estimates give the trunks'
+# long spans about 0.4 ns more than extraction does and the leaf trees less,
+# so the last of the balancing is left to the routed wires (route.tcl).
+# The trunk's cells are open to the padding only, which puts delay cells ahead
+# of the first cell of an early branch, on a root buffer's net.
 source $flow_dir/clock.tcl
-pad_clock_trees ss_100C_1v60 3
+trunk_dont_touch 0
+pad_clock_trees ss_100C_1v60 3 0.8
+trunk_dont_touch 1
 
 # ------------------------------------------------------------------------------
 # Constraints with the tree

@@ -33,37 +33,17 @@ foreach region [$block getRegions] {
 puts "place: $guides placement guides removed"
 
 # ------------------------------------------------------------------------------
-# Root clock gates
+# Clock gates at the entry
 # ------------------------------------------------------------------------------
 
-# The units' root gates stand in one row north of the clk_core pin, so that the
-# gated branches start where the free branch does and the tree builder can
-# balance both from the entry. The row is kept clear of the configuration pins
-# and spread wide, because the tree's first levels gather around it. They are
-# set before the trees of the test enable, which reaches their SCE pins.
-set entry [lindex [[$block findBTerm clk_core] getBPins] 0]
-set entry_x [um [expr {([[$entry getBBox] xMin] + [[$entry getBBox] xMax]) / 2}]]
-set entry_y [um [[$block getCoreArea] yMin]]
-
-set root_gates {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_[a-z_]+\.u_cg\.u_cell$} $name]} { lappend root_gates $inst }
-}
-if {[llength $root_gates] != 12} { error "place: [llength $root_gates] root clock gates found, 12 expected" }
-
-set gate_pitch 40.0
-set gate_row   [expr {$entry_y + 22 * 2.72}]
-set x [expr {$entry_x - $gate_pitch * ([llength $root_gates] - 1) / 2.0}]
-foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $root_gates] {
-    $gate setLocation [dbu $x] [dbu $gate_row]
-    $gate setPlacementStatus PLACED
-    set x [expr {$x + $gate_pitch}]
-}
-
-detailed_placement
-foreach gate $root_gates { $gate setPlacementStatus FIRM }
-puts "place: [llength $root_gates] root gates placed at the entry, x [format %.1f $entry_x] um"
+# The gates on the clk_core net itself (the units' root gates and the SRAM
+# port gates) stand in two rows north of the clk_core pin, so that every gated
+# branch starts where the free branch does and the clock stays free only at
+# the entry (trunk.tcl, specification section 14). They are set before the
+# trees of the test enable, which reaches their SCE pins.
+source $flow_dir/trunk.tcl
+set entry_gates [place_entry_gates]
+if {[llength $entry_gates] != 41} { error "place: [llength $entry_gates] clock gates on clk_core, 41 expected (12 units, 27 SRAM port and capture gates, the filter table, the configuration counters)" }
 
 # ------------------------------------------------------------------------------
 # Buffer trees

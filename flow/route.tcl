@@ -77,11 +77,16 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05
 # tree repair undid its rounds there (hold), so the early branches are
 # padded again on extracted wires (clock.tcl), in one round, and limits and
 # hold are repaired once more.
+# The trunk's cells (section 14) are open to this padding alone.
 source $flow_dir/clock.tcl
-pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 1
+source $flow_dir/trunk.tcl
+trunk_dont_touch 0
+pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3
+trunk_dont_touch 1
 repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 10 -cap_margin 10}
+report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
 # Fill

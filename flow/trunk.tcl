@@ -1,0 +1,629 @@
+# ==============================================================================
+# trunk.tcl: the core clock's gates at the entry and its designed trunk
+# ==============================================================================
+
+# Sourced by detail.tcl (gates at the entry) and cts.tcl (trunks). The plan is
+# the specification's section 14: every clock gate whose branch leaves the
+# entry stands in two rows beside the clk_core pin; a clkbuf_16 after the pin
+# drives them; each gate's branch runs as a chain of clkbuf_16 repeaters along
+# the band and the channels to a tap beside its loads; the tree builder builds
+# only below the taps. Gates, sinks, macros and channels are found by query,
+# so the script follows the floorplan and the netlist as they stand.
+
+set trunk_cell     sky130_fd_sc_hd__clkbuf_16
+set trunk_span     [expr {[info exists ::env(TRUNK_SPAN)] ? $::env(TRUNK_SPAN) : 1650.0}]
+set trunk_min      300.0
+set macro_margin   4.0
+set gate_pitch     20.0
+
+proc trunk_block {} { return [ord::get_db_block] }
+proc trunk_dbu {} { return [[trunk_block] getDefUnits] }
+proc trunk_um {value} { return [expr {double($value) / [trunk_dbu]}] }
+
+proc trunk_name {object} { return [string map {\\ {}} [$object getName]] }
+
+proc trunk_center {box} {
+    return [list [trunk_um [expr {([$box xMin] + [$box xMax]) / 2}]] [trunk_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc trunk_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan queries
+# ------------------------------------------------------------------------------
+
+# Macro outlines, each widened by the margin, in microns.
+proc trunk_macro_boxes {} {
+    set boxes {}
+    foreach inst [[trunk_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[trunk_um [$box xMin]] - $::macro_margin}] [expr {[trunk_um [$box yMin]] - $::macro_margin}] \
+                            [expr {[trunk_um [$box xMax]] + $::macro_margin}] [expr {[trunk_um [$box yMax]] + $::macro_margin}]]
+    }
+    return $boxes
+}
+
+# The free lines between macros: horizontal ones at the middle of each gap
+# between macro rows (and between the macros and the core's south and north
+# edges), vertical ones at the middle of each gap between the core's west and
+# east edges and the macro columns, and beside the macros of the band.
+proc trunk_channels {} {
+    set core [[trunk_block] getCoreArea]
+    set lx [trunk_um [$core xMin]]; set ly [trunk_um [$core yMin]]
+    set ux [trunk_um [$core xMax]]; set uy [trunk_um [$core yMax]]
+    set ys [list $ly $uy]
+    set xs [list $lx $ux]
+    foreach box [trunk_macro_boxes] {
+        lassign $box bx0 by0 bx1 by1
+        lappend ys $by0 $by1
+        lappend xs $bx0 $bx1
+    }
+    set ys [lsort -real -unique $ys]
+    set xs [lsort -real -unique $xs]
+    set lines_y {}
+    foreach a [lrange $ys 0 end-1] b [lrange $ys 1 end] {
+        if {$b - $a > 20.0} { lappend lines_y [expr {($a + $b) / 2.0}] }
+    }
+    set lines_x {}
+    foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        if {$b - $a > 20.0} { lappend lines_x [expr {($a + $b) / 2.0}] }
+    }
+    return [list [lsort -real -unique $lines_x] [lsort -real -unique $lines_y]]
+}
+
+proc trunk_point_clear {x y} {
+    set core [[trunk_block] getCoreArea]
+    if {$x < [trunk_um [$core xMin]] || $x > [trunk_um [$core xMax]] || $y < [trunk_um [$core yMin]] || $y > [trunk_um [$core yMax]]} {
+        return 0
+    }
+    foreach box $::trunk_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { return 0 }
+    }
+    return 1
+}
+
+proc trunk_clear_segment {x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int($length / 10.0))}]
+    for {set i 0} {$i <= $steps} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+        if {![trunk_point_clear $x $y]} { return 0 }
+    }
+    return 1
+}
+
+# The shortest path of at most five Manhattan legs from a gate to a tap that
+# keeps clear of every macro: up or down to a channel line, along it to a
+# vertical line, along that to the tap's height, and across to the tap.
+proc trunk_path {x0 y0 x1 y1} {
+    lassign $::trunk_lines lines_x lines_y
+    set best {}
+    set best_length 1e12
+    foreach yc [lsort -unique [concat $lines_y [list $y0 $y1]]] {
+        foreach xv [lsort -unique [concat $lines_x [list $x0 $x1]]] {
+            set points [list [list $x0 $y0] [list $x0 $yc] [list $xv $yc] [list $xv $y1] [list $x1 $y1]]
+            set length 0.0
+            set clear 1
+            foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+                lassign $a ax ay
+                lassign $b bx by
+                set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+                if {$length >= $best_length} { set clear 0; break }
+                if {![trunk_clear_segment $ax $ay $bx $by]} { set clear 0; break }
+            }
+            if {$clear} {
+                set best $points
+                set best_length $length
+            }
+        }
+    }
+    if {![llength $best]} { error "trunk: no clear path from ($x0, $y0) to ($x1, $y1)" }
+    return [list $best $best_length]
+}
+
+# The point at a given length along a path.
+proc trunk_point_at {points distance} {
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $leg || $leg == 0.0 && $distance <= 0.0} {
+            if {$leg == 0.0} { return [list $ax $ay] }
+            set share [expr {$distance / $leg}]
+            return [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+    return [lindex $points end]
+}
+
+# ------------------------------------------------------------------------------
+# Gates at the entry
+# ------------------------------------------------------------------------------
+
+# The entry gates are the clock gates on the clk_core net itself: the units'
+# root gates and the SRAM port gates, whose outputs reach the macros' clk0 and
+# clk1 pins. Gates below them (register groups, capture) stay with their loads.
+proc trunk_entry_gates {} {
+    set net [[[trunk_block] findBTerm clk_core] getNet]
+    set gates {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { lappend gates $inst }
+    }
+    return $gates
+}
+
+proc trunk_gate_output {gate} {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "trunk: gate [trunk_name $gate] has no output"
+}
+
+# A macro clock pin among a net's loads, or none.
+proc trunk_macro_pin {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && [regexp {^clk[01]$} [[$iterm getMTerm] getName]]} { return $iterm }
+    }
+    return NULL
+}
+
+# Where a gate's branch is tapped: just outside the macro edge that carries
+# the macro's clock pin, or at the centroid of the gate's other loads.
+proc trunk_tap_point {net} {
+    set pin [trunk_macro_pin $net]
+    if {$pin ne "NULL"} {
+        lassign [trunk_center [$pin getBBox]] px py
+        set box [[$pin getInst] getBBox]
+        set gaps [list [expr {$px - [trunk_um [$box xMin]]}] w [expr {[trunk_um [$box xMax]] - $px}] e \
+                       [expr {$py - [trunk_um [$box yMin]]}] s [expr {[trunk_um [$box yMax]] - $py}] n]
+        set side [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+        set out 15.0
+        switch $side {
+            w { return [list [expr {[trunk_um [$box xMin]] - $out}] $py] }
+            e { return [list [expr {[trunk_um [$box xMax]] + $out}] $py] }
+            s { return [list $px [expr {[trunk_um [$box yMin]] - $out}]] }
+            n { return [list $px [expr {[trunk_um [$box yMax]] + $out}]] }
+        }
+    }
+    set sx 0.0; set sy 0.0; set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + [trunk_um $x]}]
+        set sy [expr {$sy + [trunk_um $y]}]
+        incr count
+    }
+    if {!$count} { error "trunk: net [trunk_name $net] has no loads" }
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+proc trunk_entry_point {} {
+    set pin [lindex [[[trunk_block] findBTerm clk_core] getBPins] 0]
+    lassign [trunk_center [$pin getBBox]] x y
+    set core [[trunk_block] getCoreArea]
+    return [list $x [trunk_um [$core yMin]]]
+}
+
+# The entry gates stand in two rows north of the clk_core pin, ordered by the
+# x of their taps, so that the branches leave the rows without crossing.
+proc place_entry_gates {} {
+    lassign [trunk_entry_point] entry_x entry_y
+    set order {}
+    foreach gate [trunk_entry_gates] {
+        lassign [trunk_tap_point [trunk_gate_output $gate]] tx ty
+        lappend order [list $tx [trunk_name $gate] $gate]
+    }
+    set order [lsort -real -index 0 $order]
+    set columns [expr {([llength $order] + 1) / 2}]
+    set x0 [expr {$entry_x - $::gate_pitch * ($columns - 1) / 2.0}]
+    set rows [list [expr {$entry_y + 22 * 2.72}] [expr {$entry_y + 26 * 2.72}]]
+    set index 0
+    foreach item $order {
+        set gate [lindex $item 2]
+        set x [expr {$x0 + $::gate_pitch * ($index / 2)}]
+        set y [lindex $rows [expr {$index % 2}]]
+        $gate setLocation [expr {round($x * [trunk_dbu])}] [expr {round($y * [trunk_dbu])}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+    detailed_placement
+    foreach item $order { [lindex $item 2] setPlacementStatus FIRM }
+    puts [format "trunk: %d entry gates placed in two rows at x %.1f um" [llength $order] $entry_x]
+    return [lmap item $order { lindex $item 2 }]
+}
+
+# ------------------------------------------------------------------------------
+# Trunks
+# ------------------------------------------------------------------------------
+
+proc trunk_insert {pins location} {
+    set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $pins -buffer_name clktrunk -net_name clktrunk \
+        -location $location]
+    set name [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]
+    return [[trunk_block] findInst $name]
+}
+
+# One branch: a repeater beside the gate, then stages repeaters at equal
+# spacing along the path, the last of them the tap. Built from the tap back
+# to the gate, each new repeater driving the one before it.
+# Loads as {x y pin} in microns.
+proc trunk_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [trunk_center [$iterm getBBox]] x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $loads
+}
+
+# Groups of at most 16 loads within 300 um (half perimeter), by halving the
+# loads along the longer side of their box.
+proc trunk_clusters {loads} {
+    set lx 1e9; set ly 1e9; set ux -1e9; set uy -1e9
+    foreach load $loads {
+        lassign $load x y
+        set lx [expr {min($lx, $x)}]; set ux [expr {max($ux, $x)}]
+        set ly [expr {min($ly, $y)}]; set uy [expr {max($uy, $y)}]
+    }
+    if {[llength $loads] <= 16 && ($ux - $lx) + ($uy - $ly) <= 300.0} { return [list $loads] }
+    set axis [expr {$ux - $lx > $uy - $ly ? 0 : 1}]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [trunk_clusters [lrange $loads 0 $half-1]] [trunk_clusters [lrange $loads $half end]]]
+}
+
+# Leaf buffers: a branch whose loads are many or spread (the port registers
+# along a macro edge, the free branch's registers across the band) gets a
+# clkbuf_16 at the centroid of each cluster, driven straight from the last
+# span of its trunk: one level where the tree builder made two or three.
+proc trunk_leaves {net} {
+    set loads [trunk_loads $net]
+    set clusters [trunk_clusters $loads]
+    if {[llength $clusters] < 2} { return {} }
+    set leaves {}
+    foreach group $clusters {
+        set sx 0.0; set sy 0.0
+        foreach load $group { set sx [expr {$sx + [lindex $load 0]}]; set sy [expr {$sy + [lindex $load 1]}] }
+        lappend leaves [trunk_insert [get_pins [lmap load $group { lindex $load 2 }]] \
+            [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]]
+    }
+    return $leaves
+}
+
+# A chain of repeaters from a start point to the tap along the path, the last
+# of them at the tap unless leaves stand there, then one beside the start.
+proc trunk_chain {loads points length stages start leaves} {
+    set repeaters {}
+    set pins [get_pins $loads]
+    set last [expr {[llength $leaves] ? $stages - 1 : $stages}]
+    for {set stage $last} {$stage >= 1} {incr stage -1} {
+        set repeater [trunk_insert $pins [trunk_point_at $points [expr {$length * $stage / double($stages)}]]]
+        lappend repeaters $repeater
+        set pins [get_pins "[$repeater getName]/A"]
+    }
+    lappend repeaters [trunk_insert $pins $start]
+    return $repeaters
+}
+
+proc build_trunk {gate stages} {
+    set net [trunk_gate_output $gate]
+    lassign [trunk_tap_point $net] tx ty
+    set leaves {}
+    if {[trunk_class $net] ne "unit"} { set leaves [trunk_leaves $net] }
+    set loads [lmap load [trunk_loads $net] { lindex $load 2 }]
+    lassign [$gate getLocation] gx gy
+    set gx [trunk_um $gx]; set gy [trunk_um $gy]
+    lassign [trunk_path $gx $gy $tx $ty] points length
+    set repeaters [trunk_chain $loads $points $length $stages [list [expr {$gx + 8.0}] $gy] $leaves]
+    set tap [lindex $repeaters 0]
+    return [list $tap [concat $leaves [lreverse $repeaters]] $length]
+}
+
+# Stage counts: the branches to the SRAM write ports (clk0) all get the
+# count that keeps the longest of them within the span, and so do the
+# branches to the read ports (clk1); a unit branch gets as many as its own
+# length needs at that span, since the tree below its tap adds its levels. A
+# branch shorter than trunk_min gets none.
+proc trunk_class {net} {
+    set pin [trunk_macro_pin $net]
+    if {$pin ne "NULL"} { return [expr {[[$pin getMTerm] getName] eq "clk0" ? "write" : "read"}] }
+    if {[trunk_capture $net]} { return read }
+    return unit
+}
+
+# A capture branch clocks registers whose data come from a macro's outputs;
+# it counts with the read ports, whose edge it follows.
+proc trunk_capture {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set d [[$iterm getInst] findITerm D]
+        if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+        set driver [trunk_driver [$d getNet]]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
+proc build_core_trunks {} {
+    set ::trunk_boxes [trunk_macro_boxes]
+    set ::trunk_lines [trunk_channels]
+    set block [trunk_block]
+    lassign [trunk_entry_point] entry_x entry_y
+    set root_y [expr {$entry_y + 15 * 2.72}]
+    set clk_net [[$block findBTerm clk_core] getNet]
+    set entry_gates [trunk_entry_gates]
+    set all_repeaters {}
+    set taps {}
+    set ::trunk_table {}
+
+    # The free branch: the loads of clk_core that are not gates (enable
+    # registers, synchronizers, wake registers). Those beyond trunk_min of the
+    # entry get a trunk of their own to their centroid.
+    set far {}
+    set sx 0.0; set sy 0.0
+    foreach iterm [$clk_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set x [trunk_um $x]; set y [trunk_um $y]
+        if {abs($x - $entry_x) + abs($y - $entry_y) > $::trunk_min} {
+            lappend far "[$inst getName]/[[$iterm getMTerm] getName]"
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+        }
+    }
+    if {[llength $far]} {
+        set tx [expr {$sx / [llength $far]}]
+        set ty [expr {$sy / [llength $far]}]
+        lassign [trunk_path $entry_x $root_y $tx $ty] points length
+        set stages [expr {max(1, int(ceil($length / $::trunk_span)))}]
+        set group [list]
+        foreach pin $far {
+            set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+            lassign [trunk_center [$iterm getBBox]] x y
+            lappend group [list $x $y $pin]
+        }
+        set leaves {}
+        foreach cluster [trunk_clusters $group] {
+            set cx 0.0; set cy 0.0
+            foreach load $cluster { set cx [expr {$cx + [lindex $load 0]}]; set cy [expr {$cy + [lindex $load 1]}] }
+            lappend leaves [trunk_insert [get_pins [lmap load $cluster { lindex $load 2 }]] \
+                [list [expr {$cx / [llength $cluster]}] [expr {$cy / [llength $cluster]}]]]
+        }
+        set loads [lmap leaf $leaves { string cat [$leaf getName] /A }]
+        if {[llength $leaves] < 2} { set loads $far; set leaves {} }
+        # The free leaves spread over the band, so a tap at their centroid
+        # drives them rather than the last span.
+        set free_repeaters [trunk_chain $loads $points $length $stages [list $entry_x [expr {$root_y + 2.72}]] {}]
+        lappend taps [lindex $free_repeaters 0]
+        lappend all_repeaters {*}$leaves {*}$free_repeaters
+        lappend ::trunk_table [list free [llength $free_repeaters] $length]
+    }
+
+    # Root buffers after the clk_core pin, each driving at most 24 of the
+    # loads along the gate rows: the pin's driver then sees two or three
+    # inputs, and no root drives the rows' whole wire.
+    set loads {}
+    foreach iterm [$clk_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [trunk_um $x] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + 23) / 24}]
+    if {[info exists ::env(TRUNK_ROOTS)] && $::env(TRUNK_ROOTS) == 0} { set groups 0; set loads {} }
+    set size [expr {$groups ? int(ceil([llength $loads] / double($groups))) : 1}]
+    set roots {}
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set sum 0.0
+        foreach load $group { set sum [expr {$sum + [lindex $load 0]}] }
+        set root [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins [lmap load $group { lindex $load 1 }]] \
+            -buffer_name clkroot -net_name clkroot -location [list [expr {$sum / [llength $group]}] $root_y]]
+        lappend roots [$block findInst [expr {[catch {get_full_name $root} full] ? [$root getName] : $full}]]
+    }
+    set ::trunk_roots $roots
+
+    # Branch lengths, and the stage count of each class.
+    set branches {}
+    array set longest {write 0.0 read 0.0}
+    foreach gate $entry_gates {
+        set net [trunk_gate_output $gate]
+        lassign [trunk_tap_point $net] tx ty
+        lassign [$gate getLocation] gx gy
+        lassign [trunk_path [trunk_um $gx] [trunk_um $gy] $tx $ty] points length
+        set class [trunk_class $net]
+        lappend branches [list $gate $class $length]
+        if {$class ne "unit"} { set longest($class) [expr {max($longest($class), $length)}] }
+    }
+    foreach class {write read} {
+        set class_stages($class) [expr {max(1, int(ceil($longest($class) / $::trunk_span)))}]
+    }
+
+    foreach item $branches {
+        lassign $item gate class length
+        if {$class eq "unit"} {
+            if {$length < $::trunk_min} {
+                lappend taps $gate
+                lappend ::trunk_table [list [trunk_name $gate] 0 $length]
+                continue
+            }
+            set stages [expr {max(1, int(ceil($length / $::trunk_span)))}]
+        } else {
+            set stages $class_stages($class)
+        }
+        lassign [build_trunk $gate $stages] tap repeaters length
+        lappend all_repeaters {*}$repeaters
+        lappend taps $tap
+        lappend ::trunk_table [list [trunk_name $gate] [expr {$stages + 1}] $length]
+    }
+
+    detailed_placement
+    foreach inst [concat $roots $all_repeaters] { $inst setPlacementStatus FIRM }
+    set ::trunk_repeaters [concat $roots $all_repeaters]
+    set ::trunk_taps $taps
+
+    # The roots' nets are left open to the padding of section 14, which puts
+    # delay cells ahead of early entry gates.
+    set trunk_nets {}
+    foreach inst $all_repeaters {
+        if {[lsearch -exact $taps $inst] < 0} { lappend trunk_nets [trunk_gate_output $inst] }
+    }
+    set ::trunk_nets $trunk_nets
+
+    puts [format "trunk: %d roots, %d repeaters, %d taps; write branches %d repeaters (longest %.0f um), read branches %d (longest %.0f um)" \
+        [llength $roots] [llength $all_repeaters] [llength $taps] [expr {$class_stages(write) + 1}] $longest(write) \
+        [expr {$class_stages(read) + 1}] $longest(read)]
+    foreach row [lsort -index 0 $::trunk_table] {
+        puts [format "trunk:   %-32s %2d repeaters  %7.0f um" {*}$row]
+    }
+    return $taps
+}
+
+# Nets for the tree builder: every tap's net, every gated net below the entry
+# gates, and the video clocks' port and gated nets. The trunk's own nets are
+# not listed, so the tree builder leaves them as they stand.
+# A tap with at most 32 loads within 300 um (half perimeter) drives them
+# itself, without a tree builder's root and leaf level below it.
+proc trunk_small {net} {
+    set loads 0
+    set lx 1e9; set ly 1e9; set ux -1e9; set uy -1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        lassign [trunk_center [$iterm getBBox]] x y
+        set lx [expr {min($lx, $x)}]; set ux [expr {max($ux, $x)}]
+        set ly [expr {min($ly, $y)}]; set uy [expr {max($uy, $y)}]
+    }
+    return [expr {$loads <= 32 && ($ux - $lx) + ($uy - $ly) <= 300.0}]
+}
+
+proc trunk_drives_leaves {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[lsearch -exact $::trunk_repeaters [$iterm getInst]] < 0} { return 0 }
+    }
+    return 1
+}
+
+proc trunk_tree_nets {} {
+    set nets {}
+    set ::trunk_direct 0
+    foreach tap $::trunk_taps {
+        set net [trunk_gate_output $tap]
+        if {![string match *dlclkp* [[$tap getMaster] getName]] && ([trunk_small $net] || [trunk_drives_leaves $net])} {
+            incr ::trunk_direct
+            continue
+        }
+        lappend nets $net
+    }
+    set entry [trunk_entry_gates_now]
+    foreach inst [[trunk_block] getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        if {[lsearch -exact $entry $inst] >= 0} continue
+        lappend nets [trunk_gate_output $inst]
+    }
+    foreach port {clk_rx clk_tx} { lappend nets [[[trunk_block] findBTerm $port] getNet] }
+    set names {}
+    set ::trunk_tree {}
+    foreach net $nets {
+        if {[llength [$net getITerms]] > 1} {
+            lappend names [$net getName]
+            lappend ::trunk_tree $net
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# After the trunk, the entry gates are those that the root buffer drives.
+proc trunk_entry_gates_now {} {
+    set gates {}
+    set nets [lmap root $::trunk_roots { trunk_gate_output $root }]
+    if {![llength $nets]} { set nets [list [[[trunk_block] findBTerm clk_core] getNet]] }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
+        }
+    }
+    return $gates
+}
+
+# The trunk's cells and nets keep their places and sizes through the repairs;
+# its nets take a rule of twice the width and spacing.
+proc fix_core_trunks {} {
+    if {[catch {create_ndr -name CLK_TRUNK -width {met1:met4 *2} -spacing {met1:met4 *2}} message]} {
+        puts "trunk: rule not created: $message"
+    }
+    foreach net $::trunk_nets { assign_ndr -ndr CLK_TRUNK -net [$net getName] }
+    set_dont_touch [get_cells [lmap inst $::trunk_repeaters { $inst getName }]]
+    set_dont_touch [get_nets [lmap net $::trunk_nets { $net getName }]]
+
+    # Taps that drive leaves, and the leaves' own nets, are kept from the
+    # repairs' load buffers too; the tree builder's nets stay open.
+    set kept {}
+    foreach inst $::trunk_repeaters {
+        if {[lsearch -exact $::trunk_roots $inst] >= 0} continue
+        set net [trunk_gate_output $inst]
+        if {[lsearch -exact $::trunk_nets $net] >= 0} continue
+        if {[lsearch -exact $::trunk_tree $net] >= 0} continue
+        lappend kept [$net getName]
+    }
+    if {[llength $kept]} { set_dont_touch [get_nets $kept] }
+    puts "trunk: [llength $kept] tap and leaf nets kept from repair"
+}
+
+# The tree builder puts a root buffer of its own at the driver of each net that
+# it builds on. Where a tap repeater drives nothing but that buffer, the two
+# stand side by side in series, so the builder's root is taken out and the tap
+# drives the tree's next level itself.
+proc merge_tree_roots {} {
+    set removed {}
+    foreach tap $::trunk_taps {
+        if {[string match *dlclkp* [[$tap getMaster] getName]]} continue
+        set loads {}
+        foreach iterm [[trunk_gate_output $tap] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[string match clkbuf_0_* [$load getName]] && [string match *clkbuf* [[$load getMaster] getName]]} {
+            lappend removed [$load getName]
+        }
+    }
+    if {[llength $removed]} { remove_buffers [get_cells $removed] }
+    puts "trunk: [llength $removed] tree roots beside taps taken out"
+    return [llength $removed]
+}
+
+# The trunk's cells, and the nets that its repeaters, taps and leaves drive,
+# are dont_touch through the repairs; the padding alone opens them. The
+# roots' nets stay open, since padding puts delay cells ahead of gates there.
+proc trunk_dont_touch {keep} {
+    set cells [get_cells -quiet {clkroot* clktrunk*}]
+    set nets {}
+    foreach cell $cells {
+        if {[string match clkroot* [get_name $cell]]} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend nets [get_nets -of_objects $pin]
+        }
+    }
+    if {$keep} {
+        set_dont_touch $cells
+        set_dont_touch $nets
+    } else {
+        unset_dont_touch $cells
+        unset_dont_touch $nets
+    }
+}
