@@ -77,9 +77,14 @@ if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $databas
     read_spef $spef
     puts "clock_report: $mode_corner parasitics read from $spef"
 } elseif {$routed} {
+    # Read back through SPEF, as sign-off does: the session's own extracted
+    # network gave long clock wires half their delay.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [dict get $rc_rules $corner]
-    puts "clock_report: $mode_corner parasitics extracted with [file tail [dict get $rc_rules $corner]]"
+    set spef [file join $out_dir $corner.spef]
+    write_spef $spef
+    read_spef $spef
+    puts "clock_report: $mode_corner parasitics extracted with [file tail [dict get $rc_rules $corner]], through $spef"
 } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     estimate_parasitics -placement
