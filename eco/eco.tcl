@@ -8,9 +8,11 @@
 # ECO revision's final database. The round fails if it moves a base cell by
 # more than 15 um, removes one, or adds and resizes more than 1,500
 # instances in all, as the specification's section on the ECO revision
-# allows.
+# allows. It also fails if a macro, a block pin, a clock gate or a clock
+# trunk cell moves at all, or if one of those cells is resized.
 
-source [file join [file dirname [info script]] .. flow setup.tcl]
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir .. flow setup.tcl]
 
 set base_db    [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/flow/6_final.odb"}]
 set max_change 1500
@@ -46,13 +48,42 @@ foreach inst [$block getInsts] {
 puts "eco: $fillers fill and decap cells taken out"
 set base_cells [dict create]
 set base_status [dict create]
+set held_kind [dict create]
 foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
     lassign [$inst getLocation] x y
-    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] $x $y]
-    dict set base_status [$inst getName] [$inst getPlacementStatus]
+    dict set base_cells $name [list $master $x $y [$inst getOrient]]
+    dict set base_status $name [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[[$inst getMaster] isBlock]} {
+        dict set held_kind $name macro
+    } elseif {[string match *dlclkp* $master]} {
+        dict set held_kind $name gate
+    } elseif {[string match clkroot* $name] || [string match clktrunk* $name]} {
+        dict set held_kind $name trunk
+    }
 }
 puts "eco: [dict size $base_cells] base cells read from $base_db, clk_core at $::env(CORE_PERIOD) ns"
+
+# Block pins are compared shape by shape, layer and box in database units.
+proc pin_shapes {block} {
+    set shapes [dict create]
+    foreach bterm [$block getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$bterm getName] [lsort $boxes]
+    }
+    return $shapes
+}
+
+set base_pins [pin_shapes $block]
+lassign [lmap kind {macro gate trunk} { dict size [dict filter $held_kind value $kind] }] macros gates trunks
+puts "eco: $macros macros, $gates clock gates, $trunks clock trunk cells and [dict size $base_pins] block pins held in place"
 
 # No placement padding here: the locked base cells keep the places and
 # neighbours that the base flow gave them.
@@ -78,21 +109,82 @@ set added 0
 set resized 0
 set moved 0
 set far {}
+set held_changes [dict create macro {} gate {} trunk {}]
 set seen [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name]} { incr added; continue }
     dict set seen $name 1
-    lassign [dict get $base_cells $name] master x y
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    lassign [dict get $base_cells $name] master x y orient
+    set new_master [[$inst getMaster] getName]
+    if {$new_master ne $master} { incr resized }
     lassign [$inst getLocation] nx ny
     set distance [expr {double(abs($nx - $x) + abs($ny - $y)) / $dbu}]
     if {$distance > 0} { incr moved }
     if {$distance > $max_move} { lappend far [format "%s %.1f um" $name $distance] }
+    if {[dict exists $held_kind $name]} {
+        set change {}
+        if {$distance > 0} { lappend change [format "moved %.3f um" $distance] }
+        if {[$inst getOrient] ne $orient} { lappend change "turned $orient to [$inst getOrient]" }
+        if {$new_master ne $master} { lappend change "resized $master to $new_master" }
+        if {[llength $change]} { dict lappend held_changes [dict get $held_kind $name] "$name ([join $change {, }])" }
+    }
     $inst setPlacementStatus [dict get $base_status $name]
 }
-set removed [expr {[dict size $base_cells] - [dict size $seen]}]
+set lost [lmap name [dict keys $base_cells] { if {[dict exists $seen $name]} continue; set name }]
+set removed [llength $lost]
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+
+set pins_changed {}
+set pins [pin_shapes $block]
+foreach name [lsort -unique [concat [dict keys $base_pins] [dict keys $pins]]] {
+    if {![dict exists $pins $name] || ![dict exists $base_pins $name] || [dict get $pins $name] ne [dict get $base_pins $name]} {
+        lappend pins_changed $name
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Guards
+# ------------------------------------------------------------------------------
+
+set failures 0
+proc guard_fail {message} {
+    puts "eco: FAIL $message"
+    incr ::failures
+}
+
+if {$added + $resized > $max_change} {
+    guard_fail "[expr {$added + $resized}] cells added or resized, over $max_change"
+}
+if {[llength $far]} {
+    guard_fail "[llength $far] cells moved over $max_move um, first [lindex $far 0]"
+}
+if {$removed} {
+    guard_fail "$removed base cells removed, first [lindex $lost 0]"
+}
+set macro_changes [dict get $held_changes macro]
+if {[llength $macro_changes]} {
+    guard_fail "[llength $macro_changes] macros moved, turned or resized, first [lindex $macro_changes 0]"
+}
+if {[llength $pins_changed]} {
+    guard_fail "[llength $pins_changed] block pins moved, first [lindex $pins_changed 0]"
+}
+set gate_changes [dict get $held_changes gate]
+if {[llength $gate_changes]} {
+    guard_fail "[llength $gate_changes] clock gates moved or resized, first [lindex $gate_changes 0]"
+}
+set trunk_changes [dict get $held_changes trunk]
+if {[llength $trunk_changes]} {
+    guard_fail "[llength $trunk_changes] clock trunk cells moved or resized, first [lindex $trunk_changes 0]"
+}
+
+# A failing round saves no database, so that make runs it again rather than
+# taking a stale result as current.
+if {$failures} { error "eco: $failures guards failed" }
+
+# ------------------------------------------------------------------------------
+# Fill and final database
+# ------------------------------------------------------------------------------
 
 filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lreverse $fill_cells]]
@@ -102,7 +194,4 @@ check_antennas -report_file [file join $build_dir 6_final_antenna.rpt]
 save_stage 6_final
 write_verilog [file join $build_dir 6_final.v]
 
-if {$added + $resized > $max_change} { error "eco: [expr {$added + $resized}] cells added or resized, over $max_change" }
-if {[llength $far]} { error "eco: [llength $far] cells moved over $max_move um, first [lindex $far 0]" }
-if {$removed} { error "eco: $removed base cells removed" }
 puts "eco: PASS, [expr {$added + $resized}] of $max_change changes, no cell moved over $max_move um"
