@@ -102,6 +102,17 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.1 -hold_margin 0.05 
     -design_args {-slew_margin 10 -cap_margin 10}
 
 # ------------------------------------------------------------------------------
+# Fault injection
+# ------------------------------------------------------------------------------
+
+# ECO_FAULT names a case of eco_faults.tcl, which spoils the repaired database
+# on purpose so that the guard test (eco/guard_test.sh) sees each guard fail.
+# A normal round leaves it unset.
+if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) ne ""} {
+    source [file join $eco_dir eco_faults.tcl]
+}
+
+# ------------------------------------------------------------------------------
 # Changes against the base
 # ------------------------------------------------------------------------------
 
