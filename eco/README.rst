@@ -1,0 +1,146 @@
+.. ============================================================================
+.. README.rst: ECO round of the 12.0 ns revision and its guards
+.. ============================================================================
+
+=========================
+Alioth-ANC ECO round
+=========================
+
+1 Round
+=======
+
+``eco.tcl`` runs one timing ECO round of the 12.0 ns revision on the routed
+base database (``make eco``). It takes the fill and decap cells out, locks
+every other base cell where it stands, repairs on extracted wires and lays
+the fill back. Before anything is saved, the result is compared with the
+base database, and each rule of the specification's section on the ECO
+revision is checked by a guard of its own. A guard that trips prints one
+``eco: FAIL`` line. The round then ends with an error and saves no
+database, so that make runs it again instead of taking a stale result as
+current. A round that trips no guard prints its ``eco: PASS`` line.
+
+The guards are listed in the following table.
+
+=============  =============================================================  =======================================================
+Guard          Trips on                                                       Line printed
+=============  =============================================================  =======================================================
+change budget  more than 1,500 cells added and resized in all                 ``eco: FAIL N cells added or resized, over 1500``
+move limit     a base cell moved by more than 15 um (x plus y)                ``eco: FAIL N cells moved over 15.0 um, first ...``
+removed cell   a base cell missing after the repair                           ``eco: FAIL N base cells removed, first ...``
+macros         an SRAM macro moved, turned or given another master            ``eco: FAIL N macros moved, turned or resized, ...``
+block pins     any change to the shapes of a block pin, supply pins included  ``eco: FAIL N block pins moved, first ...``
+clock gates    a ``*dlclkp*`` cell moved, turned or resized                   ``eco: FAIL N clock gates moved or resized, ...``
+clock trunk    a ``clkroot*`` or ``clktrunk*`` cell moved, turned or resized  ``eco: FAIL N clock trunk cells moved or resized, ...``
+=============  =============================================================  =======================================================
+
+The last four guards hold their objects exactly in place, so a move of one
+site trips them. The clock-gate guard covers the root gates and the
+register group gates alike (66 cells in the base database of section 3).
+
+2 Guard test
+============
+
+``make eco-guards`` proves that each guard trips on a bad input. The make
+include ``eco/eco.mk`` calls ``guard_test.sh`` with the round's layout
+command from ``tools/tools.mk`` at two threads. Each case runs the whole
+round, repair included, in its own folder under ``build/eco_guards/`` with
+a copy of the views, on a copy of the base database (``base.odb``). When
+``ECO_FAULT`` names a case, ``eco.tcl`` sources ``eco_faults.tcl`` right
+after the repair and before the changes are counted, and the case breaks
+one rule of the round.
+
+The cases are listed in the following table.
+
+================  ==========================================================================  ================
+Case              Fault                                                                       Guard expected
+================  ==========================================================================  ================
+``clean``         none, the round as it stands                                                none (PASS)
+``budget``        1,501 ``buf_1`` cells added as loads on the ``test_mode`` port net          change budget
+``move``          the first locked logic cell moved 20 um towards the middle of the core      move limit
+``remove``        the second locked logic cell deleted                                        removed cell
+``macro``         the first macro moved 10 um east, under the move limit                      macros
+``macro_turn``    the first macro turned (R0 to MX, else to R0) at the same location          macros
+``pin``           the first shape of the first block pin moved 5 um along its edge            block pins
+``gate``          the first clock gate moved one site (0.46 um)                               clock gates
+``trunk``         the first clock trunk cell moved one site                                   clock trunk
+``trunk_resize``  the first clock trunk cell changed from ``clkbuf_16`` to ``clkbuf_8``        clock trunk
+================  ==========================================================================  ================
+
+A fault case passes only if the round exits with an error, the case's own
+``eco: fault`` line shows that the fault was applied, and the log holds
+exactly one verdict line, the FAIL line of the expected guard. The clean
+case must exit 0 with the PASS line and no FAIL line. The script prints one
+line for each case and exits 1 if any case misses, times out (20 minutes)
+or cannot start. The variables below select the inputs.
+
+=================  ===========================  ==========================================
+Variable           Default                      Use
+=================  ===========================  ==========================================
+``GUARD_BASE``     ``build/flow/6_final.odb``   base database, copied to ``base.odb``
+``GUARD_VIEWS``    ``build/flow/views``         run-time views, copied into each case
+``GUARD_DIR``      ``build/eco_guards``         build folder
+``GUARD_CASES``    all ten cases                cases to run
+``GUARD_TIMEOUT``  1200                         seconds allowed to one case
+=================  ===========================  ==========================================
+
+3 Results
+=========
+
+Run eco-guards-1 ran the test at commit fc0621d on a copy of the base
+database that the flow had just routed with the designed core clock trunk
+(commit c078dbc, file hash beginning ``25b447fc2c4d``). Every case was
+caught by its own guard and by no other, as the following lines show.
+
+.. code-block:: text
+
+   guard_test: PASS clean: exit 0, eco: PASS, 0 of 1500 changes, no cell moved over 15.0 um (55 s)
+   guard_test: PASS budget: exit 1, eco: FAIL 1501 cells added or resized, over 1500 (53 s)
+   guard_test: PASS move: exit 1, eco: FAIL 1 cells moved over 15.0 um, first _3415_ 20.0 um (37 s)
+   guard_test: PASS remove: exit 1, eco: FAIL 1 base cells removed, first _3416_ (44 s)
+   guard_test: PASS macro: exit 1, eco: FAIL 1 macros moved, turned or resized, first u_bank\[0\].u_ram (moved 10.000 um) (48 s)
+   guard_test: PASS macro_turn: exit 1, eco: FAIL 1 macros moved, turned or resized, first u_bank\[0\].u_ram (turned R0 to MX) (60 s)
+   guard_test: PASS pin: exit 1, eco: FAIL 1 block pins moved, first cfg_in_data[0] (41 s)
+   guard_test: PASS gate: exit 1, eco: FAIL 1 clock gates moved or resized, first u_bank\[0\].u_cg_capture.u_cell (moved 0.460 um) (43 s)
+   guard_test: PASS trunk: exit 1, eco: FAIL 1 clock trunk cells moved or resized, first clktrunk202007 (moved 0.460 um) (30 s)
+   guard_test: PASS trunk_resize: exit 1, eco: FAIL 1 clock trunk cells moved or resized, first clktrunk202007 (resized sky130_fd_sc_hd__clkbuf_16 to sky130_fd_sc_hd__clkbuf_8) (29 s)
+   guard_test: PASS every case caught by its own guard
+
+The faults that the cases applied were logged by the round as follows.
+
+.. code-block:: text
+
+   eco: fault budget, 1501 buffers added on net test_mode
+   eco: fault move, _3415_ moved by (-20.000, 0.000) um, orientation R0 to R0
+   eco: fault remove, _3416_ deleted
+   eco: fault macro, u_bank\[0\].u_ram moved by (10.000, 0.000) um, orientation R0 to R0
+   eco: fault macro_turn, u_bank\[0\].u_ram moved by (0.000, 0.000) um, orientation R0 to MX
+   eco: fault pin, cfg_in_data[0] shape on met2 moved 5 um along its edge
+   eco: fault gate, u_bank\[0\].u_cg_capture.u_cell moved by (0.460, 0.000) um, orientation R0 to R0
+   eco: fault trunk, clktrunk202007 moved by (0.460, 0.000) um, orientation R0 to R0
+   eco: fault trunk_resize, clktrunk202007 resized from sky130_fd_sc_hd__clkbuf_16 to sky130_fd_sc_hd__clkbuf_8
+
+Each case took 29 to 60 s with the repair, which kept no change on this
+base, so the repair stays in every case. The whole test took 7 min 20 s.
+
+The test itself was seen to fail once. In a copy of ``eco/``, ``flow/``
+and ``constraints/`` whose ``eco.tcl`` had the block pin guard switched
+off, the ``pin`` case passed the round and the script reported the miss.
+
+.. code-block:: text
+
+   guard_test: FAIL pin: exit 0, 1 verdict lines, first: eco: PASS, 0 of 1500 changes, no cell moved over 15.0 um (47 s)
+   guard_test: PASS macro_turn: exit 1, eco: FAIL 1 macros moved, turned or resized, first u_bank\[0\].u_ram (turned R0 to MX) (54 s)
+   guard_test: FAIL 1 cases not caught as expected
+
+4 Not covered
+=============
+
+The following items are not checked by the round's guards.
+
+- The power grid is held only through the block's supply pins (its met5
+  straps), which the pin guard compares. The met1 rails and met4 straps are
+  not compared with the base.
+- Routing is not compared. A guard judges cells and pin shapes only.
+- Each case breaks one rule on one object. A round that breaks several
+  rules at once prints one FAIL line for each guard that trips, but only
+  the first offender of each guard is named.
