@@ -10,6 +10,7 @@ PYTHON_EXE  ?= python3
 
 include tools/tools.mk
 include scripts/scripts.mk
+include eco/eco.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constraints/alioth_anc_shift.sdc
@@ -36,9 +37,9 @@ $(eval $(call content_stamp,views,flow/cells.tcl flow/views.tcl))
 $(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/cells.tcl tools/synth.tcl tools/tools.mk))
 $(eval $(call content_stamp,floorplan,$(SDC) flow/cells.tcl flow/setup.tcl flow/floorplan.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk))
 $(eval $(call content_stamp,global,flow/global.tcl flow/scan.tcl flow/setup.tcl))
-$(eval $(call content_stamp,detail,flow/detail.tcl flow/fanout.tcl flow/setup.tcl))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC)))
-$(eval $(call content_stamp,route,flow/route.tcl flow/clock.tcl flow/antenna_check.tcl flow/antenna_fix.tcl flow/setup.tcl))
+$(eval $(call content_stamp,detail,flow/detail.tcl flow/fanout.tcl flow/trunk.tcl flow/setup.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock.tcl flow/trunk.tcl flow/setup.tcl $(SDC)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/clock.tcl flow/trunk.tcl flow/antenna_check.tcl flow/antenna_fix.tcl flow/setup.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl flow/setup.tcl))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,eco,eco/eco.tcl flow/setup.tcl flow/cells.tcl $(SDC)))

@@ -32,9 +32,13 @@ foreach pair $pairs {
     set net  [$block findNet $net_name]
     set inst [$block findInst [file dirname $pin_name]]
     if {$net eq "NULL" || $inst eq "NULL"} { error "antenna_fix: $net_name or $pin_name not found" }
+    # The diode goes beside the pin itself: at a macro's origin it left the
+    # pin's own wire unprotected.
+    set iterm [$inst findITerm [file tail $pin_name]]
+    if {$iterm eq "NULL"} { error "antenna_fix: pin $pin_name not found" }
+    set box [$iterm getBBox]
     set cell [odb::dbInst_create $block $diode antenna_fix_$count]
-    lassign [$inst getLocation] x y
-    $cell setLocation $x $y
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setPlacementStatus PLACED
     [$cell findITerm DIODE] connect $net
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
