@@ -152,10 +152,10 @@ proc pad_node {node target above} {
     if {$::latest($node) < -1e8} { return }
     set room [expr {$target - $::latest($node) - $above}]
     if {$room > 3.0} { error "clock: branch at [expr {[string match port:* $node] ? $node : [$node getName]}] is [format %.2f $room] ns early" }
+    lassign [walk_node $node] children sinks
     if {![string match port:* $node] && $room > $::pad_threshold} {
         set above [expr {$above + [pad_head $node $room]}]
     }
-    lassign [walk_node $node] children sinks
     # Sinks that share a driver with a later branch, such as the registers
     # beside a nested gate, get a buffer of their own, padded at its head.
     set room [expr {$target - $::direct($node) - $above}]
@@ -258,4 +258,25 @@ proc report_routed_spread {rules spef} {
         puts [format "clock: routed %-8s final    earliest %.3f  latest %.3f ns  spread %.3f ns at %s" \
             $port $earliest $latest [expr {$latest - $earliest}] $::latest_pin]
     }
+}
+
+# Every cell and net of the clock networks, for holding them through a repair.
+proc clock_network {} {
+    set cells {}
+    set nets {}
+    foreach port {clk_core clk_rx clk_tx} {
+        set pending [list port:$port]
+        while {[llength $pending]} {
+            set pending [lassign $pending node]
+            set net [node_net $node]
+            if {$net eq "NULL"} continue
+            lappend nets [$net getName]
+            lassign [walk_node $node] children sinks
+            foreach child $children {
+                lappend cells [$child getName]
+                lappend pending $child
+            }
+        }
+    }
+    return [list $cells $nets]
 }

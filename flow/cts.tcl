@@ -45,16 +45,17 @@ merge_tree_roots
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Early branches are padded at their heads (clock.tcl) at the slow corner, to
-# within 0.8 ns of the latest only. Placement estimates give the trunks'
-# long spans about 0.4 ns more than extraction does and the leaf trees less,
-# so the last of the balancing is left to the routed wires (route.tcl).
-# The trunk's cells are open to the padding only, which puts delay cells ahead
-# of the first cell of an early branch, on a root buffer's net.
+# The branches are balanced on the routed wires only (route.tcl). Placement
+# estimates gave the trunks' long spans up to 0.8 ns more than extraction
+# does and the leaf trees less, so padding here raised every branch 0.35 ns
+# above the routed latest. The spread is logged for reference.
 source $flow_dir/clock.tcl
-trunk_dont_touch 0
-pad_clock_trees ss_100C_1v60 3 0.8
-trunk_dont_touch 1
+foreach port {clk_core clk_rx clk_tx} {
+    array unset ::latest
+    array unset ::direct
+    lassign [clock_spread $port ss_100C_1v60] count first last
+    puts [format "clock: %-8s %5d sinks  earliest %.3f  latest %.3f ns on placement estimates" $port $count $first $last]
+}
 
 # ------------------------------------------------------------------------------
 # Constraints with the tree

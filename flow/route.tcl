@@ -66,10 +66,16 @@ detailed_route -output_drc [file join $build_dir 5_route_drc.rpt] -verbose 1
 # nets), so limits and timing are repaired again on wires extracted with the
 # slow corner's rules, and the changed nets routed again.
 # The limits are aimed 10% under the SDC's.
+# The trunk's nets are open to this first repair, so that a span that
+# routing made too slow for the limit gets a buffer before the balancing.
 define_process_corner -ext_model_index 0 X
+source $flow_dir/trunk.tcl
+trunk_dont_touch 0
+set_dont_touch [get_cells -quiet {clkroot* clktrunk*}]
 repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 10 -cap_margin 10}
+trunk_dont_touch 1
 
 # Routing spread the core clock's sinks from 0.20 ns (padded on placement
 # estimates) to 0.97 ns at the slow corner, since some routed clock nets
@@ -79,10 +85,15 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05
 # hold are repaired once more.
 # The trunk's cells (section 14) are open to this padding alone.
 source $flow_dir/clock.tcl
-source $flow_dir/trunk.tcl
 trunk_dont_touch 0
 pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3
 trunk_dont_touch 1
+
+# The balanced clock networks are held through the last repair, which
+# otherwise resized their cells after the balancing.
+lassign [clock_network] clock_cells clock_nets
+set_dont_touch [get_cells $clock_cells]
+set_dont_touch [get_nets $clock_nets]
 repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 10 -cap_margin 10}

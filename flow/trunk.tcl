@@ -11,7 +11,7 @@
 # so the script follows the floorplan and the netlist as they stand.
 
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
-set trunk_span     [expr {[info exists ::env(TRUNK_SPAN)] ? $::env(TRUNK_SPAN) : 1650.0}]
+set trunk_span     [expr {[info exists ::env(TRUNK_SPAN)] ? $::env(TRUNK_SPAN) : 1700.0}]
 set trunk_min      300.0
 set macro_margin   4.0
 set gate_pitch     20.0
@@ -215,32 +215,47 @@ proc trunk_entry_point {} {
     return [list $x [trunk_um [$core yMin]]]
 }
 
-# The entry gates stand in two rows north of the clk_core pin, ordered by the
-# x of their taps, so that the branches leave the rows without crossing.
+# The units' gates stand in one row next to the clk_core pin, 12 um apart,
+# and take the pin's net directly: their trees are the deepest, so their
+# branches skip the root buffer's stage. The SRAM gates stand in two rows
+# above, 20 um apart, behind root buffers. Each row is ordered by the x of
+# the gates' taps, so that the branches leave it without crossing.
 proc place_entry_gates {} {
     lassign [trunk_entry_point] entry_x entry_y
-    set order {}
+    set unit_order {}
+    set macro_order {}
     foreach gate [trunk_entry_gates] {
-        lassign [trunk_tap_point [trunk_gate_output $gate]] tx ty
-        lappend order [list $tx [trunk_name $gate] $gate]
+        set net [trunk_gate_output $gate]
+        lassign [trunk_tap_point $net] tx ty
+        if {[trunk_class $net] eq "unit"} {
+            lappend unit_order [list $tx [trunk_name $gate] $gate]
+        } else {
+            lappend macro_order [list $tx [trunk_name $gate] $gate]
+        }
     }
-    set order [lsort -real -index 0 $order]
-    set columns [expr {([llength $order] + 1) / 2}]
-    set x0 [expr {$entry_x - $::gate_pitch * ($columns - 1) / 2.0}]
-    set rows [list [expr {$entry_y + 22 * 2.72}] [expr {$entry_y + 26 * 2.72}]]
-    set index 0
-    foreach item $order {
-        set gate [lindex $item 2]
-        set x [expr {$x0 + $::gate_pitch * ($index / 2)}]
-        set y [lindex $rows [expr {$index % 2}]]
-        $gate setLocation [expr {round($x * [trunk_dbu])}] [expr {round($y * [trunk_dbu])}]
-        $gate setPlacementStatus PLACED
-        incr index
+    set placed {}
+    foreach {order rows pitch} [list \
+            $unit_order [list [expr {$entry_y + 22 * 2.72}]] 12.0 \
+            $macro_order [list [expr {$entry_y + 26 * 2.72}] [expr {$entry_y + 30 * 2.72}]] $::gate_pitch] {
+        set order [lsort -real -index 0 $order]
+        set columns [expr {([llength $order] + [llength $rows] - 1) / [llength $rows]}]
+        set x0 [expr {$entry_x - $pitch * ($columns - 1) / 2.0}]
+        set index 0
+        foreach item $order {
+            set gate [lindex $item 2]
+            set x [expr {$x0 + $pitch * ($index / [llength $rows])}]
+            set y [lindex $rows [expr {$index % [llength $rows]}]]
+            $gate setLocation [expr {round($x * [trunk_dbu])}] [expr {round($y * [trunk_dbu])}]
+            $gate setPlacementStatus PLACED
+            lappend placed $gate
+            incr index
+        }
     }
     detailed_placement
-    foreach item $order { [lindex $item 2] setPlacementStatus FIRM }
-    puts [format "trunk: %d entry gates placed in two rows at x %.1f um" [llength $order] $entry_x]
-    return [lmap item $order { lindex $item 2 }]
+    foreach gate $placed { $gate setPlacementStatus FIRM }
+    puts [format "trunk: %d unit gates in a row at the clk_core pin (x %.1f um), %d SRAM gates in two rows above" \
+        [llength $unit_order] $entry_x [llength $macro_order]]
+    return $placed
 }
 
 # ------------------------------------------------------------------------------
@@ -268,20 +283,20 @@ proc trunk_loads {net} {
     return $loads
 }
 
-# Groups of at most 16 loads within 300 um (half perimeter), by halving the
+# Groups of at most count loads within span (half perimeter), by halving the
 # loads along the longer side of their box.
-proc trunk_clusters {loads} {
+proc trunk_clusters {loads {count 16} {span 300.0}} {
     set lx 1e9; set ly 1e9; set ux -1e9; set uy -1e9
     foreach load $loads {
         lassign $load x y
         set lx [expr {min($lx, $x)}]; set ux [expr {max($ux, $x)}]
         set ly [expr {min($ly, $y)}]; set uy [expr {max($uy, $y)}]
     }
-    if {[llength $loads] <= 16 && ($ux - $lx) + ($uy - $ly) <= 300.0} { return [list $loads] }
+    if {[llength $loads] <= $count && ($ux - $lx) + ($uy - $ly) <= $span} { return [list $loads] }
     set axis [expr {$ux - $lx > $uy - $ly ? 0 : 1}]
     set loads [lsort -real -index $axis $loads]
     set half [expr {[llength $loads] / 2}]
-    return [concat [trunk_clusters [lrange $loads 0 $half-1]] [trunk_clusters [lrange $loads $half end]]]
+    return [concat [trunk_clusters [lrange $loads 0 $half-1] $count $span] [trunk_clusters [lrange $loads $half end] $count $span]]
 }
 
 # Leaf buffers: a branch whose loads are many or spread (the port registers
@@ -388,41 +403,30 @@ proc build_core_trunks {} {
         set ty [expr {$sy / [llength $far]}]
         lassign [trunk_path $entry_x $root_y $tx $ty] points length
         set stages [expr {max(1, int(ceil($length / $::trunk_span)))}]
-        set group [list]
-        foreach pin $far {
-            set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-            lassign [trunk_center [$iterm getBBox]] x y
-            lappend group [list $x $y $pin]
-        }
-        set leaves {}
-        foreach cluster [trunk_clusters $group] {
-            set cx 0.0; set cy 0.0
-            foreach load $cluster { set cx [expr {$cx + [lindex $load 0]}]; set cy [expr {$cy + [lindex $load 1]}] }
-            lappend leaves [trunk_insert [get_pins [lmap load $cluster { lindex $load 2 }]] \
-                [list [expr {$cx / [llength $cluster]}] [expr {$cy / [llength $cluster]}]]]
-        }
-        set loads [lmap leaf $leaves { string cat [$leaf getName] /A }]
-        if {[llength $leaves] < 2} { set loads $far; set leaves {} }
-        # The free leaves spread over the band, so a tap at their centroid
-        # drives them rather than the last span.
+        # The free registers lie in a few groups across the band; the tree
+        # builder builds below the free tap, as below the units' taps.
+        set loads $far
         set free_repeaters [trunk_chain $loads $points $length $stages [list $entry_x [expr {$root_y + 2.72}]] {}]
         lappend taps [lindex $free_repeaters 0]
-        lappend all_repeaters {*}$leaves {*}$free_repeaters
+        lappend all_repeaters {*}$free_repeaters
         lappend ::trunk_table [list free [llength $free_repeaters] $length]
     }
 
-    # Root buffers after the clk_core pin, each driving at most 24 of the
-    # loads along the gate rows: the pin's driver then sees two or three
-    # inputs, and no root drives the rows' whole wire.
+    # Root buffers after the clk_core pin for all but the units' gates and
+    # the free branch's first repeater, each driving at most 24 of the loads
+    # along the SRAM rows, so that the pin's driver sees the unit row, the
+    # free branch and two or three roots.
     set loads {}
     foreach iterm [$clk_net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list [trunk_um $x] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set inst [$iterm getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]] && [trunk_class [trunk_gate_output $inst]] eq "unit"} continue
+        if {[lsearch -exact $all_repeaters $inst] >= 0} continue
+        lassign [$inst getLocation] x y
+        lappend loads [list [trunk_um $x] "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
     set loads [lsort -real -index 0 $loads]
     set groups [expr {([llength $loads] + 23) / 24}]
-    if {[info exists ::env(TRUNK_ROOTS)] && $::env(TRUNK_ROOTS) == 0} { set groups 0; set loads {} }
     set size [expr {$groups ? int(ceil([llength $loads] / double($groups))) : 1}]
     set roots {}
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
@@ -550,7 +554,7 @@ proc trunk_tree_nets {} {
 proc trunk_entry_gates_now {} {
     set gates {}
     set nets [lmap root $::trunk_roots { trunk_gate_output $root }]
-    if {![llength $nets]} { set nets [list [[[trunk_block] findBTerm clk_core] getNet]] }
+    lappend nets [[[trunk_block] findBTerm clk_core] getNet]
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
