@@ -26,18 +26,28 @@ read_liberty [dict get $corner_libs $corner]
 foreach liberty $macro_libs { read_liberty $liberty }
 read_db [file join $stage_dir 6_final.odb]
 
-set ::clock_tree_built 1
-read_sdc $root_dir/constraints/alioth_anc_func.sdc
-set_propagated_clock [all_clocks]
-
-# The SDC's driving cell on the inputs would be counted into every arc of
-# the model, so the model sees sharp input edges instead; the integrator's
-# own drivers come on top.
-set_input_transition 0.05 [all_inputs]
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [dict get $rc_rules $corner]
-write_spef [file join $out ${top}_$corner.spef]
+set spef [file join $out ${top}_$corner.spef]
+write_spef $spef
+
+# The extraction reaches the timer only through SPEF. Without the read, the
+# timing model of the base revision had no wire delay in its clock tree.
+read_spef $spef
+
+# Port budgets follow the built tree, so the SDC is read after the SPEF. The
+# SDC's driving cell would be counted into every arc of the model and hides
+# set_input_transition, so it is left out here. The model sees sharp input
+# edges instead, and the integrator's own drivers come on top.
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $root_dir/constraints/alioth_anc_func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+set_input_transition 0.05 [all_inputs]
+
 write_timing_model -library_name ${top}_$corner -cell_name $top [file join $out ${top}_$corner.lib]
 puts "handoff: $corner SPEF and timing model in $out"
 
