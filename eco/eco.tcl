@@ -24,6 +24,7 @@ if {![info exists ::env(CORE_PERIOD)] || $::env(CORE_PERIOD) != 12.0} {
 
 set ::clock_tree_built 1
 read_db $base_db
+set_cut_resistance
 set_wire_parasitics
 read_constraints
 set_propagated_clock [all_clocks]

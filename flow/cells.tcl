@@ -24,6 +24,18 @@ set corner_libs [dict create \
     ff_n40C_1v95 $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
     tt_025C_1v80 $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib]
 
+# Resistance of one cut in ohms, from the extraction section of sky130A's
+# Magic technology file, for every extraction. The technology LEF gives none,
+# so cuts counted as shorts, and long clock spans read up to 0.1 ns less slew
+# than sign-off's extraction, which sets the same values.
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+proc set_cut_resistance {} {
+    foreach {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Cells kept out
 # ------------------------------------------------------------------------------

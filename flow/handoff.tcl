@@ -38,6 +38,7 @@ define_corners $corner
 read_liberty [dict get $corner_libs $corner]
 foreach liberty $macro_libs { read_liberty $liberty }
 read_db $database
+set_cut_resistance
 
 set rc_rules [dict create \
     ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \

@@ -96,11 +96,13 @@ proc read_views {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     foreach lef $::macro_lefs { read_lef $lef }
+    set_cut_resistance
     set_wire_parasitics
 }
 
 proc open_stage {name} {
     read_db [file join $::build_dir $name.odb]
+    set_cut_resistance
     set_wire_parasitics
     read_constraints
 }

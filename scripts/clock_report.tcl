@@ -47,6 +47,7 @@ if {[file extension $database] eq ".def"} {
 } else {
     read_db $database
 }
+set_cut_resistance
 set block [ord::get_db_block]
 puts "clock_report: $mode_corner read $database, [llength [$block getInsts]] instances"
 

@@ -33,6 +33,7 @@ if {[file extension $database] eq ".def"} {
 } else {
     read_db $database
 }
+set_cut_resistance
 read_sdc $root_dir/constraints/alioth_anc_func.sdc
 set_propagated_clock [all_clocks]
 
