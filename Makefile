@@ -11,6 +11,7 @@ PYTHON_EXE  ?= python3
 include tools/tools.mk
 include scripts/scripts.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constraints/alioth_anc_shift.sdc
@@ -125,27 +126,6 @@ eco-signoff: $(ECO)/6_final.gds $(ECO)/ir_sources.toml
 	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization FINAL_STAGE=$(ECO)/6_final \
 	    SCRIPTS_BUILD=build/scripts_eco SPEF_DIR=build/signoff/alioth_anc_eco/parasitics CORE_PERIOD=12.0 || status=1; \
 	exit $$status
-
-# ------------------------------------------------------------------------------
-# Hand-off views: GDS, LEF abstract, netlist, SPEF and Liberty per corner, SDC
-# ------------------------------------------------------------------------------
-
-HANDOFF ?= build/handoff
-CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-handoff: $(BUILD)/6_final.gds
-	mkdir -p $(HANDOFF)/base
-	for corner in $(CORNERS); do \
-	    STAGE_DIR=$(BUILD) HANDOFF=$(HANDOFF)/base CORNER=$$corner CORE_PERIOD=12.5 $(PNR) flow/handoff.tcl \
-	        > $(HANDOFF)/base/$$corner.log 2>&1 || exit 1; grep "^handoff:" $(HANDOFF)/base/$$corner.log; done
-	cp $(BUILD)/6_final.gds $(HANDOFF)/base/alioth_anc.gds
-
-handoff-eco: $(ECO)/6_final.gds
-	mkdir -p $(HANDOFF)/eco
-	for corner in $(CORNERS); do \
-	    STAGE_DIR=$(ECO) HANDOFF=$(HANDOFF)/eco CORNER=$$corner $(ECO_PNR) flow/handoff.tcl \
-	        > $(HANDOFF)/eco/$$corner.log 2>&1 || exit 1; grep "^handoff:" $(HANDOFF)/eco/$$corner.log; done
-	cp $(ECO)/6_final.gds $(HANDOFF)/eco/alioth_anc.gds
 
 synth:     $(BUILD)/synth/alioth_anc.v
 floorplan: $(BUILD)/1_floorplan.odb

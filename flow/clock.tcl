@@ -193,7 +193,7 @@ proc clock_spread {port corner} {
 # slow corner's rules, pads the early branches beside their heads, and routes
 # the changed nets incrementally. The parent net of each padded head loses
 # its wires and is routed again.
-proc pad_routed_clock_trees {rules spef rounds} {
+proc pad_routed_clock_trees {rules spef rounds {headroom 0.0}} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         extract_parasitics -ext_model_file $rules
@@ -208,7 +208,7 @@ proc pad_routed_clock_trees {rules spef rounds} {
             lassign [clock_spread $port ss_100C_1v60] count earliest latest
             puts [format "clock: routed %-8s round %d  earliest %.3f  latest %.3f ns  spread %.3f ns at %s" \
                 $port $round $earliest $latest [expr {$latest - $earliest}] $::latest_pin]
-            pad_node port:$port $latest 0.0
+            pad_node port:$port [expr {$latest - $headroom}] 0.0
         }
         set added [expr {$::pad_count - $before}]
         puts "clock: routed round $round added $added delay cells"

@@ -77,16 +77,16 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05
     -design_args {-slew_margin 10 -cap_margin 10}
 trunk_dont_touch 1
 
-# Routing spread the core clock's sinks from 0.20 ns (padded on placement
-# estimates) to 0.97 ns at the slow corner, since some routed clock nets
-# carry up to 2.4 times their estimated capacitance. The router's own clock
-# tree repair undid its rounds there (hold), so the early branches are
-# padded again on extracted wires (clock.tcl), in one round, and limits and
-# hold are repaired once more.
-# The trunk's cells (section 14) are open to this padding alone.
+# The branches are balanced here, on wires extracted with the slow corner's
+# rules: three rounds, each padding every branch that ends over 0.22 ns
+# before the latest sink at its head (clock.tcl), and routing the changed
+# nets again. Padding aims 0.1 ns short of the latest, so that the latest
+# branch, unpadded, stays the insertion delay; the trunk's cells (section
+# 14) are open to this padding alone.
 source $flow_dir/clock.tcl
 trunk_dont_touch 0
-pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3
+split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 0.68
+pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3 0.1
 trunk_dont_touch 1
 
 # The balanced clock networks are held through the last repair, which

@@ -565,9 +565,11 @@ proc trunk_entry_gates_now {} {
 }
 
 # The trunk's cells and nets keep their places and sizes through the repairs;
-# its nets take a rule of twice the width and spacing.
+# its nets take a rule of twice the spacing. Twice the width as well added
+# area capacitance, which the clkbuf_16 drivers feel more than the halved
+# resistance, and crowded the band so that one 1.25 mm span routed 2.28 mm.
 proc fix_core_trunks {} {
-    if {[catch {create_ndr -name CLK_TRUNK -width {met1:met4 *2} -spacing {met1:met4 *2}} message]} {
+    if {[catch {create_ndr -name CLK_TRUNK -spacing {met1:met4 *2}} message]} {
         puts "trunk: rule not created: $message"
     }
     foreach net $::trunk_nets { assign_ndr -ndr CLK_TRUNK -net [$net getName] }
@@ -630,4 +632,48 @@ proc trunk_dont_touch {keep} {
         unset_dont_touch $cells
         unset_dont_touch $nets
     }
+}
+
+# A trunk span (a net from one repeater to the next) whose route is longer
+# than the span, or any trunk net whose far end is over
+# the slew limit on extracted wires, gets a repeater at its middle, and the
+# changed nets are routed again. The repeater stands halfway between the
+# span's ends, which serves a detour less well than a straight route.
+proc split_slow_spans {rules spef limit} {
+    set block [trunk_block]
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+    set slow {}
+    foreach cell [get_cells -quiet clktrunk*] {
+        set pin [get_pins -quiet "[get_name $cell]/A"]
+        if {$pin eq ""} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set net [[[$block findInst [get_name $cell]] findITerm A] getNet]
+        set length [expr {[$net getWire] eq "NULL" || [llength [$net getITerms]] != 2 ? 0.0 : [trunk_um [[$net getWire] getLength]]}]
+        if {$slew > $limit || $length > $::trunk_span} { lappend slow [list [get_name $cell] $slew $length] }
+    }
+    if {![llength $slow]} {
+        puts "trunk: no span over [format %.2f $limit] ns of slew"
+        return 0
+    }
+    global_route -start_incremental
+    foreach item $slow {
+        lassign $item name slew length
+        set load [$block findInst $name]
+        set net [[$load findITerm A] getNet]
+        set driver [trunk_driver $net]
+        lassign [$load getLocation] lx ly
+        lassign [[$driver getInst] getLocation] dx dy
+        set middle [list [trunk_um [expr {($lx + $dx) / 2}]] [trunk_um [expr {($ly + $dy) / 2}]]]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        set repeater [trunk_insert [get_pins "$name/A"] $middle]
+        $repeater setPlacementStatus PLACED
+        puts [format "trunk: span into %s (%.0f um routed, %.3f ns of slew) split at (%.0f, %.0f)" $name $length $slew {*}$middle]
+    }
+    detailed_placement
+    foreach cell [get_cells clktrunk*] { [$block findInst [get_name $cell]] setPlacementStatus FIRM }
+    global_route -end_incremental
+    detailed_route
+    return [llength $slow]
 }
