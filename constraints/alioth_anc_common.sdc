@@ -142,5 +142,10 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # The SRAM address and mask pins ask 0.04 ns, which no cell meets at the slow
 # corner. Sign-off holds them to this design limit instead, since a limit can
 # be set only on the design, ports and clocks. The layout drives them to
-# 0.07 ns through its run-time view of the macros.
+# 0.07 ns through its run-time view of the macros. The limit is half the
+# cells' own 1.5 ns: it is the only one the macros' pins get, and it keeps
+# every edge inside the part of the Liberty tables that the cells' timing
+# and power were characterized densely (0.63 ns and below in their index).
+# It costs the slew repair's buffers on the long nets of the band (6,677 of
+# the 57,561 placed cells in run signoff-6).
 set_max_transition 0.75 [current_design]
