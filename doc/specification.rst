@@ -569,8 +569,12 @@ Every unit of the core domain sits behind a root clock gate,
 ``anc_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_4``, with SCE tied to
 ``test_mode``. Each gate's enable comes from a register that is an ordinary,
 balanced sink of the tree, loaded at the same edge as the first input event
-that the unit must see, and held while the unit has work. Further gates on
-register groups stand in the RTL (section 11.1).
+that the unit must see, and held while the unit has work. Each SRAM port has
+a gate of its own, whose clock also drives the macro's clock pin, and each
+read port a gate for its capture register. Further gates on register groups
+stand in the RTL (section 11.1). The gates that take the free core clock
+stand at the clock entry (section 14), so that only the entry and the free
+branch to the enable registers and synchronizers run at idle.
 
 Idle means video running on both streams, every received packet missing the
 filter table, and no configuration traffic. Then only the rx capture and
@@ -614,8 +618,8 @@ listed in the following table.
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
 =============  =========================  =========  ========================================  =============================================
-SRAM wrappers  ``u_cg_write``             clk_core   write csb, mask, address and data         write request, or write csb low
-SRAM wrappers  ``u_cg_read``              clk_core   read csb, address and sampled flag        read request, read csb low, or sampled flag
+SRAM wrappers  ``u_cg_write``             clk_core   clk0 pin, write csb, mask, address, data  write request, or write csb low
+SRAM wrappers  ``u_cg_read``              clk_core   clk1 pin, read csb, address, sampled      read request, read csb low, or sampled flag
 SRAM wrappers  ``u_cg_capture``           clk_core   capture register                          sampled flag
 rx FIFO        ``g_entry[i].u_cg``        clk_rx     entry i                                   write to entry i
 rx FIFO        ``g_lane[s].u_cg_count``   clk_rx     word count of stream s                    inside a packet
@@ -629,15 +633,30 @@ merge          ``u_cg_length``            clk_tx     measured lengths and stabil
 merge          ``u_cg_event``             clk_tx     line event fields, cut count, LN0 bits    event sent, LN0, cut, clear
 parsers        ``u_cg_header``            root gate  DID, SDID, DC and space                   header word
 parsers        ``u_cg_body``              root gate  word, checksum and event fields           kept packet, until its last word is sent
-filter table   ``u_cg_table``             root gate  table entries                             configuration write
+filter table   ``u_cg_table``             clk_core   table entries                             configuration write pending
 configuration  ``u_cg_capture``           clk_core   counter event registers                   event arriving or held
 =============  =========================  =========  ========================================  =============================================
 
 A wrapper request presented in cycle k loads the port registers at edge
-k + 1. The port gate passes that edge and the next, which returns csb to 1,
-and the capture gate passes edge k + 3 alone, so the read latency of
-section 16.2 is unchanged. The macros' clock pins stay on the free core
-clock.
+k + 1. The port gate passes that edge and the next, at which the macro
+samples csb low and which returns csb to 1, and the capture gate passes edge
+k + 3 alone, so the read latency of section 16.2 is unchanged. The macro's
+clock pin takes the port gate's clock, so the macro sees edge k + 1 with csb
+high, edge k + 2 with csb low, and no edge while the port is idle. The
+filter table's gate takes the free clock beside the unit's root gate rather
+than below it: the root gate is open whenever a write is pending (an
+assertion in the filter checks it), so the table loads on the same edges,
+and its tree of 1,024 registers no longer follows two gates in series.
+
+The SRAM clocks are gated per macro port. A port gate's enable is the
+wrapper's own request or its csb and sampled registers, so the gate passes
+exactly the edges that the macro needs, with no cycle added. A gate for each
+bank column and port would need the OR of four banks' requests carried to
+the entry and a second gate at each bank for its port registers, which adds
+a gate delay (0.33 to 0.37 ns at ss_100C_1v60) to every SRAM branch; a gate
+for each macro would clock both ports whenever either is used. The cost is
+27 gated nets from the entry, 18 port and 9 capture branches, each of one
+repeater beside its gate and two spans of the trunk (section 14).
 
 11.2 Measured idle power
 ------------------------
@@ -691,8 +710,12 @@ taps and macros over the core) at the floorplan, from the first synthesis
 with scan flops. The macros cover 8 x 683.10 x 416.54 + 479.78 x 397.50 =
 2,466,979 um2. The planned 37,000 cells at about 12.2 um2 give 451,400 um2,
 so the core is about (2,466,979 + 451,400) / 0.46 = 6,344,000 um2, or about
-2,910 x 2,180 um. The floorplan script derives the outline from the
-synthesized netlist, so this figure moves with the cell count.
+2,910 x 2,180 um. The outline was derived that way from each netlist up to
+the RTL freeze, and is now fixed at core 2,911.80 x 2,184.16 um and die
+2,932.04 x 2,205.92 um (6,467,836 um2, run signoff-5), which the
+specification's goal on the die area holds. The floorplan keeps this
+outline, and the utilization check reports what it gives the netlist at the
+floorplan and on the final layout.
 
 The entry count of the filter table was set from the first placements, as
 the following table shows. Cells are counted without taps, fill and macros.
@@ -768,25 +791,94 @@ vccd1 and vssd1 pins.
 14 Clock distribution
 =====================
 
-The core clock enters at the south middle. Its root gates stand in a row
-beside the entry, and the tree trunks run north through the band and branch
-into the channels to the macros' clk0 and clk1 pins. Insertion delay is at
-most 3.5 ns and skew at most 0.6 ns per domain, macro clock pins and enable
-registers included, at every corner. The farthest macro clock pin is about
-3.3 mm of route from the entry; the plan assumed 0.2 to 0.4 ns of margin on
-insertion at the slow corner, but the built tree has 12 to 17 cells of
-about 0.3 ns each on that path and its insertion delay is 4.4 to 4.6 ns
-there (run cts-2), so the insertion limit is not met at the slow corner.
-The video clocks enter on their edges, and their trees stay local to the
-FIFO ends and the merge.
+14.1 Core clock trunk
+---------------------
 
-The trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a slew aim of
+The core clock enters at the south middle. Every clock gate that takes the
+free clock, 41 in all, stands beside the clk_core pin: the twelve units'
+root gates, the filter table's gate and the configuration counters' gate in
+one row next to the pin, and the 27 SRAM port and capture gates in two rows
+above it, each row ordered by the x of the gates' taps. The units' gates and
+the free branch take the pin's net directly, since their own trees are the
+deepest; the SRAM gates sit behind two ``clkbuf_16`` root buffers. From each
+gate a chain of ``clkbuf_16`` repeaters runs along the band and the channels
+between the macros to a tap beside the branch's loads, and the tree builder
+builds only below the taps. ``flow/trunk.tcl`` finds the gates, the macros'
+clock pins, the channels and each branch's path by query, places the
+repeaters and taps from the floorplan, and leaves them fixed, and
+``dont_touch``, for the trees, the repairs, routing and the ECO rounds. The
+insertion delay is at most 3.5 ns and the skew at most 0.6 ns per domain,
+macro clock pins and enable registers included, at every corner.
+
+The branches have the following stages.
+
+==================  ============  =================================================================
+Branch              Length        Stages after the gate
+==================  ============  =================================================================
+SRAM write port     1.4-3.3 mm    repeater beside the gate, two spans, leaf buffers along the edge
+SRAM read, capture  1.1-2.6 mm    repeater beside the gate, two spans, leaf buffers along the edge
+unit                0.8-1.6 mm    repeater beside the gate, one span to a tap, the builder's tree
+free                1.2 mm        repeater at the pin, one span to a tap, the builder's tree
+configuration       under 0.3 mm  the builder's tree
+==================  ============  =================================================================
+
+Each class of SRAM branch has the same stage count, that of its longest
+member. The span is set by the transition limit. A ``clkbuf_16`` at
+ss_100C_1v60 drives a 1.7 mm span of met3 and met4 (about 0.34 pF) with
+0.55 to 0.7 ns of transition at the far end, against the limit of 0.75 ns,
+so a branch of up to 3.4 mm takes two spans. A third span costs a stage,
+about 0.3 ns more on the far write branches in a trial layout. The trunk's
+nets take a rule of twice the spacing; twice the width as well crowded the
+band, and one 1.25 mm span routed over 2.28 mm. After routing, a span that
+routed longer than 1.7 mm or reaches 0.68 ns of transition gets a repeater
+at its middle (one in the final layout). The SRAM branches end in leaf
+buffers, one for each group of at most 16 loads within 300 um along the
+macro edge, driven by the last span. The loads of a unit or the free branch
+are spread over its region, so the tree builder builds below their taps,
+and its own root buffer beside a tap is taken out.
+
+The following table gives the delay of each stage on the two slowest
+branches at ss_100C_1v60, with sign-off's parasitics of the final layout.
+
+==========================================  =====================  ====================
+Stage                                       Bank 3 write (3.3 mm)  Writer unit (1.1 mm)
+==========================================  =====================  ====================
+pin's driver (the port model's ``buf_4``)   0.38                   0.38
+root buffer                                 0.52
+entry gate ``sdlclkp_4``                    0.36                   0.48
+repeater beside the gate and first span     0.64                   0.57
+second span                                 0.85
+tap                                                                0.65
+tree builder's level                                               0.71
+leaf                                        0.44                   0.54
+total                                       3.18                   3.31
+==========================================  =====================  ====================
+
+A ``clkbuf_16`` stage into a span of 0.3 pF takes 0.55 to 0.85 ns at the
+slow corner, not the 0.3 ns that the first plan assumed, so the trunk alone
+does not leave the 0.7 ns of margin that the plan had. The tree that the
+tree builder made on its own had 12 to 17 cells on the path to the far SRAM
+wrappers and an insertion delay of 4.47 to 4.87 ns at ss (run signoff-5).
+
+14.2 Balancing
+--------------
+
+The branches are balanced on wires extracted with the slow corner's rules
+after routing, not on placement estimates, which gave the trunks' long
+spans up to 0.8 ns more than extraction and the trees less. Three rounds
+each pad every branch that ends more than 0.22 ns before the latest sink
+with delay cells at its head (``flow/clock.tcl``), aiming 0.1 ns short of
+the latest, and route the changed nets again; the latest branch itself is
+not padded. The clock networks are then held through the last repair. The
+trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a transition aim of
 0.2 ns at the slow corner, which keeps register clock pins under 150 ps at
-the typical corner. The tree builder balances the branches behind the
-clock gates only to about 0.25 ns, so every branch whose latest sink ends
-more than 0.12 ns before the clock's latest sink is padded with delay cells
-at its head, from the root down (``flow/clock.tcl``). Padding only adds
-delay, so it leaves the insertion delay of the latest branch unchanged.
+the typical corner.
+
+The video clocks enter on their edges, and their trees stay local to the
+FIFO ends and the merge. They are balanced in the same rounds.
+
+14.3 Buffer trees
+-----------------
 
 The resets and the scan and test enables are distributed as buffer trees
 built by bisection of their loads (``flow/fanout.tcl``): 16 loads a leaf
@@ -820,8 +912,9 @@ is set during reset, so that every gated register also takes its reset on a
 clock edge. The units at the clock crossings (rx FIFO, tx FIFOs) take the
 raw reset of the neighbouring domain as ports (``rst_core_port_n``,
 ``rst_rx_port_n``, ``rst_tx_port_n``) and synchronize it themselves. The
-SRAM wrappers take the free core clock, which also drives the macros' clock
-pins, and gate their own port and capture registers (section 11.1).
+SRAM wrappers take the free core clock and gate their own port and capture
+registers; each port gate's clock also drives the macro's clock pin of that
+port (section 11.1).
 
 16.2 Signals
 ------------
@@ -889,10 +982,12 @@ A round reads the base revision's final database with the core period at
 12.0 ns, takes the fill and decap cells out, locks every other base cell
 where it stands, repairs setup (0.1 ns margin), hold and limits on wires
 extracted with the slow corner's rules, routes the changed nets again, and
-lays the fill back. The round fails if it adds and resizes more than 1,500
-instances in all, moves a base cell by more than 15 um, or removes one.
-Macros, pins, the power grid and the clock-gate cells do not move, since
-they are locked or fixed.
+lays the fill back. The round fails, and saves no database, if it adds and
+resizes more than 1,500 instances in all, moves a base cell by more than
+15 um, removes one, or moves, turns or resizes a macro, a block pin, a clock
+gate or a cell of the clock trunk (section 14). Each of these guards was
+seen to fail on a bad input injected into a round (``make eco-guards``;
+Alioth-ANC ECO round, section 2).
 
 The ECO revision is signed off by ``signoff/alioth_anc_eco.toml``
 (``make eco-signoff``), which includes the same limits, runs the func mode
