@@ -60,9 +60,13 @@ clock-report:
 POWER_DB   ?= $(FINAL_STAGE).odb
 BENCH_ROOT ?= .
 
+# The revision's own typical SPEF: the ECO revision's run passes SPEF_DIR.
+SPEF_DIR   ?= build/signoff/alioth_anc/parasitics
+POWER_SPEF ?= $(SPEF_DIR)/tt_025C_1v80.spef
+
 idle-power:
 	POWER_TOOL="$(SCRIPT_PNR)" POWER_BUILD=$(SCRIPTS_BUILD)/idle_power POWER_JOBS=$(SCRIPT_THREADS) BENCH_ROOT=$(BENCH_ROOT) \
-	    CORE_PERIOD=$(CORE_PERIOD) \
+	    CORE_PERIOD=$(CORE_PERIOD) POWER_SPEF=$(POWER_SPEF) \
 	    python3 scripts/idle_power.py $(FINAL_NETLIST) $(POWER_DB)
 
 .DEFAULT_GOAL := $(scripts_default_goal)
