@@ -20,7 +20,7 @@ CLASSES = [
     ("reset, scan and test enable trees", r"fanout\d"),
     ("hold repair", r"hold\d"),
     ("setup repair", r"rebuffer\d|split\d|remap\d|clone\d"),
-    ("slew, load and wire repair", r"load_slew\d|wire\d|max_cap\d|max_length\d|antbuf\d"),
+    ("slew, load and wire repair", r"load_slew\d|wire\d|max_cap\d|max_length\d|antbuf\d|antload\d"),
     ("port buffers", r"input\d|output\d"),
     ("synthesized", r"u_|_\d+_$|\\?_\d+_"),
 ]
