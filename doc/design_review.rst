@@ -101,3 +101,58 @@ layout of commit 5ba47fe (``runs/``), and S5 stays open:
   takes 3.14 mW, the clk_tx and clk_rx trees 0.82 and 0.63 mW and the
   video-rate registers of the merge and the rx FIFO 0.67 and 0.56 mW
   (signoff-3), so the video path alone is about 12% of full load.
+
+4 Review of the clock distribution change
+=========================================
+
+The change of section 11 and 14 of the specification (SRAM port and
+capture gates at the clock entry driving the macros' clock pins, the filter
+table's gate beside its root gate, and the designed trunk) was reviewed
+before its layout was signed off, by a reader who had only the requirements
+and the changed sections of the specification. The reader worked the cases
+that the closure issue named and reported thirteen findings, listed in the
+following table with the run or check that covers each. Runs signoff-7 and
+eco-2 are the sign-off runs of the base and ECO revisions on the layout of
+this change (``runs/``).
+
+=====  ========  ==================================================  ==================================================  ==========================  ========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ========
+C1     medium    An SRAM port gate's enable crosses up to 3.3 mm     The latch's setup and hold are timed as clock       sign-off slack, both        closed
+                 from late registers to an early gate; setup at      gating checks at every corner; no exception         revisions, all corners
+                 12.0 ns and hold not shown.                         applies to any enable. The clock report counts no
+                                                                     gate pin as a sink.
+C2     minor     Section 11.1 left out the read port's third edge.   Text corrected: each port sees k + 1 and k + 2,     specification 11.1          closed
+                                                                     the read port also k + 3.
+C3     medium    The macro drives dout after its falling edge; the   The capture paths are timed by sign-off with the    sign-off slack              closed
+                 half-cycle path and the pulse width at the macro    SRAM arcs derated 10% late; the macros' views are
+                 pins were not shown.                                typical only, so the figures are estimates.
+C4     medium    A read one cycle after a write to the same          Write and read sample a full cycle apart; the two   clock report, sign-off      closed
+                 address now has its two ports on separate           branches end within the 0.6 ns skew limit, far      slack
+                 branches.                                           inside the cycle.
+C5     medium    The write port's clock stops low after the edge     Not changed: an extra edge per write burst would    none                        open
+                 that samples a write, with csb held low inside the  need a register more in each wrapper. The model
+                 macro.                                              does nothing on a stopped clock; silicon behaviour
+                                                                     is not characterized.
+C6     serious   Port registers that reset synchronously would stay  csb, mask and the sampled flag reset                four-state reset check,     closed
+                 unknown behind a closed gate, and a csb low at      asynchronously; the gates stay closed through       bench ``reset_*``
+                 power-up could write the macro.                     reset, so the macros see no edge.
+C7     medium    In shift every gate is open; the macros take        Macro contents are undefined after scan. The        scan flush run              open
+                 random writes, and the same-address assertion can   assertions are in the RTL only, and the scan flush
+                 fire in a scan simulation.                          runs on the netlist; no test-mode hold on csb.
+C8     medium    A macro pin and its port registers sit on           Setup and hold at the macro pins are timed at       sign-off slack              closed
+                 different leaves of one branch.                     every corner; the macro hold figures are
+                                                                     typical-only estimates.
+C9     medium    Branches balanced at ss only may spread at ff,      Skew and hold read at every corner on the routed    clock report, sign-off      closed
+                 where delay cells and long wires scale apart.       layout.                                             slack
+C10    serious   Idle power is over 15% with the change too.         Budget by unit and tree on the routed layout; the   idle power check            open
+                                                                     video path alone takes about 12%.
+C11    medium    The insertion margin is under 0.2 ns and a span     Per-branch latency from the final sign-off run;     clock report                closed
+                 split after routing costs a stage.                  insertion is measured at the register pins from
+                                                                     the pin model's driver.
+C12    medium    At 12.0 ns the enable and half-cycle paths lose     The ECO round on the routed base database, signed   run eco-2                   closed
+                 margin with the clock fixed.                        off at 12.0 ns.
+C13    medium    The first spans load the supply at the entry.       Static IR drop judged on the whole grid with        sign-off ir                 closed
+                                                                     3 mW in each macro.
+=====  ========  ==================================================  ==================================================  ==========================  ========
+

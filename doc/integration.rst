@@ -30,16 +30,27 @@ integration reads into ``build/handoff/base`` and ``build/handoff/eco``:
 - ``alioth_anc_CORNER.spef`` and ``alioth_anc_CORNER.lib`` for
   ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session
   that loads that corner alone, so that the fast view holds no slow delay;
+  the timing models hold the func mode only;
 - the constraints ``alioth_anc_func.sdc``, ``alioth_anc_shift.sdc`` and
   ``alioth_anc_common.sdc``, which they source. The common file sources the
   sign-off command's SDC helper (``at_mean_arrival``) for its port budgets,
   so a chip-level tool without that helper needs the budgets of section 4
-  set against its own clock arrivals.
+  set against its own clock arrivals;
+- ``timing_MODE_CORNER.rpt``, setup and hold at each corner in each mode,
+  with the worst paths and the limit violators;
+- ``ir_VPWR.rpt`` and ``ir_VGND.rpt``, the static IR drop of each rail with
+  the workload's activity, and sign-off's own IR summary where sign-off ran
+  on that layout;
+- ``power.rpt``, standard-cell and SRAM power of the workload and idle runs
+  at tt_025C_1v80, with the runs' windows and the budget by clock tree and
+  unit;
+- ``check_views.rpt``, the check of the LEF and Liberty views against the
+  final DEF (``scripts/check_views.py``).
 
-The timing models are written with sharp edges (0.05 ns) at the inputs in
-place of the SDC's ``buf_4`` driver, so that the chip's own drivers count
-once. The SRAM macros have typical views only, so every path through them,
-and their power, are estimates.
+The timing models are written from the SDC without its ``buf_4`` driving
+cell, so that the chip's own drivers count once, and with the extracted
+wires read back through SPEF. The SRAM macros have typical views only, so
+every path through them, and their power, are estimates.
 
 2 Outline, pins and supplies
 ============================

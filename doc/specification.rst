@@ -641,8 +641,11 @@ A wrapper request presented in cycle k loads the port registers at edge
 k + 1. The port gate passes that edge and the next, at which the macro
 samples csb low and which returns csb to 1, and the capture gate passes edge
 k + 3 alone, so the read latency of section 16.2 is unchanged. The macro's
-clock pin takes the port gate's clock, so the macro sees edge k + 1 with csb
-high, edge k + 2 with csb low, and no edge while the port is idle. The
+clock pin takes the port gate's clock, so each port of the macro sees edge
+k + 1 with csb high and edge k + 2 with csb low, the read port also edge
+k + 3 with csb high, and neither sees an edge while its port is idle. The
+write port's clock thus stops low after the edge at which the macro samples
+a write; the macro's typical-only model does nothing on a stopped clock. The
 filter table's gate takes the free clock beside the unit's root gate rather
 than below it: the root gate is open whenever a write is pending (an
 assertion in the filter checks it), so the table loads on the same edges,
@@ -661,43 +664,59 @@ repeater beside its gate and two spans of the trunk (section 14).
 11.2 Measured idle power
 ------------------------
 
-The idle power check was run on the netlist and database of the clock tree
-stage at commit 8c8713f, with placement parasitics at tt_025C_1v80 and the
-``idle`` and ``workload`` testbench runs over their printed windows. No
-routed layout was measured, so the figures are estimates. They are listed
-in the following table.
+The idle power check runs the ``workload`` and ``idle`` testbench runs on
+the routed netlist over their printed windows and reads per-instance power
+at tt_025C_1v80 with sign-off's parasitics of the layout. The following
+budget is that of the signed-off layout (run signoff-7). The clock networks
+are found by walking each clock from its port; each unit's own cells are
+split into registers and the rest. SRAM power is left out, as the limit
+asks, and is an estimate on the macros' typical views.
 
-====================================  ==========  ===============
-Share                                 Idle (mW)   Full load (mW)
-====================================  ==========  ===============
-free clk_core tree                    3.02
-clk_tx and clk_rx trees               1.21
-units, gated trees and port buffers   2.79
-all standard cells                    7.02        23.16
-====================================  ==========  ===============
+=============================================  ==========  ===============  ==========
+Share                                          Idle (mW)   Full load (mW)   of full load
+=============================================  ==========  ===============  ==========
+clk_core free part: roots, free branch, pads   0.80        0.80             3.4%
+clk_core SRAM branches (27 gates)              0.06        0.27             1.2%
+clk_core unit branches (14 gates)              0.56        6.38             27.5%
+clk_rx and clk_tx trees                        1.35        1.48             6.4%
+merge registers and logic                      0.65        0.75             3.2%
+rx FIFO registers and logic                    0.53        0.58             2.5%
+tx FIFOs                                       0.22        4.29             18.5%
+writer, builder, packers                       0.22        5.68             24.5%
+parsers, configuration, line control, others   0.21        0.79             3.4%
+top-level repair and port buffers              0.51        2.16             9.3%
+all standard cells                             5.11        23.17            100%
+=============================================  ==========  ===============  ==========
 
-The idle share is 30.3% against the limit of 15%. Most of the idle figure
-is the free branch of the core clock tree, which reaches the clock pins of
-every SRAM macro and the wrapper gates beside them, and the video-rate
-registers that must run at idle (the merge's look-ahead window and line
-counters, the receive capture and the FIFO pointer synchronizers). Before
-the register group gates the same stage gave 13.95 mW idle against
-29.64 mW, or 47.0%.
+Idle is 22.1% of full load against the limit of 15% (3.48 mW at this full
+load), so the limit is not met. The video path that must run at idle, the
+clk_rx and clk_tx trees with the merge, the rx FIFO and the tx FIFOs' read
+side, takes 2.75 mW, or 11.9% of full load, on its own. The core clock's
+free part adds 0.80 mW: the branch to the twelve enable registers and the
+synchronizers, the roots, and the delay cells that balance early branches
+ahead of their gates. The gated unit branches still take 0.56 mW at idle,
+since the parsers and the rx FIFO's read side run on every received packet
+and the packers and line control on every line. The 27 closed SRAM gates
+take 0.06 mW.
 
-A trial that put each macro's clock pins on its wrapper's port gates, with
-those gates at the clock entry beside the root gates, gave 5.30 mW idle
-against 22.27 mW (23.8%) at the same stage, with all testbench runs passing.
-It changes the clock distribution of sections 8 and 14 and is not part of
-this design yet.
+The figure came down in four steps, each measured with the same runs:
 
-On the signed-off routed layout (run signoff-5, sign-off's parasitics at
-tt_025C_1v80) the check reads 8.28 mW idle against 26.05 mW at full load,
-or 31.8%. By instance power with the idle run's activity on the layout of
-run signoff-3, the free core clock tree takes 3.14 mW at idle, the clk_tx
-and clk_rx trees 0.82 and 0.63 mW, and the video-rate registers of the
-merge, the rx FIFO and the tx FIFOs 0.67, 0.56 and 0.23 mW. The video path
-alone is thus about 12% of full load, and the 15% limit would leave the
-whole core clock about 0.7 mW at idle; the limit is not met.
+===============================================================  ===========  =====================
+Step                                                             Idle share   Measured on
+===============================================================  ===========  =====================
+root gates, packet-only receive crossing                         47.0%        clock tree stage
+register group gates (section 11.1)                              30.3%        clock tree stage
+as above, routed and signed off                                  31.8%        run signoff-5
+SRAM port gates at the entry driving the macros' clock pins,     22.1%        run signoff-7
+designed trunk (section 14)
+===============================================================  ===========  =====================
+
+What is left to reach 15% lies in the video path and the free core branch:
+the video-rate logic of each edge placed compactly beside its pins so that
+the clk_tx and clk_rx trees stay local, group gates on video-rate registers
+that do not load every cycle, a shorter pass-through pipeline in the merge,
+and the enable registers and synchronizers gathered beside the entry so
+that the free branch stays there. None of these is in the design.
 
 12 Floorplan
 ============
@@ -727,19 +746,38 @@ Entries      Synthesis (cells)   Placed (cells)  Run
 32           34,885              43,719          place-1 (``runs/``)
 ===========  ==================  ==============  ===============================
 
-The smallest accepted count, 32, comes nearest the planned 37,000 cells, and
-the design is still 18% over it. The planned size is therefore corrected to
-44,000 cells as placed. The difference has two causes. The units came out
-larger than the first estimate (filter table about 160 cells an entry
-against 90, queue writer 7,000 against 2,500, packers 8,000 against 4,500,
-transmit FIFOs 2,800 against 1,200), and placement adds about 8,600 slew
-buffers on the long nets of a 2.9 mm core, of which about 4,000 come from
-the design-wide 0.75 ns transition limit. The outline at 46% utilization
-with scan flops is 2,911.80 x 2,184.16 um (run signoff-5; 2,911.34 um wide
-before ``and2_0`` was kept out of synthesis), which the figures above
-already include. The signed-off layout holds 57,561 placed cells (run
-signoff-5), the clock trees, the buffer trees of section 14, the repairs
-on extracted wires and the hold cells included.
+The smallest accepted count, 32, comes nearest the planned 37,000 cells.
+The planned count compares with the synthesized netlist, which has 34,908
+cells with scan flops (run signoff-7), 6% under the plan, although the
+units came out larger than the first estimate (filter table about 160
+cells an entry against 90, queue writer 7,000 against 2,500, packers 8,000
+against 4,500, transmit FIFOs 2,800 against 1,200).
+
+The signed-off layout holds 56,137 placed cells, taps, fill and macros
+aside (run signoff-7; 57,561 in run signoff-5). The layout stages added
+them as the following table shows (``scripts/cell_classes.py``).
+
+=================================  ==============  ==============
+Class                              signoff-5       signoff-7
+=================================  ==============  ==============
+synthesized, as repaired           32,708          33,052
+setup repair                       14,719          13,669
+slew, load and wire repair         6,677           6,384
+hold repair                        1,286           1,156
+reset, scan and test enable trees  1,015           837
+clock trees and trunk              837             663
+clock balancing                    98              118
+antenna diodes                     154             184
+port buffers                       67              74
+placed cells                       57,561          56,137
+=================================  ==============  ==============
+
+The slew repair answers the design-wide 0.75 ns transition limit on the
+long nets of a 2.9 mm core; the constraints give the limit's reason. The
+setup repair buffers the band's long nets for the 12.0 ns revision's
+margin. The trunk and its trees hold 174 cells fewer than the tree of run
+signoff-5. The fixed outline gives the netlist 46.01% utilization at the
+floorplan and 48.49% on the final layout (run signoff-7).
 
 12.2 Macros
 -----------
