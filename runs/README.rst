@@ -8,7 +8,8 @@ Runs
 
 Every layout and sign-off run that decided something is listed in the
 following table, which repeats ``runs.csv``. Slack is setup and hold at
-ss_100C_1v60 for 12.5 ns unless the record says otherwise (eco-1: 12.0 ns), overflow is the
+ss_100C_1v60 for 12.5 ns unless the record says otherwise (eco-1 and eco-2:
+12.0 ns), overflow is the
 global router's count, and DRC counts router violations, or KLayout
 markers for a sign-off run. Each run's record in ``records/`` gives the
 failing paths or report lines, the diagnosis and the figures before and
@@ -38,8 +39,13 @@ signoff-4  1f535e4  signoff       0.6716              0.1363               0    
 signoff-5  5ba47fe  signoff       1.5236              0.0634     219       0      568070      57561
 eco-1      270a3c6  signoff       1.0236              0.0634               0      568070      57561
 signoff-6  789f213  signoff       1.5236              0.0634     219       0      568070      57561
+clock-1    2a6f4c2  route         0.6817              0.1170               0
+signoff-7  2a6f4c2  signoff       0.6817              0.1170               0      564988      56137
+eco-2      2a6f4c2  signoff       0.3158              0.1170               0      565084      56162
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
-The bench and verification runs are recorded in ``tb/README.rst``. The
+The ECO round's guard test (eco-guards-1, commit fc0621d) is recorded in
+the ECO round's README. The bench and verification runs are recorded in
+``tb/README.rst``. The
 sign-off figures that the record check compares stand in ``signoff.csv``,
 written by ``signoff run --record``.

@@ -20,3 +20,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-25-signoff-5,5ba47fe,signoff,1.5236,,0.0634,219,0,568070,57561,make signoff --record; SIGNOFF PASS (30 passed); own checks: clock report insertion 4.865 ns at ss (skew 0.397 ns); idle 31.8%; scan flush reset utilization pass
 2026-12-25-eco-1,270a3c6,signoff,1.0236,,0.0634,,0,568070,57561,ECO revision at 12.0 ns: make eco (0 changes kept) and make eco-signoff --record; SIGNOFF PASS alioth_anc_eco (31 passed; frozen 0 changes); idle 31.6% at 12.0 ns
 2026-12-25-signoff-6,789f213,signoff,1.5236,,0.0634,219,0,568070,57561,make signoff from a clean checkout; SIGNOFF PASS; every figure equal to signoff-5
+2026-12-26-clock-1,2a6f4c2,route,0.6817,,0.1170,,0,,,nine trunk layouts; trial 9: core clock 2.859-3.314 ns at ss on sign-off parasitics; sign-off slack electrical clocks pass
+2026-12-26-eco-guards-1,fc0621d,eco,,,,,,,,ECO guards each seen to fail on an injected fault (budget move remove macro macro_turn pin gate trunk trunk_resize) and a clean round passing
+2026-12-26-signoff-7,2a6f4c2,signoff,0.6817,,0.1170,,0,564988,56137,make signoff in the working checkout; 30 passed; record fails against signoff-5's figures (no --record); clock report insertion 3.314 ns at ss (skew 0.455); idle 22.1%
+2026-12-26-eco-2,2a6f4c2,signoff,0.3158,,0.1170,,0,565084,56162,ECO round on signoff-7's base: 25 added 0 resized 0 moved; eco sign-off 31 passed; record fails against eco-1's figures; frozen 0 changes; idle 21.7% at 12.0 ns

@@ -29,20 +29,20 @@ Figures are the core clock's earliest and latest sinks at ss on extracted
 wires. Trials 1 to 6 were read with the clock report's own extraction,
 trials 7 to 9 with sign-off's parasitics.
 
-====  ============================================================  ===============  ================================
-Trial Change                                                        core clock (ns)  result
-====  ============================================================  ===============  ================================
-1     trunk, all gates behind roots, 1.15 mm spans, padding on       3.28 - 3.70      writer branch latest unpadded
-      estimates to 0.8 ns of the latest and routed in 3 rounds                        (3.48); padding overshoots
-2     units' gates in a row 250 um north of the pin                  3.34 - 4.10      port and root slower; reverted
-3     units' gates and free branch on the pin's net                  3.19 - 3.63      units 0.3 ns earlier
-4     no padding on placement estimates                              3.14 - 3.54      estimates misrank trunks
-5     1.5 mm spans (three on the far write branches)                 3.80 latest      a stage more; reverted to 1.7 mm
-6     free branch with two levels of leaf buffers                    3.60 - 4.12      tap slew 1.15 ns; reverted
-7     free branch's tree by the tree builder                         3.09 - 3.50      2 trunk pins over 0.75 ns slew
-8     cut resistances in every extraction, long spans split          3.03 - 3.45      1 trunk pin at 0.94 ns slew
-9     trunk rule of twice the spacing only                           2.86 - 3.31      timing, clocks, electrical pass
-====  ============================================================  ===============  ================================
+=====  ==========================================================  ===============  ================================
+Trial  Change                                                      core clock (ns)  result
+=====  ==========================================================  ===============  ================================
+1      trunk, all gates behind roots, 1.15 mm spans, padding on    3.28 - 3.70      writer branch latest unpadded
+       estimates to 0.8 ns of the latest and routed in 3 rounds                     (3.48); padding overshoots
+2      units' gates in a row 250 um north of the pin               3.34 - 4.10      port and root slower; reverted
+3      units' gates and free branch on the pin's net               3.19 - 3.63      units 0.3 ns earlier
+4      no padding on placement estimates                           3.14 - 3.54      estimates misrank trunks
+5      1.5 mm spans (three on the far write branches)              3.80 latest      a stage more; reverted to 1.7 mm
+6      free branch with two levels of leaf buffers                 3.60 - 4.12      tap slew 1.15 ns; reverted
+7      free branch's tree by the tree builder                      3.09 - 3.50      2 trunk pins over 0.75 ns slew
+8      cut resistances in every extraction, long spans split       3.03 - 3.45      1 trunk pin at 0.94 ns slew
+9      trunk rule of twice the spacing only                        2.86 - 3.31      timing, clocks, electrical pass
+=====  ==========================================================  ===============  ================================
 
 Three findings decided the design:
 
