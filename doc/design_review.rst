@@ -88,14 +88,16 @@ layout of commit 5ba47fe (``runs/``), and S5 stays open:
   included (signoff-1: 1.20 ns; signoff-2: 2.26 ns). The skew came down
   once the unit guides were removed before the tree and the early branches
   were padded on placement estimates and again on extracted wires. The
-  same report reads an insertion delay of 4.865 ns at ss_100C_1v60 against
-  the specification's 3.5 ns, which is not part of R10's fix and stays in
-  ``signoff/pending``.
+  same report read an insertion delay of 4.865 ns at ss_100C_1v60 against
+  the specification's 3.5 ns; with the designed trunk of section 14 it
+  reads 3.314 ns and a skew of 0.455 ns at ss, 0.277 ns at tt and 0.180 ns
+  at ff (run signoff-7).
 - R13: the electrical check passes, with the listed SRAM address and mask
   pins held to the SDC's limit and no other pin over 0.75 ns (signoff-1:
   325 pins over).
-- S5: the idle power check reads 31.8% of full-load standard-cell power on
-  the routed layout of signoff-5 (32.3% in signoff-2) against 15%. The
+- S5: the idle power check reads 22.1% of full-load standard-cell power on
+  the routed layout of signoff-7, after the SRAM port gates moved to the
+  clock entry (31.8% in signoff-5, 32.3% in signoff-2), against 15%. The
   register group gates of section 11.1 of the specification took it from
   47.0% to 30.3% at the clock tree stage. At idle the free core clock tree
   takes 3.14 mW, the clk_tx and clk_rx trees 0.82 and 0.63 mW and the

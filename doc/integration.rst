@@ -56,7 +56,7 @@ every path through them, and their power, are estimates.
 ============================
 
 The die is 2,932.04 x 2,205.92 um with the core at 10.12, 10.88 um,
-2,911.80 x 2,184.16 um (run signoff-5). The pins stand on the edges as
+2,911.80 x 2,184.16 um, fixed since run signoff-5. The pins stand on the edges as
 follows, on met3 on the west and east edges and met2 on the north and
 south edges:
 
@@ -72,29 +72,35 @@ north      ``scan_*``, ``test_mode``                                       over 
 The supplies are VPWR and VGND. The block's supply pins are its met5
 straps, which the chip grid feeds at their west and east ends; the static
 IR drop was judged with those ends as the sources and 3 mW in each SRAM
-macro (``signoff/alioth_anc.sources.toml``). The SRAM macros connect
-through their vccd1 and vssd1 pins inside the block.
+macro (``signoff/alioth_anc.sources.toml``): 1.09 mV on VGND and 1.06 mV
+on VPWR, 0.06% of 1.8 V, against the specification's 3% (run signoff-7).
+The SRAM macros connect through their vccd1 and vssd1 pins inside the
+block.
 
 3 Clocks
 ========
 
 The three clocks are mutually asynchronous. Their latency from the port to
 the register clock pins, macro clock pins included, was read on the
-signed-off base layout with sign-off's parasitics (run signoff-5, clock
-report):
+signed-off base layout with sign-off's parasitics (run signoff-7, clock
+report). The ECO revision has the same trees.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    4.469 to 4.865      2.454 to 2.709      1.610 to 1.785
-clk_rx      2.533 to 2.656      1.422 to 1.481      0.934 to 0.977
-clk_tx      2.283 to 2.369      1.251 to 1.334      0.825 to 0.892
+clk_core    2.859 to 3.314      1.542 to 1.819      1.000 to 1.179
+clk_rx      2.631 to 3.002      1.466 to 1.667      0.969 to 1.108
+clk_tx      2.620 to 2.915      1.447 to 1.679      0.955 to 1.121
 ==========  ==================  ==================  ==================
 
-The core clock's insertion delay at the slow corner is over the
-specification's 3.5 ns (see ``signoff/pending``). A chip that balances its
-own tree against the block should take these figures, or the timing
-models, which carry the clock tree delays.
+The figures count from the port, with the ``buf_4`` of the port model
+driving it. A chip that balances its own tree against the block should take
+these figures, or the timing models, which carry the clock tree delays.
+
+The clk_core pin drives 17 cells directly (the units' clock gates, their
+delay cells, the free branch's first repeater and two root buffers at the
+south middle), 0.105 to 0.111 pF with its wire at tt_025C_1v80, so the
+chip's clock driver sees more load there than at the video clock pins.
 
 4 Port timing
 =============
@@ -111,8 +117,12 @@ synchronizer in their own domain (specification, section 2).
 5 Known limits
 ==============
 
-- Idle power is 31.8% of full-load standard-cell power on the base layout,
-  against the specification's 15% (``signoff/pending``).
-- The core clock's insertion delay is 4.865 ns at ss_100C_1v60 against
-  3.5 ns.
+- Idle power is 22.1% of full-load standard-cell power on the base layout
+  (21.7% in the ECO revision), against the specification's 15%
+  (``signoff/pending``).
 - SRAM timing and power come from typical-only views.
+- The timing models hold the func mode only; scan shift is not modelled.
+- A macro's write port clock stops low after the edge that samples a
+  write; the macro model does nothing on a stopped clock, and the silicon
+  behaviour is not characterized (design review, case C5).
+- Macro contents are undefined after a scan shift (design review, C7).
