@@ -8,7 +8,7 @@ Runs
 
 Every layout and sign-off run that decided something is listed in the
 following table, which repeats ``runs.csv``. Slack is setup and hold at
-ss_100C_1v60 for 12.5 ns unless the record says otherwise (eco-1 and eco-2:
+ss_100C_1v60 for 12.5 ns unless the record says otherwise (the eco runs:
 12.0 ns), overflow is the
 global router's count, and DRC counts router violations, or KLayout
 markers for a sign-off run. Each run's record in ``records/`` gives the
@@ -42,6 +42,8 @@ signoff-6  789f213  signoff       1.5236              0.0634     219       0    
 clock-1    2a6f4c2  route         0.6817              0.1170               0
 signoff-7  2a6f4c2  signoff       0.6817              0.1170               0      564988      56137
 eco-2      2a6f4c2  signoff       0.3158              0.1170               0      565084      56162
+signoff-8  e67beb2  signoff       0.6817              0.1170               0      564988      56137
+eco-3      e67beb2  signoff       0.3158              0.1170               0      565084      56162
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 The ECO round's guard test (eco-guards-1, commit fc0621d) is recorded in

@@ -24,3 +24,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-eco-guards-1,fc0621d,eco,,,,,,,,ECO guards each seen to fail on an injected fault (budget move remove macro macro_turn pin gate trunk trunk_resize) and a clean round passing
 2026-12-26-signoff-7,2a6f4c2,signoff,0.6817,,0.1170,,0,564988,56137,make signoff in the working checkout; 30 passed; record fails against signoff-5's figures (no --record); clock report insertion 3.314 ns at ss (skew 0.455); idle 22.1%
 2026-12-26-eco-2,2a6f4c2,signoff,0.3158,,0.1170,,0,565084,56162,ECO round on signoff-7's base: 25 added 0 resized 0 moved; eco sign-off 31 passed; record fails against eco-1's figures; frozen 0 changes; idle 21.7% at 12.0 ns
+2026-12-26-signoff-8,e67beb2,signoff,0.6817,,0.1170,,0,564988,56137,make signoff --record from a clean checkout of release 1.0; SIGNOFF PASS (29 passed); final DEF identical to signoff-7; own checks pass but idle 22.1%
+2026-12-26-eco-3,e67beb2,signoff,0.3158,,0.1170,,0,565084,56162,make eco-signoff --record from the same clean checkout; round 25 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); idle 21.7% at 12.0 ns
