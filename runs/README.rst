@@ -44,6 +44,7 @@ signoff-7  2a6f4c2  signoff       0.6817              0.1170               0    
 eco-2      2a6f4c2  signoff       0.3158              0.1170               0      565084      56162
 signoff-8  e67beb2  signoff       0.6817              0.1170               0      564988      56137
 eco-3      e67beb2  signoff       0.3158              0.1170               0      565084      56162
+release-1  e67beb2  signoff       0.6817              0.1170               0      564988      56137
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 The ECO round's guard test (eco-guards-1, commit fc0621d) is recorded in

@@ -26,3 +26,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-eco-2,2a6f4c2,signoff,0.3158,,0.1170,,0,565084,56162,ECO round on signoff-7's base: 25 added 0 resized 0 moved; eco sign-off 31 passed; record fails against eco-1's figures; frozen 0 changes; idle 21.7% at 12.0 ns
 2026-12-26-signoff-8,e67beb2,signoff,0.6817,,0.1170,,0,564988,56137,make signoff --record from a clean checkout of release 1.0; SIGNOFF PASS (29 passed); final DEF identical to signoff-7; own checks pass but idle 22.1%
 2026-12-26-eco-3,e67beb2,signoff,0.3158,,0.1170,,0,565084,56162,make eco-signoff --record from the same clean checkout; round 25 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); idle 21.7% at 12.0 ns
+2026-12-26-release-1,e67beb2,signoff,0.6817,,0.1170,,0,564988,56137,signoff run --release on both revisions from the clean checkout of signoff-8 and eco-3: SIGNOFF PASS alioth_anc (30) and alioth_anc_eco (31); release bars refused nothing; hand-off views and reports written and checked
