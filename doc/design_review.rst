@@ -127,8 +127,10 @@ C1     medium    An SRAM port gate's enable crosses up to 3.3 mm     The latch's
 C2     minor     Section 11.1 left out the read port's third edge.   Text corrected: each port sees k + 1 and k + 2,     specification 11.1          closed
                                                                      the read port also k + 3.
 C3     medium    The macro drives dout after its falling edge; the   The capture paths are timed by sign-off with the    sign-off slack              closed
-                 half-cycle path and the pulse width at the macro    SRAM arcs derated 10% late; the macros' views are
-                 pins were not shown.                                typical only, so the figures are estimates.
+                 half-cycle path and the pulse width at the macro    SRAM arcs derated 10% late; pulse width 4.80 ns
+                 pins were not shown.                                and minimum period 10.54 ns of slack at the macro
+                                                                     clock pins at ss. The macros' views are typical
+                                                                     only, so the figures are estimates.
 C4     medium    A read one cycle after a write to the same          Write and read sample a full cycle apart; the two   clock report, sign-off      closed
                  address now has its two ports on separate           branches end within the 0.6 ns skew limit, far      slack
                  branches.                                           inside the cycle.
