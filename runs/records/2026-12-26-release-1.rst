@@ -43,6 +43,9 @@ views and reports to ``build/handoff``. Lines from the base revision's:
    ir_VPWR.rpt: 23.310 mW standard cells, 9 macros at 3.0 mW each
    power.rpt: idle / workload standard-cell power 21.9%, limit 15%
 
+The ECO revision's views passed the same 31 checks of ``check_views``,
+and its power report reads 21.5% at 12.0 ns on its own typical SPEF.
+
 The hand-off's timing reports are the layout tool's own reading on its own
 extraction, 0.17 ns more pessimistic on setup than sign-off's, and count
 the SRAM address and mask pins against the 0.07 ns of the run-time macro
