@@ -612,8 +612,13 @@ their own, beside or below the root gates. Each is an ``anc_clock_gate``
 with SCE tied to ``test_mode``. Its enable is the group's load condition
 itself, which the gate's latch takes while the clock is low, so the gate
 passes exactly the edges on which the group loads. The rule that an enable
-comes from a register applies to the root gates alone. The groups are
-listed in the following table.
+comes from a register applies to the root gates alone. The merge's
+look-ahead is a ring of three entries behind the port register, loaded in
+turn, so each entry is clocked once every three cycles. Flags for 3FFh and
+000h on Y are taken as a word enters, so TRS detection reads three flags.
+The program word passes a 3:1 mux, and the delay from ``pgm_y`` and
+``pgm_c`` to ``tx_y`` and ``tx_c`` is unchanged. The groups are listed in
+the following table.
 
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
@@ -623,9 +628,13 @@ SRAM wrappers  ``u_cg_read``              clk_core   clk1 pin, read csb, address
 SRAM wrappers  ``u_cg_capture``           clk_core   capture register                          sampled flag
 rx FIFO        ``g_entry[i].u_cg``        clk_rx     entry i                                   write to entry i
 rx FIFO        ``g_lane[s].u_cg_count``   clk_rx     word count of stream s                    inside a packet
+rx FIFO        ``g_lane[s].u_cg_flags``   clk_rx     TRS and ADF flags, region of stream s     3FFh or 000h word, or a flag set
 tx FIFOs       ``u_cg_pointer``           clk_tx     read pointer and valid flag               load, pop or clear
 tx FIFOs       ``u_cg_data``              clk_tx     output register                           load
-merge          ``u_cg_line``              clk_tx     tag, RUN, line flags, CRC replacement     EAV, SAV, CR0 or CR1
+merge          ``g_ring[e].u_cg``         clk_tx     look-ahead entry e, its TRS flags         ring slot e loads (one cycle in three)
+merge          ``u_cg_position``          clk_tx     line region and TRS word index            TRS, or inside EAV, SAV, LN and CRC words
+merge          ``u_cg_line``              clk_tx     tag, RUN, line flags, CRC replacement,    EAV, SAV, CR0 or CR1
+                                                     EAV and SAV seen
 merge          ``u_cg_insert``            clk_tx     insertion state and words left            entry taken or discarded, cut, EAV, SAV, clear
 merge          ``u_cg_crc``               clk_tx     line CRC                                  CRC update
 merge          ``u_cg_hanc``              clk_tx     HANC word counter                         EAV or HANC word

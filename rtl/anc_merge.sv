@@ -115,30 +115,101 @@ module anc_merge
   // ----------------------------------------------------------------------------
   // Program words and look-ahead
   // ----------------------------------------------------------------------------
-  // Index 3 is the port register; index 0 is the word being decided, with
-  // three words of look-ahead behind it.
-  logic [1:0][3:0][9:0] window_q;
-  logic [1:0][9:0]      program_word;
-  logic [9:0]           xyz;
-  logic                 trs;
-  logic                 eav;
-  logic                 sav;
+  // The port register feeds a ring of three entries, one loaded per cycle, so
+  // each entry is clocked once every three cycles instead of shifting. The
+  // ring holds look-ahead positions 2 (last loaded), 1 and 0 (next to load),
+  // and position 0 is the word being decided.
+  localparam int RING = 3;
+
+  typedef struct packed {
+    logic [1:0][9:0] word;
+    logic            ones;
+    logic            zeros;
+  } look_t;
+
+  logic [1:0][9:0]       port_q;
+  look_t                 ring [RING];
+  logic [1:0]            slot_q;
+  logic [1:0]            slot_next;
+  look_t                 look_in;
+  logic [1:0][9:0]       program_word;
+  logic [9:0]            xyz;
+  logic                  trs;
+  logic                  eav;
+  logic                  sav;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
-      window_q <= '0;
+      port_q <= '0;
     end else begin
-      window_q[Y] <= {pgm_y, window_q[Y][3:1]};
-      window_q[C] <= {pgm_c, window_q[C][3:1]};
+      port_q[Y] <= pgm_y;
+      port_q[C] <= pgm_c;
     end
   end
 
-  assign program_word[Y] = window_q[Y][0];
-  assign program_word[C] = window_q[C][0];
-  assign xyz             = window_q[Y][3];
-  assign trs             = (window_q[Y][0] == 10'h3FF) & (window_q[Y][1] == 10'h000) & (window_q[Y][2] == 10'h000);
-  assign eav             = trs &  xyz[6];
-  assign sav             = trs & ~xyz[6];
+  // ring slot to load next, which holds position 0
+  assign slot_next = (slot_q == 2'd2) ? 2'd0 : slot_q + 2'd1;
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      slot_q <= 2'd0;
+    end else begin
+      slot_q <= slot_next;
+    end
+  end
+
+  // The TRS words are flagged on the way in, so that detection reads two bits
+  // an entry instead of comparing three words.
+  assign look_in.word  = port_q;
+  assign look_in.ones  = (port_q[Y] == 10'h3FF);
+  assign look_in.zeros = (port_q[Y] == 10'h000);
+
+  for (genvar e = 0; e < RING; e++) begin : g_ring
+    logic  ring_gclk;
+    look_t entry_q;
+
+    anc_clock_gate u_cg (
+      .clk       (clk_tx),
+      .en        (slot_q == 2'(e)),
+      .test_mode (test_mode),
+      .gclk      (ring_gclk)
+    );
+
+    // a reset entry reads as a zero word, flags included
+    always_ff @(posedge ring_gclk or negedge rst_tx_n) begin
+      if (!rst_tx_n) begin
+        entry_q.word  <= '0;
+        entry_q.ones  <= 1'b0;
+        entry_q.zeros <= 1'b1;
+      end else begin
+        entry_q <= look_in;
+      end
+    end
+
+    assign ring[e] = entry_q;
+  end
+
+  // position 0 is the oldest entry, the one that loads next
+  always_comb begin
+    case (slot_q)
+      2'd1: begin
+        program_word = ring[1].word;
+        trs          = ring[1].ones & ring[2].zeros & ring[0].zeros;
+      end
+      2'd2: begin
+        program_word = ring[2].word;
+        trs          = ring[2].ones & ring[0].zeros & ring[1].zeros;
+      end
+      default: begin
+        program_word = ring[0].word;
+        trs          = ring[0].ones & ring[1].zeros & ring[2].zeros;
+      end
+    endcase
+  end
+
+  assign xyz = port_q[Y];
+  assign eav = trs &  xyz[6];
+  assign sav = trs & ~xyz[6];
 
   // ----------------------------------------------------------------------------
   // Line position
@@ -175,7 +246,19 @@ module anc_merge
     end
   end
 
-  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
+  // The position holds through HANC, the active area and before the first
+  // TRS, where index_q is 0, so it loads only at a TRS or inside the timing
+  // words.
+  logic position_gclk;
+
+  anc_clock_gate u_cg_position (
+    .clk       (clk_tx),
+    .en        (trs | ~((region_q == R_HANC) | (region_q == R_ACTIVE) | (region_q == R_NONE))),
+    .test_mode (test_mode),
+    .gclk      (position_gclk)
+  );
+
+  always_ff @(posedge position_gclk or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
       region_q <= R_NONE;
       index_q  <= 2'd0;
@@ -500,13 +583,9 @@ module anc_merge
     if (!rst_tx_n) begin
       line_count_q   <= '0;
       active_count_q <= '0;
-      eav_seen_q     <= 1'b0;
-      sav_seen_q     <= 1'b0;
     end else if (eav) begin
       line_count_q   <= 12'd1;
       active_count_q <= '0;
-      eav_seen_q     <= 1'b1;
-      sav_seen_q     <= 1'b0;
     end else begin
       if (line_count_q != COUNT_MAX) begin
         line_count_q <= line_count_q + 12'd1;
@@ -514,9 +593,19 @@ module anc_merge
       if ((region == R_ACTIVE) & (active_count_q != COUNT_MAX)) begin
         active_count_q <= active_count_q + 12'd1;
       end
-      if (sav) begin
-        sav_seen_q <= 1'b1;
-      end
+    end
+  end
+
+  // timing references seen, on the line state gate
+  always_ff @(posedge line_gclk or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      eav_seen_q <= 1'b0;
+      sav_seen_q <= 1'b0;
+    end else if (eav) begin
+      eav_seen_q <= 1'b1;
+      sav_seen_q <= 1'b0;
+    end else if (sav) begin
+      sav_seen_q <= 1'b1;
     end
   end
 

@@ -120,6 +120,7 @@ module anc_rx_fifo
     logic       in_packet;
     logic       lost;
     logic       count_gclk;
+    logic       flags_gclk;
     lane_t      result;
 
     localparam logic [1:0] POS_IDLE = 2'd0;
@@ -160,8 +161,17 @@ module anc_rx_fifo
     assign lane[s] = result;
     assign lost    = (result.code != CODE_NONE) & ~write_open & ~write_clear;
 
+    // The flags are all clear between timing references and ADFs, where the
+    // history would only reload zeros, so its gate opens on a flagged word.
+    anc_clock_gate u_cg_flags (
+      .clk       (clk_rx),
+      .en        (word_ones | word_zeros | prev1_ones_q | prev1_zeros_q | prev2_ones_q | prev2_zeros_q | xyz_next_q),
+      .test_mode (test_mode),
+      .gclk      (flags_gclk)
+    );
+
     // history and line region
-    always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    always_ff @(posedge flags_gclk or negedge rst_rx_n) begin
       if (!rst_rx_n) begin
         prev1_ones_q   <= 1'b0;
         prev1_zeros_q  <= 1'b1;
