@@ -720,12 +720,36 @@ SRAM port gates at the entry driving the macros' clock pins,     22.1%        ru
 designed trunk (section 14)
 ===============================================================  ===========  =====================
 
-What is left to reach 15% lies in the video path and the free core branch:
-the video-rate logic of each edge placed compactly beside its pins so that
-the clk_tx and clk_rx trees stay local, group gates on video-rate registers
-that do not load every cycle, a shorter pass-through pipeline in the merge,
-and the enable registers and synchronizers gathered beside the entry so
-that the free branch stays there. None of these is in the design.
+Release 1.1 removes power from the parts that run at idle. About 1.63 mW
+has to go to reach 15% at the full load above (3.48 mW of 23.17 mW). The
+candidates and the idle saving expected of each were derived, before the
+first layout of release 1.1, from the per-instance idle power of the
+signed-off layout of release 1.0 (run signoff-8, identical to signoff-7),
+as the following table shows. A ``clkbuf_16`` that switches at the video
+rate takes 13.4 uW of internal power at tt_025C_1v80, a ``clkbuf_4`` about
+4.5 uW, and a register clocked every cycle about 4.4 uW with its share of
+the leaf net.
+
+====  ==========================================  ========  ==================================================================
+Item  Candidate                                   Expected  Derivation
+====  ==========================================  ========  ==================================================================
+a     video registers beside their pins, in the   0.35 mW   24 video leaf buffers that switch at idle as ``clkbuf_4`` (0.21
+      middle channels and the band's edge; video            mW); the root and first-level spans from the pins to the band
+      leaf buffers sized down                               (0.21 mW of switching) shortened to local wires (0.14 mW)
+b     video port nets                             0.15 mW   the port chains' cells take 0.23 mW at idle on about 10 mm of
+                                                            wire per 10-bit group; with the port registers beside the pins
+                                                            about two thirds of it goes
+c     free core branch at the entry, balancing    0.45 mW   22 delay cells ahead of the gates (0.12 mW) move behind them; the
+      delay behind the gates                                free span and the tree across the band (0.56 mW) become one short
+                                                            branch with small leaves (about 0.1 mW)
+d     merge look-ahead loaded every third cycle   0.15 mW   60 of the 80 window registers clocked on one cycle in three
+                                                            (0.18 mW) less three gates and the flag registers
+e     unit gates closed where they open at idle   under     0.56 mW of gated unit branches, most of it in units that work on
+      without need                                0.05 mW   every received packet or line event at idle
+====  ==========================================  ========  ==================================================================
+
+The expected savings add up to about 1.15 mW, or 17% at the same full
+load, so the candidates alone were not expected to reach 15%.
 
 12 Floorplan
 ============
@@ -796,6 +820,13 @@ the logic band between them. Within a column the banks alternate between
 mirror images about the x axis, so that the read ports of two banks face one
 channel, which holds both capture registers. The west column uses N and FS
 and the east column FN and S, so that the port 1 control pins face the band.
+From the south, the west column holds banks 0 to 3 as N, FS, N, FS and the
+east column banks 4 to 7 as FN, S, FN, S. The channels between rows 0 and 1
+and between rows 2 and 3 thus face both read ports (port 1) and hold the
+capture registers. The middle channel faces the write ports (port 0) of
+banks 1, 2, 5 and 6, with data, address and mask pins along its edges and
+the port's clock and chip select on the macros' outer sides, next to the
+channel's end at the core edge.
 Every macro keeps at least 40 um on each side, and none is flush with a core
 edge, so the channels keep rows of cells with taps and room for the macros'
 pin drivers. The descriptor memory stands at the north end of the band with
@@ -806,6 +837,24 @@ the queue writer, the packers, the builder and bank mux, then the tx FIFOs
 and merge. The rx ports enter through the middle west channel and the video
 ports of the east edge through the middle east channel. The configuration
 unit stands at the south middle, beside its pins and the core clock entry.
+
+The logic of clk_rx and clk_tx, which runs at idle, stands compactly at the
+band's edge in front of the middle channel where its ports and clock
+enter. On the west this is the rx FIFO whole (the rx capture, the packet
+extraction, the entries and both sides' pointers); on the east the merge
+whole (the program look-ahead, the insertion and the output registers) and
+the tx FIFOs' read side. Each group is guided into a strip 100 um deep at
+the band's edge, centred on the channel and as tall as the group's cells
+take at 50% (about 240 um on the west, 390 um on the east). The units'
+strips fill the rest of the band at 35% instead of 30%, so that they keep
+the heights, and their clock trees the reach, of release 1.0. The middle
+channels themselves hold only the banks' port registers, the video port
+nets and the core clock's trunk spans: a first layout with the video
+registers in the channel's rows spread them along 790 um, and the repair
+buffers on the nets between them then took 0.31 mW more at idle, as much
+as the video clock trees saved (run route-12). The enable registers and
+synchronizers on the free core clock (41 registers) join the configuration
+unit's guide at the south middle, beside the clock entry.
 Placement uses region guides, each unit's strip filled to 30% about the
 band's middle, with a placement density of 0.45; the channels between and
 beside macros carry soft blockages, except where port and capture
@@ -865,7 +914,7 @@ Branch              Length        Stages after the gate
 SRAM write port     1.4-3.3 mm    repeater beside the gate, two spans, leaf buffers along the edge
 SRAM read, capture  1.1-2.6 mm    repeater beside the gate, two spans, leaf buffers along the edge
 unit                0.8-1.6 mm    repeater beside the gate, one span to a tap, the builder's tree
-free                1.2 mm        repeater at the pin, one span to a tap, the builder's tree
+free                under 0.3 mm  repeater at the pin, a tap beside the entry, the builder's tree
 configuration       under 0.3 mm  the builder's tree
 ==================  ============  =================================================================
 
@@ -877,12 +926,17 @@ so a branch of up to 3.4 mm takes two spans. A third span costs a stage,
 about 0.3 ns more on the far write branches in a trial layout. The trunk's
 nets take a rule of twice the spacing; twice the width as well crowded the
 band, and one 1.25 mm span routed over 2.28 mm. After routing, a span that
-routed longer than 1.7 mm or reaches 0.68 ns of transition gets a repeater
-at its middle (one in the final layout). The SRAM branches end in leaf
+reaches 0.68 ns of transition on extracted wires gets a repeater at its
+middle. A span that only routed somewhat longer than 1.7 mm keeps its
+stages, since the repeater costs about 0.3 ns on the far write branches
+(run route-16 split three such spans and took bank 3's write branch to
+3.49 ns). The SRAM branches end in leaf
 buffers, one for each group of at most 16 loads within 300 um along the
-macro edge, driven by the last span. The loads of a unit or the free branch
-are spread over its region, so the tree builder builds below their taps,
-and its own root buffer beside a tap is taken out.
+macro edge, driven by the last span. The loads of a unit are spread over
+its region, so the tree builder builds below their taps, and its own root
+buffer beside a tap is taken out. The free branch's registers stand beside
+the entry (section 12.2), so its tap is there too, and the tree builder
+builds its short tree below it.
 
 The following table gives the delay of each stage on the two slowest
 branches at ss_100C_1v60, with sign-off's parasitics of the final layout.
@@ -921,8 +975,18 @@ trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a transition aim of
 0.2 ns at the slow corner, which keeps register clock pins under 150 ps at
 the typical corner.
 
+A branch below a clock gate is padded at the gate's output, so that its
+delay cells stop with the gate; a buffer above gates, such as a root
+buffer of the SRAM gates, is not padded, and its gates are padded instead.
+Only the free branch and the video trees' ungated branches carry delay
+cells that run at idle.
+
 The video clocks enter on their edges, and their trees stay local to the
-FIFO ends and the merge. They are balanced in the same rounds.
+middle channels and the band's edges in front of them (section 12.2). They
+are balanced in the same rounds. The leaves of the video trees and of the
+free branch, which run at idle, each take the smallest of ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16`` whose output slew stays within 0.2 ns at
+ss_100C_1v60 on placement estimates.
 
 14.3 Buffer trees
 -----------------

@@ -145,37 +145,135 @@ proc pad_head {node amount} {
     return $added
 }
 
+# Whether a clock gate stands below a node. A buffer above gates is not
+# padded: its gates are, each at its output.
+proc gates_below {node} {
+    if {![string match port:* $node] && [is_clock_gate [$node getMaster]]} { return 0 }
+    lassign [walk_node $node] children sinks
+    foreach child $children {
+        if {[is_clock_gate [$child getMaster]] || [gates_below $child]} { return 1 }
+    }
+    return 0
+}
+
+# A clock gate is padded behind it instead, so that the delay cells run only
+# while the gate is open: each child buffer or gate at its head, and the
+# registers on the gate's own net behind a buffer of their own. A delay cell
+# there drives one input pin, never the gate's whole net.
+proc pad_behind_gate {gate amount} {
+    lassign [walk_node $gate] children sinks
+    set added 0.0
+    foreach child $children {
+        set added [pad_head $child $amount]
+    }
+    if {[llength $sinks]} {
+        set added [expr {max($added, [pad_group $gate $sinks $amount])}]
+    }
+    return $added
+}
+
+# Registers that share a driver with padded branches get a buffer at their
+# centroid, padded at its head; the buffer itself counts 0.25 ns, so they are
+# left as they are when they end less early than that.
+proc pad_group {node sinks amount} {
+    if {$amount < 0.25 + $::pad_threshold} { return 0.0 }
+    set cell sky130_fd_sc_hd__clkbuf_16
+    if {[llength $sinks] <= 24} { set cell sky130_fd_sc_hd__clkbuf_8 }
+    if {[llength $sinks] <= 6} { set cell sky130_fd_sc_hd__clkbuf_4 }
+    set sx 0.0
+    set sy 0.0
+    foreach pin $sinks {
+        lassign [um_location [[ord::get_db_block] findInst [file dirname $pin]]] x y
+        set sx [expr {$sx + $x / [llength $sinks]}]
+        set sy [expr {$sy + $y / [llength $sinks]}]
+    }
+    lappend ::padded_heads [[node_net $node] getName]
+    set group [insert_buffer -buffer_cell $cell -load_pins [get_pins $sinks] -buffer_name clkgroup -net_name clkgroup \
+        -location [list $sx $sy]]
+    set group [[ord::get_db_block] findInst [inst_name $group]]
+    incr ::pad_count
+    return [expr {0.25 + [pad_head $group [expr {$amount - 0.25}]]}]
+}
+
 # A node whose latest sink is earlier than the clock's latest by more than the
-# threshold, beyond what its ancestors were given, is padded at its input.
+# threshold, beyond what its ancestors were given, is padded at its input, or
+# at its output if it is a clock gate.
 proc pad_node {node target above} {
     # A branch that reaches no sink is left as it is.
     if {$::latest($node) < -1e8} { return }
     set room [expr {$target - $::latest($node) - $above}]
     if {$room > 3.0} { error "clock: branch at [expr {[string match port:* $node] ? $node : [$node getName]}] is [format %.2f $room] ns early" }
     lassign [walk_node $node] children sinks
-    if {![string match port:* $node] && $room > $::pad_threshold} {
-        set above [expr {$above + [pad_head $node $room]}]
+    if {![string match port:* $node] && $room > $::pad_threshold && ![gates_below $node]} {
+        if {[is_clock_gate [$node getMaster]]} {
+            set above [expr {$above + [pad_behind_gate $node $room]}]
+            set sinks {}
+        } else {
+            set above [expr {$above + [pad_head $node $room]}]
+        }
     }
     # Sinks that share a driver with a later branch, such as the registers
     # beside a nested gate, get a buffer of their own, padded at its head.
     set room [expr {$target - $::direct($node) - $above}]
     if {[llength $sinks] && [llength $children] && $room > $::pad_threshold && $room < 3.0} {
-        set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
-        set sx 0.0
-        set sy 0.0
-        foreach pin $sinks {
-            lassign [um_location [[ord::get_db_block] findInst [file dirname $pin]]] x y
-            set sx [expr {$sx + $x / [llength $sinks]}]
-            set sy [expr {$sy + $y / [llength $sinks]}]
-        }
-        lappend ::padded_heads [[node_net $node] getName]
-        set group [insert_buffer -buffer_cell $cell -load_pins [get_pins $sinks] -buffer_name clkgroup -net_name clkgroup \
-            -location [list $sx $sy]]
-        set group [[ord::get_db_block] findInst [inst_name $group]]
-        pad_head $group [expr {$room - 0.25}]
-        incr ::pad_count
+        pad_group $node $sinks $room
     }
     foreach child $children { pad_node $child $target $above }
+}
+
+# ------------------------------------------------------------------------------
+# Leaf sizing
+# ------------------------------------------------------------------------------
+
+# Leaf buffers of a clock, found from its port: buffers that drive only sinks
+# and gates. Trunk cells are left out. At a gate the walk stops if told to.
+proc clock_leaves {port stop_at_gates} {
+    set leaves {}
+    set pending [list port:$port]
+    while {[llength $pending]} {
+        set pending [lassign $pending node]
+        lassign [walk_node $node] children sinks
+        if {![string match port:* $node] && ![llength $children] && ![is_clock_gate [$node getMaster]]
+                && [string match *clkbuf* [[$node getMaster] getName]] && ![string match clktrunk* [$node getName]]
+                && ![string match clkroot* [$node getName]]} {
+            lappend leaves $node
+        }
+        foreach child $children {
+            if {[is_clock_gate [$child getMaster]] && $stop_at_gates} continue
+            lappend pending $child
+        }
+    }
+    return $leaves
+}
+
+# Each leaf takes the smallest clock buffer whose output slew stays within
+# the limit at the slow corner. A clkbuf_16 leaf costs 13 uW of internal power
+# at the video rate and a clkbuf_4 about a third of that.
+proc size_clock_leaves {leaves limit} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    set open $leaves
+    set count [dict create]
+    foreach master $sizes {
+        foreach leaf $open { $leaf swapMaster [$db findMaster $master] }
+        estimate_parasitics -placement
+        set over {}
+        foreach leaf $open {
+            set pin [get_pins "[$leaf getName]/X"]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $limit && $master ne [lindex $sizes end]} {
+                lappend over $leaf
+            } else {
+                dict incr count $master
+            }
+        }
+        set open $over
+    }
+    foreach {master number} $count { puts [format "clock: %4d leaves as %s" $number $master] }
+
+    # The repairs ahead of the balancing otherwise size them up again.
+    set_dont_touch [get_cells [lmap leaf $leaves { $leaf getName }]]
 }
 
 proc clock_spread {port corner} {

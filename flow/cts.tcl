@@ -43,13 +43,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 0.25 -max_slew 0.2 -apply_ndr none
 merge_tree_roots
 set_propagated_clock [all_clocks]
+
+# The video trees and the free branch run at idle, so their leaves are sized
+# down where the slew allows.
+source $flow_dir/clock.tcl
+set idle_leaves [concat [clock_leaves clk_rx 0] [clock_leaves clk_tx 0] [clock_leaves clk_core 1]]
+size_clock_leaves $idle_leaves 0.2
 detailed_placement
 
 # The branches are balanced on the routed wires only (route.tcl). Placement
 # estimates gave the trunks' long spans up to 0.8 ns more than extraction
 # does and the leaf trees less, so padding here raised every branch 0.35 ns
 # above the routed latest. The spread is logged for reference.
-source $flow_dir/clock.tcl
 foreach port {clk_core clk_rx clk_tx} {
     array unset ::latest
     array unset ::direct

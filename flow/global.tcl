@@ -100,14 +100,64 @@ set strips {
     builder   {u_builder.*}
     transmit  {u_tx_fifo_y.* u_tx_fifo_c.* u_merge.*}
 }
-set guide_density 0.30
 set place_density 0.45
 
-set strip_low   $band_low
-set strip_high  $band_high
+# The video logic takes a strip at each edge of the band (below), and the
+# units' strips fill the rest more densely, so that they keep the heights,
+# and their clock trees the reach, of a band-wide layout at 30%.
+set video_depth 100.0
+set strip_low   [expr {$band_low + $video_depth}]
+set strip_high  [expr {$band_high - $video_depth}]
 set strip_width [expr {$strip_high - $strip_low}]
+set guide_density [expr {0.30 * ($band_high - $band_low) / $strip_width}]
 
-set config_cells [members {u_config.*}]
+# ------------------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------------------
+
+# The registers and clock gates that a clock port reaches, through the gates
+# below it unless told to stop at them.
+proc clock_loads {port stop_at_gates} {
+    set found {}
+    set pending [list [[$::block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[string match *dlclkp* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                if {$stop_at_gates} continue
+                lappend found $inst
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[$master isSequential]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc without {insts excluded} {
+    set skip {}
+    foreach inst $excluded { dict set skip $inst 1 }
+    set kept {}
+    foreach inst $insts {
+        if {![dict exists $skip $inst]} { lappend kept $inst }
+    }
+    return $kept
+}
+
+# The rx FIFO and the merge go whole with the video registers, their logic
+# included, so that the video nets stay within their strips.
+set free_cells  [clock_loads clk_core 1]
+set rx_cells    [lsort -unique [concat [clock_loads clk_rx 0] [without [members {u_rx_fifo.*}] $free_cells]]]
+set tx_cells    [lsort -unique [concat [clock_loads clk_tx 0] [without [members {u_merge.*}] $free_cells]]]
+set video_cells [concat $rx_cells $tx_cells]
+
+set config_cells [concat [without [members {u_config.*}] $free_cells] $free_cells]
 set config_width [expr {0.3 * $strip_width}]
 set config_x0 [expr {($strip_low + $strip_high - $config_width) / 2}]
 set config_x1 [expr {$config_x0 + $config_width}]
@@ -118,7 +168,7 @@ set shares {}
 set total 0.0
 set least [expr {0.02 * [cell_area [members {*}]]}]
 foreach {name patterns} $strips {
-    set insts [members $patterns]
+    set insts [without [without [members $patterns] $video_cells] $free_cells]
     set area [expr {max([cell_area $insts], $least)}]
     dict set shares $name [list $insts $area]
     set total [expr {$total + $area}]
@@ -136,6 +186,26 @@ foreach {name patterns} $strips {
 }
 
 # ------------------------------------------------------------------------------
+# Video-rate logic beside its pins
+# ------------------------------------------------------------------------------
+
+# The logic of clk_rx and clk_tx runs at idle, so each edge's share stands
+# compactly at the band's edge in front of the middle channel, where its
+# ports and clock enter. Its clock tree then stays local.
+set middle_low    [lindex $bank_rows 1 1]
+set middle_high   [lindex $bank_rows 2 0]
+set video_density 0.5
+
+proc video_guide {name insts x0 x1} {
+    set height [expr {max($::middle_high - $::middle_low, [cell_area $insts] / $::video_density / ($x1 - $x0))}]
+    set y0 [expr {($::middle_low + $::middle_high - $height) / 2}]
+    guide $name $insts [list $x0 $y0 $x1 [expr {$y0 + $height}]]
+}
+
+video_guide rx_video $rx_cells $band_low [expr {$band_low + $video_depth}]
+video_guide tx_video $tx_cells [expr {$band_high - $video_depth}] $band_high
+
+# ------------------------------------------------------------------------------
 # Channel blockages
 # ------------------------------------------------------------------------------
 
@@ -145,9 +215,6 @@ foreach {name patterns} $strips {
 # their capture registers stand.
 set register_strip 10.0
 set tile           10.0
-
-set middle_low  [lindex $bank_rows 1 1]
-set middle_high [lindex $bank_rows 2 0]
 
 proc kept_free {x y} {
     if {$y >= $::middle_low && $y <= $::middle_high} { return 1 }

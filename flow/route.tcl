@@ -85,6 +85,7 @@ trunk_dont_touch 1
 # 14) are open to this padding alone.
 source $flow_dir/clock.tcl
 trunk_dont_touch 0
+unset_dont_touch [get_cells [lmap leaf [concat [clock_leaves clk_rx 0] [clock_leaves clk_tx 0] [clock_leaves clk_core 1]] { $leaf getName }]]
 split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 0.68
 pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3 0.1
 trunk_dont_touch 1

@@ -384,19 +384,19 @@ proc build_core_trunks {} {
     set ::trunk_table {}
 
     # The free branch: the loads of clk_core that are not gates (enable
-    # registers, synchronizers, wake registers). Those beyond trunk_min of the
-    # entry get a trunk of their own to their centroid.
+    # registers, synchronizers, wake registers). They stand beside the entry
+    # and get a branch of their own to their centroid, so that the pin's
+    # net carries only the gates and roots.
     set far {}
     set sx 0.0; set sy 0.0
     foreach iterm [$clk_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[string match *dlclkp* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
         set x [trunk_um $x]; set y [trunk_um $y]
-        if {abs($x - $entry_x) + abs($y - $entry_y) > $::trunk_min} {
-            lappend far "[$inst getName]/[[$iterm getMTerm] getName]"
-            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
-        }
+        lappend far "[$inst getName]/[[$iterm getMTerm] getName]"
+        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
     }
     if {[llength $far]} {
         set tx [expr {$sx / [llength $far]}]
@@ -634,10 +634,10 @@ proc trunk_dont_touch {keep} {
     }
 }
 
-# A trunk span (a net from one repeater to the next) whose route is longer
-# than the span, or any trunk net whose far end is over
-# the slew limit on extracted wires, gets a repeater at its middle, and the
-# changed nets are routed again. The repeater stands halfway between the
+# A trunk net whose far end is over the slew limit on extracted wires gets a
+# repeater at its middle, and the changed nets are routed again. A span that
+# only routed a little longer than planned keeps its stage count: the
+# repeater would add about 0.3 ns to the far write branches. The repeater stands halfway between the
 # span's ends, which serves a detour less well than a straight route.
 proc split_slow_spans {rules spef limit} {
     set block [trunk_block]
@@ -651,7 +651,7 @@ proc split_slow_spans {rules spef limit} {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         set net [[[$block findInst [get_name $cell]] findITerm A] getNet]
         set length [expr {[$net getWire] eq "NULL" || [llength [$net getITerms]] != 2 ? 0.0 : [trunk_um [[$net getWire] getLength]]}]
-        if {$slew > $limit || $length > $::trunk_span} { lappend slow [list [get_name $cell] $slew $length] }
+        if {$slew > $limit} { lappend slow [list [get_name $cell] $slew $length] }
     }
     if {![llength $slow]} {
         puts "trunk: no span over [format %.2f $limit] ns of slew"
