@@ -160,3 +160,101 @@ C13    medium    The first spans load the supply at the entry.       Static IR d
                                                                      3 mW in each macro.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 
+
+5 Review of the floorplan change of release 1.1
+===============================================
+
+The floorplan and clock distribution change of release 1.1 (sections 11,
+12.2 and 14 of the specification) was reviewed before its first layout by
+a reader who had only the requirements and those sections. The sections
+then placed the video registers in the rows of the middle channels and in a
+strip at the band's edge. The reader worked the six cases that the power
+issue named and one more, and reported eighteen findings. The first trial
+layout (run route-12) bore out D1, D4 and D7 in another form: spread along
+the channel, the video nets took more repair power than the trees saved.
+The video logic therefore stands whole in strips at the band's edges, and
+the middle channels keep the contents they had in release 1.0. The
+findings are listed in the following table with the answer and the run
+that covers each. Run signoff-9 is the sign-off run of the base revision of
+release 1.1 and eco-4 that of its ECO revision (``runs/``).
+
+=====  ========  ==================================================  ==================================================  ==========================  ========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ========
+D1     serious   The middle channel's tracks, already taken by the   The video logic left the channel; the rx FIFO's     runs route-12 and           closed
+                 write-port nets and trunk spans, cannot also carry  entries and read side stand together at the band's  signoff-9 (routing,
+                 the rx FIFO's entries to a read mux in the band.    edge.                                               DRC)
+D2     moderate  Straps cut at the keep-outs leave the channel's     No video cells stand in the channel's rows. The     sign-off ir, run            closed
+                 rows fed from one end.                              grid is that of release 1.0.                        signoff-9
+D3     minor     Row segments cut by the keep-outs need their own    Taps are inserted after the rows are cut, as in     sign-off DRC, run           closed
+                 taps.                                               release 1.0.                                        signoff-9
+D4     moderate  Soft blockages in the channels would push the       The guides lie in the band, outside the blockages;  run route-15, global       closed
+                 video groups out, and the east group needs more     each is sized for 50% (section 12.2).               placement log
+                 area than its channel gives.
+D5     moderate  The middle channel faces the write ports of banks   As in release 1.0; the rx capture registers and     sign-off slack at the       closed
+                 1 and 2, whose clock and chip select sit at the     the clk_rx root left that end.                      macro pins, run signoff-9
+                 channel's core-edge end with the rx pins.
+D6     moderate  The bank orientations' order and the port facing    Section 12.2 states the order and the ports that    specification 12.2,         closed
+                 each channel were not stated.                       face each channel.                                  floorplan check
+D7     moderate  The video guides covered the rows that the write    The video guides left the channel.                  run route-15                closed
+                 port registers need.
+D8     moderate  rx FIFO entries far from the read register lengthen The rx FIFO stands whole in one strip, the tx       sign-off slack of the       closed
+                 the crossing's data path against its bound.         FIFOs' output registers beside their storage.       crossing bounds, signoff-9
+D9     moderate  A Gray pointer to a synchronizer at the entry runs  Each pointer has one synchronizer, whose output     sign-off crossings, slack   closed
+                 2 mm; separate synchronizers for the enable and     feeds both the enable register and the read side.   of the crossing bounds
+                 the read side could disagree.                       The bus is held to the crossing bound of section
+                                                                     2.
+D10    moderate  The short free branch needs padding that runs at    Measured: the free branch takes 0.26 mW at idle,    clock report at every       closed
+                 idle, and delay cells scale apart from wires at ff. delay cells included; skew is read at every corner. corner, idle power check
+D11    moderate  The clock entry becomes a congestion spot.          Judged on the routed layout.                        run signoff-9 (routing,     closed
+                                                                                                                         DRC)
+D12    moderate  Chains 6 and 7 link padded and gated branches;      Hold is repaired with scan_en free, so shift paths  sign-off hold in shift at   closed
+                 shift hold at ff.                                   are repaired with the functional ones.              ff, scan flush
+D13    minor     Chains zigzag through the channel; hold cells on    The chains stay in the band-edge strips. Hold       idle power budget           closed
+                 Q-to-SI nets toggle at idle.                        cells are counted in the idle budget.
+D14    serious   Input hold is not checked if the maximum input      The SDC sets a minimum input delay of 0 against     sign-off hold at ff on      closed
+                 delay also stands as the minimum; a realistic       the mean clock arrival, so hold on every input      input paths, port skew,
+                 minimum fails with short wires.                     path is timed at every corner, and sign-off holds   run signoff-9
+                                                                     the port registers within 300 ps of the mean.
+D15    moderate  Output hold rests on clock-to-output alone.         A minimum output delay of 0 is set and timed at     sign-off output hold,       closed
+                                                                     every corner.                                       run signoff-9
+D16    serious   A span split after routing adds a stage and takes   Spans are split for slew only (section 14.1); the   clock report at ss,         closed
+                 bank 3's write branch to about 3.48 ns.             split had taken bank 3 to 3.49 ns (run route-16).   run signoff-9
+D17    moderate  Write spans run beside video nets; crosstalk is     The video registers left the channel, but the       none                        open
+                 not checked.                                        video port nets still run beside the spans, as in
+                                                                     release 1.0. Sign-off has no crosstalk check.
+D18    serious   The candidates also cut full-load power, so 15%     The budget of section 11.2 gives full load beside   idle power check,           open
+                 needs more than 1.63 mW, and the expected savings   idle for each layout.                               run signoff-9
+                 leave the share near 18%.
+=====  ========  ==================================================  ==================================================  ==========================  ========
+
+6 Findings on release 1.0
+=========================
+
+Three findings were raised on the released design of release 1.0 and
+traced on its signed-off layout (run trace-1). They are listed in the
+following table.
+
+=====  ========  ==================================================  ==================================================  ==========================  ========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ========
+F1     moderate  The worst setup path, ``u_filter.result_q[19]`` to  Traced: the path had +3.54 ns on the layout of      run trace-1                 open
+                 ``u_parser_c.sum_q[8]``, fell to +0.68 ns           signoff-5 (its +1.52 ns was another path). A hold
+                 (signoff-7), blamed on the new clock arrivals.      delay cell of 1.10 ns, placed at the tree stage
+                                                                     for a scan hop, sits on the result bit's own net
+                                                                     and is no longer needed after the routed
+                                                                     balancing; the clock skew between the two branches
+                                                                     costs 0.16 ns more and is the trunk's accepted
+                                                                     skew. Not changed in release 1.1.
+F2     minor     Setup repair is the largest class of added cells    Broken down by the nets it buffers in section       run trace-1                 closed
+                 (13,669 of 56,137).                                 12.1 (``scripts/repair_classes.py``).
+F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` cannot be reached at the specification's   run trace-1 (scratch        open
+                 read_bin_sync[2:0]`` term of ``u_rx_fifo.full``     clocks: the read side pops every cycle while an     simulation, not committed)
+                 stuck at 0) survives because no run fills the rx    entry is present and stops only under a reset that
+                 FIFO.                                               also stops the write side, so the write side sees
+                                                                     at most six entries at 12.5 or 12.0 ns against
+                                                                     clk_rx at 13.468 ns. A core period above 13.468
+                                                                     ns would fill it. The testbench is locked in
+                                                                     release 1.1, so the mutant stays a listed
+                                                                     survivor until a later bench change.
+=====  ========  ==================================================  ==================================================  ==========================  ========

@@ -806,9 +806,32 @@ placed cells                       57,561          56,137
 =================================  ==============  ==============
 
 The slew repair answers the design-wide 0.75 ns transition limit on the
-long nets of a 2.9 mm core; the constraints give the limit's reason. The
-setup repair buffers the band's long nets for the 12.0 ns revision's
-margin. The trunk and its trees hold 174 cells fewer than the tree of run
+long nets of a 2.9 mm core; the constraints give the limit's reason.
+
+The 13,669 setup repair cells of release 1.0 (80,375 um2, run signoff-8)
+serve the nets listed in the following table (``scripts/repair_classes.py``,
+run trace-1). Repair runs at the base period of 12.5 ns with a margin of
+0.1 ns at the clock tree stage and 0.05 ns after routing, and 9,740 of the
+cells come from the pass at detailed placement, with ideal clocks, which
+also buffers paths that already met.
+
+==========================================  =====  ==========  ==========================================
+Nets                                        Cells  Area (um2)  Reason
+==========================================  =====  ==========  ==========================================
+logic within the band                       5,511  33,231      local nets (median 98 um)
+bank and descriptor wrappers                3,382  18,061      the writer's address and data bits reach
+                                                               all eight banks over 4.4 to 4.9 mm
+filter table to the configuration read mux  3,356  20,360      distance (median 1.1 mm)
+filter, within the unit                     671    3,811       local nets
+scan enable                                 536    3,619       timed in func in the layout; sign-off
+                                                               holds it at 0 there
+other ports                                 144    808         port budgets over about 1 mm
+filter lookup result                        53     362         fanout (median 21 loads)
+scan chain only                             16     124
+==========================================  =====  ==========  ==========================================
+
+Distance sets the two large classes. The video ports' share (within the
+144 port cells) is what the band-edge strips of release 1.1 shorten. The trunk and its trees hold 174 cells fewer than the tree of run
 signoff-5. The fixed outline gives the netlist 46.01% utilization at the
 floorplan and 48.49% on the final layout (run signoff-7).
 

@@ -159,12 +159,16 @@ proc gates_below {node} {
 # A clock gate is padded behind it instead, so that the delay cells run only
 # while the gate is open: each child buffer or gate at its head, and the
 # registers on the gate's own net behind a buffer of their own. A delay cell
-# there drives one input pin, never the gate's whole net.
+# there drives one input pin, never the gate's whole net. Its slow edge also
+# slows the repeater after it, which drives a whole span, so a child gets
+# only part of the room in each round and the next round measures again.
+set behind_share 0.85
+
 proc pad_behind_gate {gate amount} {
     lassign [walk_node $gate] children sinks
     set added 0.0
     foreach child $children {
-        set added [pad_head $child $amount]
+        set added [pad_head $child [expr {$::behind_share * $amount}]]
     }
     if {[llength $sinks]} {
         set added [expr {max($added, [pad_group $gate $sinks $amount])}]

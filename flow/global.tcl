@@ -104,7 +104,9 @@ set place_density 0.45
 
 # The video logic takes a strip at each edge of the band (below), and the
 # units' strips fill the rest more densely, so that they keep the heights,
-# and their clock trees the reach, of a band-wide layout at 30%.
+# and their clock trees the reach, of a band-wide layout at 30%. The
+# configuration guide stays at 30%: denser, it crowded the trunk's exits at
+# the clock entry, and spans there detoured by up to 850 um.
 set video_depth 100.0
 set strip_low   [expr {$band_low + $video_depth}]
 set strip_high  [expr {$band_high - $video_depth}]
@@ -161,7 +163,7 @@ set config_cells [concat [without [members {u_config.*}] $free_cells] $free_cell
 set config_width [expr {0.3 * $strip_width}]
 set config_x0 [expr {($strip_low + $strip_high - $config_width) / 2}]
 set config_x1 [expr {$config_x0 + $config_width}]
-set config_y1 [expr {$band_bottom + max(150.0, [cell_area $config_cells] / $guide_density / $config_width)}]
+set config_y1 [expr {$band_bottom + max(150.0, [cell_area $config_cells] / 0.30 / $config_width)}]
 guide config $config_cells [list $config_x0 $band_bottom $config_x1 $config_y1]
 
 set shares {}

@@ -11,7 +11,7 @@ SCRIPTS_BUILD ?= build/scripts
 FINAL_STAGE   ?= build/flow/6_final
 FINAL_NETLIST ?= $(FINAL_STAGE).v
 
-.PHONY: scan-flush reset-xcheck clock-report idle-power utilization scripts-checks
+.PHONY: scan-flush reset-xcheck clock-report tree-report idle-power utilization scripts-checks
 
 scripts-checks: scan-flush reset-xcheck clock-report idle-power utilization
 
@@ -52,6 +52,14 @@ clock-report:
 	    grep -E "^(clock_report:|clock |clk_| {11}|Error|\[ERROR)" $$log || echo "clock_report: FAIL $$mode/$$corner, no report in $$log"; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; echo "clock_report: PASS"
+
+# Size, insertion and wire of the trees that run at idle, for the power budget.
+TREE_SPEF ?= $(SPEF_DIR)/ss_100C_1v60.spef
+
+tree-report:
+	TREE_DB=$(CLOCK_DB) TREE_SPEF=$(TREE_SPEF) $(SCRIPT_PNR) scripts/tree_report.tcl > $(SCRIPTS_BUILD)/tree_report.log 2>&1 \
+	    || (cat $(SCRIPTS_BUILD)/tree_report.log; exit 1)
+	grep "^tree_report:" $(SCRIPTS_BUILD)/tree_report.log
 
 # ------------------------------------------------------------------------------
 # Power
