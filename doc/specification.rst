@@ -1061,7 +1061,8 @@ From, to                  Signals
 ========================  ==============================================================================
 rx FIFO to parsers        ``rxw_valid``, per stream ``rxw_code[1:0]`` (0 none, 1 word, 2 last, 3 abort),
                           ``rxw_space``, ``rxw_data[9:0]``; ``rxw_flush`` (pulse on an rx-side clear);
-                          ``rxw_wake`` (an entry is present, for the parsers' gate enable)
+                          ``rxw_wake_y``, ``rxw_wake_c`` (high in each cycle that ends in a load of a
+                          word of the stream or of ``rxw_flush``, for that parser's gate enable)
 parser to filter          ``lk_valid``, ``lk_did[7:0]``, ``lk_sdid[7:0]``; back one cycle later
                           ``lk_match``, ``lk_action[1:0]``, ``lk_keep``, ``lk_class[1:0]``, ``lk_offset[3:0]``
 parser to filter (wake)   ``lk_wake`` (high in the cycle before ``lk_valid`` loads), into ``lk_wake_y``, ``lk_wake_c``

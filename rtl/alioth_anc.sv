@@ -83,7 +83,8 @@ module alioth_anc
   logic       rxw_space_c;
   logic [9:0] rxw_data_c;
   logic       rxw_flush;
-  logic       rxw_wake;
+  logic       rxw_wake_y;
+  logic       rxw_wake_c;
 
   // parsers to filter
   logic       lk_wake_y;
@@ -266,7 +267,8 @@ module alioth_anc
     .rxw_space_c     (rxw_space_c),
     .rxw_data_c      (rxw_data_c),
     .rxw_flush       (rxw_flush),
-    .rxw_wake        (rxw_wake)
+    .rxw_wake_y      (rxw_wake_y),
+    .rxw_wake_c      (rxw_wake_c)
   );
 
   anc_parser #(
@@ -284,7 +286,7 @@ module alioth_anc
     .rxw_space_c (rxw_space_c),
     .rxw_data_c  (rxw_data_c),
     .rxw_flush   (rxw_flush),
-    .rxw_wake    (rxw_wake),
+    .rxw_wake    (rxw_wake_y),
     .lk_wake     (lk_wake_y),
     .lk_valid    (lk_valid_y),
     .lk_did      (lk_did_y),
@@ -326,7 +328,7 @@ module alioth_anc
     .rxw_space_c (rxw_space_c),
     .rxw_data_c  (rxw_data_c),
     .rxw_flush   (rxw_flush),
-    .rxw_wake    (rxw_wake),
+    .rxw_wake    (rxw_wake_c),
     .lk_wake     (lk_wake_c),
     .lk_valid    (lk_valid_c),
     .lk_did      (lk_did_c),

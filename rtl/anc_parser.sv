@@ -380,7 +380,7 @@ module anc_parser
   // The resets appear here only as the assertions' disable condition.
   /* verilator lint_off SYNCASYNCNET */
   property entry_gate_open;
-    @(posedge clk) disable iff (!rst_n) (rxw_valid | rxw_flush) |-> cg_en_q;
+    @(posedge clk) disable iff (!rst_n) (arrive | rxw_flush) |-> cg_en_q;
   endproperty
 
   property one_packet_in_body;

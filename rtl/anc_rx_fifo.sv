@@ -25,7 +25,8 @@ module anc_rx_fifo
   output logic       rxw_space_c,
   output logic [9:0] rxw_data_c,
   output logic       rxw_flush,
-  output logic       rxw_wake
+  output logic       rxw_wake_y,
+  output logic       rxw_wake_c
 );
 
   localparam int DEPTH = 8;
@@ -433,9 +434,15 @@ module anc_rx_fifo
   assign rxw_data_c  = out_q.c.data;
   assign rxw_flush   = flush_q;
 
-  // The gate enable is high in every cycle that ends in a load of rxw_valid
-  // or rxw_flush, so it serves as the parsers' wake.
-  assign rxw_wake = cg_en_q;
+  // parser wakes
+  // Each stream's wake is high in every cycle that ends in a load of a word
+  // of that stream or of rxw_flush. The head entry's codes are read only
+  // while the synchronized write pointer shows the entry written.
+  entry_t head;
+
+  assign head       = store[read_bin_q[2:0]];
+  assign rxw_wake_y = cg_en_q & (read_clear | (~empty & (head.y.code != CODE_NONE)));
+  assign rxw_wake_c = cg_en_q & (read_clear | (~empty & (head.c.code != CODE_NONE)));
 
   // ==========================================================================
   // Assertions
