@@ -107,11 +107,12 @@ set place_density 0.45
 # and their clock trees the reach, of a band-wide layout at 30%. The
 # configuration guide stays at 30%: denser, it crowded the trunk's exits at
 # the clock entry, and spans there detoured by up to 850 um.
-set video_depth 100.0
+set video_depth 160.0
 set strip_low   [expr {$band_low + $video_depth}]
 set strip_high  [expr {$band_high - $video_depth}]
 set strip_width [expr {$strip_high - $strip_low}]
 set guide_density [expr {0.30 * ($band_high - $band_low) / $strip_width}]
+puts [format "place: unit strips at %.0f%%" [expr {100 * $guide_density}]]
 
 # ------------------------------------------------------------------------------
 # Clock domains
@@ -202,6 +203,7 @@ proc video_guide {name insts x0 x1} {
     set height [expr {max($::middle_high - $::middle_low, [cell_area $insts] / $::video_density / ($x1 - $x0))}]
     set y0 [expr {($::middle_low + $::middle_high - $height) / 2}]
     guide $name $insts [list $x0 $y0 $x1 [expr {$y0 + $height}]]
+    puts [format "place: %s strip %.0f x %.0f um at (%.0f, %.0f)" $name [expr {$x1 - $x0}] $height $x0 $y0]
 }
 
 video_guide rx_video $rx_cells $band_low [expr {$band_low + $video_depth}]

@@ -53,6 +53,7 @@ proc tree {port stop_at_gates} {
                 if {$pin eq "CLK" || [regexp {^clk[01]$} $pin]} { lappend sinks "[$inst getName]/$pin" }
                 continue
             }
+            if {[string match *diode* [$master getName]]} continue
             if {[string match *dlclkp* [$master getName]] && ($pin ne "CLK" || $stop_at_gates)} continue
             lappend cells $inst
             foreach output [$inst getITerms] {
