@@ -617,8 +617,12 @@ look-ahead is a ring of three entries behind the port register, loaded in
 turn, so each entry is clocked once every three cycles. Flags for 3FFh and
 000h on Y are taken as a word enters, so TRS detection reads three flags.
 The program word passes a 3:1 mux, and the delay from ``pgm_y`` and
-``pgm_c`` to ``tx_y`` and ``tx_c`` is unchanged. The groups are listed in
-the following table.
+``pgm_c`` to ``tx_y`` and ``tx_c`` is unchanged. The merge's line, active
+and HANC word counters keep their low four bits on the clock that they
+count on, and their high eight bits load only at EAV and on a carry out of
+the low bits, once in sixteen counted words. The HANC counter's high gate
+takes the HANC gate's clock, so that it sees no edge outside HANC. The
+groups are listed in the following table.
 
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
@@ -637,7 +641,10 @@ merge          ``u_cg_line``              clk_tx     tag, RUN, line flags, CRC r
                                                      EAV and SAV seen
 merge          ``u_cg_insert``            clk_tx     insertion state and words left            entry taken or discarded, cut, EAV, SAV, clear
 merge          ``u_cg_crc``               clk_tx     line CRC                                  CRC update
-merge          ``u_cg_hanc``              clk_tx     HANC word counter                         EAV or HANC word
+merge          ``u_cg_hanc``              clk_tx     HANC word counter, low four bits          EAV or HANC word
+merge          ``u_cg_hanc_high``         HANC gate  HANC word counter, high eight bits        EAV, or a carry in HANC
+merge          ``u_cg_line_high``         clk_tx     line word counter, high eight bits        EAV, or a carry out of the low four bits
+merge          ``u_cg_active_high``       clk_tx     active word counter, high eight bits      EAV, or a carry in the active area
 merge          ``u_cg_length``            clk_tx     measured lengths and stability            EAV
 merge          ``u_cg_event``             clk_tx     line event fields, cut count, LN0 bits    event sent, LN0, cut, clear
 parsers        ``u_cg_header``            root gate  DID, SDID, DC and space                   header word

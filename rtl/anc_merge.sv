@@ -561,9 +561,9 @@ module anc_merge
   // ----------------------------------------------------------------------------
   // Line measurement
   // ----------------------------------------------------------------------------
-  logic [11:0] line_count_q;
-  logic [11:0] hanc_count_q;
-  logic [11:0] active_count_q;
+  logic [11:0] line_count;
+  logic [11:0] hanc_count;
+  logic [11:0] active_count;
   logic        eav_seen_q;
   logic        sav_seen_q;
   logic        line_complete;
@@ -577,22 +577,94 @@ module anc_merge
   logic        length_gclk;
   logic        hanc_gclk;
 
-  assign line_complete = eav_seen_q & sav_seen_q & (line_count_q != COUNT_MAX);
+  assign line_complete = eav_seen_q & sav_seen_q & (line_count != COUNT_MAX);
 
+  // Each word counter keeps its low bits on the clock that it counts on and
+  // its high bits behind a gate of their own, which passes only the clear at
+  // EAV and the carries out of the low bits.
+  localparam int LOW_BITS  = 4;
+  localparam int HIGH_BITS = 12 - LOW_BITS;
+
+  localparam logic [LOW_BITS-1:0] LOW_MAX = '1;
+
+  logic [LOW_BITS-1:0]  line_count_low_q;
+  logic [HIGH_BITS-1:0] line_count_high_q;
+  logic [LOW_BITS-1:0]  active_count_low_q;
+  logic [HIGH_BITS-1:0] active_count_high_q;
+  logic [LOW_BITS-1:0]  hanc_count_low_q;
+  logic [HIGH_BITS-1:0] hanc_count_high_q;
+  logic                 line_step;
+  logic                 line_carry;
+  logic                 active_step;
+  logic                 active_carry;
+  logic                 hanc_step;
+  logic                 hanc_carry;
+  logic                 line_high_gclk;
+  logic                 active_high_gclk;
+  logic                 hanc_high_gclk;
+
+  assign line_count   = {line_count_high_q, line_count_low_q};
+  assign active_count = {active_count_high_q, active_count_low_q};
+  assign hanc_count   = {hanc_count_high_q, hanc_count_low_q};
+
+  assign line_step    = (line_count != COUNT_MAX);
+  assign line_carry   = line_step & (line_count_low_q == LOW_MAX);
+  assign active_step  = (region == R_ACTIVE) & (active_count != COUNT_MAX);
+  assign active_carry = active_step & (active_count_low_q == LOW_MAX);
+  assign hanc_step    = (region == R_HANC) & (hanc_count != COUNT_MAX);
+  assign hanc_carry   = hanc_step & (hanc_count_low_q == LOW_MAX);
+
+  // line and active words, low bits
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
-      line_count_q   <= '0;
-      active_count_q <= '0;
+      line_count_low_q   <= '0;
+      active_count_low_q <= '0;
     end else if (eav) begin
-      line_count_q   <= 12'd1;
-      active_count_q <= '0;
+      line_count_low_q   <= LOW_BITS'(1);
+      active_count_low_q <= '0;
     end else begin
-      if (line_count_q != COUNT_MAX) begin
-        line_count_q <= line_count_q + 12'd1;
+      if (line_step) begin
+        line_count_low_q <= line_count_low_q + LOW_BITS'(1);
       end
-      if ((region == R_ACTIVE) & (active_count_q != COUNT_MAX)) begin
-        active_count_q <= active_count_q + 12'd1;
+      if (active_step) begin
+        active_count_low_q <= active_count_low_q + LOW_BITS'(1);
       end
+    end
+  end
+
+  // line words, high bits
+  anc_clock_gate u_cg_line_high (
+    .clk       (clk_tx),
+    .en        (eav | line_carry),
+    .test_mode (test_mode),
+    .gclk      (line_high_gclk)
+  );
+
+  always_ff @(posedge line_high_gclk or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      line_count_high_q <= '0;
+    end else if (eav) begin
+      line_count_high_q <= '0;
+    end else if (line_carry) begin
+      line_count_high_q <= line_count_high_q + HIGH_BITS'(1);
+    end
+  end
+
+  // active words, high bits
+  anc_clock_gate u_cg_active_high (
+    .clk       (clk_tx),
+    .en        (eav | active_carry),
+    .test_mode (test_mode),
+    .gclk      (active_high_gclk)
+  );
+
+  always_ff @(posedge active_high_gclk or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      active_count_high_q <= '0;
+    end else if (eav) begin
+      active_count_high_q <= '0;
+    end else if (active_carry) begin
+      active_count_high_q <= active_count_high_q + HIGH_BITS'(1);
     end
   end
 
@@ -619,11 +691,30 @@ module anc_merge
 
   always_ff @(posedge hanc_gclk or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
-      hanc_count_q <= '0;
+      hanc_count_low_q <= '0;
     end else if (eav) begin
-      hanc_count_q <= '0;
-    end else if ((region == R_HANC) & (hanc_count_q != COUNT_MAX)) begin
-      hanc_count_q <= hanc_count_q + 12'd1;
+      hanc_count_low_q <= '0;
+    end else if (hanc_step) begin
+      hanc_count_low_q <= hanc_count_low_q + LOW_BITS'(1);
+    end
+  end
+
+  // The high bits' gate takes the HANC clock, so that its own clock input is
+  // quiet outside HANC as well.
+  anc_clock_gate u_cg_hanc_high (
+    .clk       (hanc_gclk),
+    .en        (eav | hanc_carry),
+    .test_mode (test_mode),
+    .gclk      (hanc_high_gclk)
+  );
+
+  always_ff @(posedge hanc_high_gclk or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      hanc_count_high_q <= '0;
+    end else if (eav) begin
+      hanc_count_high_q <= '0;
+    end else if (hanc_carry) begin
+      hanc_count_high_q <= hanc_count_high_q + HIGH_BITS'(1);
     end
   end
 
@@ -647,12 +738,12 @@ module anc_merge
     end else if (eav) begin
       v_q <= xyz[7];
       if (line_complete) begin
-        hanc_length_q   <= hanc_count_q;
-        active_length_q <= active_count_q;
-        last_line_q     <= line_count_q;
-        last_hanc_q     <= hanc_count_q;
+        hanc_length_q   <= hanc_count;
+        active_length_q <= active_count;
+        last_line_q     <= line_count;
+        last_hanc_q     <= hanc_count;
         last_valid_q    <= 1'b1;
-        stable_q        <= last_valid_q & (line_count_q == last_line_q) & (hanc_count_q == last_hanc_q);
+        stable_q        <= last_valid_q & (line_count == last_line_q) & (hanc_count == last_hanc_q);
       end else begin
         hanc_length_q   <= '0;
         active_length_q <= '0;
