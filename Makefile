@@ -18,6 +18,9 @@ SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constra
 
 .DEFAULT_GOAL := place
 
+# A stage whose checks fail after it wrote its database must run again.
+.DELETE_ON_ERROR:
+
 .PHONY: ci bench synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
         picture signoff signoff-timing eco eco-signoff handoff handoff-eco FORCE
 

@@ -838,7 +838,18 @@ scan chain only                             16     124
 ==========================================  =====  ==========  ==========================================
 
 Distance sets the two large classes. The video ports' share (within the
-144 port cells) is what the band-edge strips of release 1.1 shorten. The trunk and its trees hold 174 cells fewer than the tree of run
+144 port cells) is what the band-edge strips of release 1.1 shorten.
+
+The hold repair puts each delay cell on its driver's whole net. Where only
+a scan input needed it, every functional load beside it paid the cell's
+delay too, up to 1.24 ns at ss on paths within 0.3 ns of the ECO
+revision's period (runs trace-1 and route-22). After the last repair on
+routed wires, each load of a hold delay cell whose hold slack exceeds the
+cell's delay at ss by 0.15 ns is therefore moved back ahead of the cell,
+cells left without loads are removed, and the changed nets are routed
+again (430 loads and 406 cells in run route-23). Since the slow corner's
+delay is the largest, every moved load keeps at least that margin of
+hold. The trunk and its trees hold 174 cells fewer than the tree of run
 signoff-5. The fixed outline gives the netlist 46.01% utilization at the
 floorplan and 48.49% on the final layout (run signoff-7).
 
@@ -873,11 +884,14 @@ band's edge in front of the middle channel where its ports and clock
 enter. On the west this is the rx FIFO whole (the rx capture, the packet
 extraction, the entries and both sides' pointers); on the east the merge
 whole (the program look-ahead, the insertion and the output registers) and
-the tx FIFOs' read side. Each group is guided into a strip 100 um deep at
+the tx FIFOs' read side. Each group is guided into a strip 160 um deep at
 the band's edge, centred on the channel and as tall as the group's cells
-take at 50% (about 240 um on the west, 390 um on the east). The units'
-strips fill the rest of the band at 35% instead of 30%, so that they keep
-the heights, and their clock trees the reach, of release 1.0. The middle
+take at 50%, or the channel's height if that is more (149 um on the west,
+252 um on the east). The units' strips fill the rest of the band at 40%
+instead of 30%, so that they keep the heights, and their clock trees the
+reach, of release 1.0; the configuration unit's guide stays at 30%. A
+strip 100 um deep gave the same idle power and 0.09 ns more insertion
+delay (runs route-18 and route-19). The middle
 channels themselves hold only the banks' port registers, the video port
 nets and the core clock's trunk spans: a first layout with the video
 registers in the channel's rows spread them along 790 um, and the repair
@@ -903,6 +917,11 @@ registers drive those pins from beside the macro, the pins are listed as
 macro pins with a limit that no cell meets, and the SDC holds them to a
 tighter limit than the default, derived from the strongest drivers at
 ss_100C_1v60.
+
+After routing, a macro input pin that the antenna check lists gets a
+``buf_4`` of its own beside it, where a cell pin gets a diode: a diode did
+not protect a chip select whose net also ran 230 um to a scan input (run
+route-22).
 
 13 Power grid
 =============

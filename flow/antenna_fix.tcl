@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # ANTENNA_LIST from the environment: the net and pin pairs written by
-# antenna_check.tcl. Each listed pin gets a diode beside its cell, the net
-# loses its wires, and the changed nets are routed again. The routed stage
+# antenna_check.tcl. Each listed cell pin gets a diode beside its cell and
+# each macro pin a buffer beside it, the net loses its wires, and the changed
+# nets are routed again. The routed stage
 # is saved under its own name again.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -26,6 +27,7 @@ close $channel
 remove_fillers
 global_route -start_incremental
 set count 0
+set buffers 0
 foreach pair $pairs {
     if {[string trim $pair] eq ""} continue
     lassign $pair net_name pin_name
@@ -37,12 +39,24 @@ foreach pair $pairs {
     set iterm [$inst findITerm [file tail $pin_name]]
     if {$iterm eq "NULL"} { error "antenna_fix: pin $pin_name not found" }
     set box [$iterm getBBox]
-    set cell [odb::dbInst_create $block $diode antenna_fix_$count]
-    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm DIODE] connect $net
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr count
+    if {[[$inst getMaster] isBlock]} {
+        # A macro pin gets a buffer of its own beside it instead: a diode
+        # left a pin whose net also ran 230 um to a scan input over the
+        # limit, since the macro's gate area is so small.
+        set um [$block getDefUnits]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin_name] \
+            -buffer_name antenna_buf -net_name antenna_buf -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]]
+        incr buffers
+    } else {
+        set cell [odb::dbInst_create $block $diode antenna_fix_$count]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm DIODE] connect $net
+        incr count
+    }
 }
 detailed_placement
 global_route -end_incremental
@@ -50,7 +64,7 @@ filler_placement [concat {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3} [lreverse $fill_cells]]
 global_connect
 detailed_route -output_drc [file join $build_dir 5_route_drc.rpt] -verbose 1
-puts "antenna_fix: $count diodes added"
+puts "antenna_fix: $count diodes and $buffers macro pin buffers added"
 
 save_stage 5_route
 write_verilog [file join $build_dir 5_route.v]

@@ -181,9 +181,9 @@ proc pad_behind_gate {gate amount} {
 # left as they are when they end less early than that.
 proc pad_group {node sinks amount} {
     if {$amount < 0.25 + $::pad_threshold} { return 0.0 }
-    set cell sky130_fd_sc_hd__clkbuf_16
-    if {[llength $sinks] <= 24} { set cell sky130_fd_sc_hd__clkbuf_8 }
-    if {[llength $sinks] <= 6} { set cell sky130_fd_sc_hd__clkbuf_4 }
+    # A clkbuf_8 on 17 registers reached 159 ps at tt against the 150 ps
+    # limit on register clock pins.
+    set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
     set sx 0.0
     set sy 0.0
     foreach pin $sinks {

@@ -101,6 +101,54 @@ repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
 report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
+# Hold delay cells
+# ------------------------------------------------------------------------------
+
+# The hold repair puts its delay cells on the driver's whole net, so a scan
+# input that needs one slowed every functional load beside it by up to
+# 1.2 ns at ss (run trace-1). A load whose hold slack exceeds the cell's
+# delay at ss by 0.15 ns goes back to the cell's input, and a cell left
+# without loads is removed; the changed nets are routed again. The slow
+# corner's delay is the largest, so hold keeps at least that margin.
+global_route -start_incremental
+set moved 0
+set changed {}
+set emptied {}
+foreach cell [get_cells -quiet hold*] {
+    set name  [get_name $cell]
+    set inst  [[ord::get_db_block] findInst $name]
+    set from  [[$inst findITerm A] getNet]
+    set to    [[$inst findITerm X] getNet]
+    if {$from eq "NULL" || $to eq "NULL" || [llength [$to getBTerms]]} continue
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set kept 0
+    foreach iterm [$to getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slack_min] - $delay > 0.15} {
+            $iterm disconnect
+            $iterm connect $from
+            dict set changed [$from getName] $from
+            dict set changed [$to getName] $to
+            incr moved
+        } else {
+            incr kept
+        }
+    }
+    if {!$kept} {
+        lappend emptied $name
+        dict set changed [$from getName] $from
+    }
+}
+foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+if {[llength $emptied]} { remove_buffers [get_cells $emptied] }
+global_route -end_incremental
+if {$moved} { detailed_route }
+puts "route: $moved loads moved ahead of hold delay cells, [llength $emptied] cells left without loads removed"
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
