@@ -682,40 +682,88 @@ repeater beside its gate and two spans of the trunk (section 14).
 
 The idle power check runs the ``workload`` and ``idle`` testbench runs on
 the routed netlist over their printed windows and reads per-instance power
-at tt_025C_1v80 with sign-off's parasitics of the layout. The following
-budget is that of the signed-off layout (run signoff-7). The clock networks
-are found by walking each clock from its port; each unit's own cells are
-split into registers and the rest. SRAM power is left out, as the limit
-asks, and is an estimate on the macros' typical views.
+at tt_025C_1v80 with sign-off's parasitics of the layout. The clock
+networks are found by walking each clock from its port; each unit's own
+cells are split into registers and the rest. SRAM power is left out, as the
+limit asks, and is an estimate on the macros' typical views. The following
+table gives the budget of release 1.0 (run signoff-8) and of release 1.1
+(run signoff-9), each in the base revision.
 
-=============================================  ==========  ===============  ==========
-Share                                          Idle (mW)   Full load (mW)   of full load
-=============================================  ==========  ===============  ==========
-clk_core free part: roots, free branch, pads   0.80        0.80             3.4%
-clk_core SRAM branches (27 gates)              0.06        0.27             1.2%
-clk_core unit branches (14 gates)              0.56        6.38             27.5%
-clk_rx and clk_tx trees                        1.35        1.48             6.4%
-merge registers and logic                      0.65        0.75             3.2%
-rx FIFO registers and logic                    0.53        0.58             2.5%
-tx FIFOs                                       0.22        4.29             18.5%
-writer, builder, packers                       0.22        5.68             24.5%
-parsers, configuration, line control, others   0.21        0.79             3.4%
-top-level repair and port buffers              0.51        2.16             9.3%
-all standard cells                             5.11        23.17            100%
-=============================================  ==========  ===============  ==========
+=============================================  ==========  ==========  ==========  ==========
+Share                                          1.0 idle    1.0 full    1.1 idle    1.1 full
+                                               (mW)        (mW)        (mW)        (mW)
+=============================================  ==========  ==========  ==========  ==========
+clk_core free part: roots, free branch, pads   0.80        0.80        0.26        0.26
+clk_core SRAM branches (27 gates)              0.06        0.27        0.06        0.27
+clk_core unit branches (14 gates)              0.56        6.38        0.44        5.89
+clk_rx and clk_tx trees                        1.35        1.48        0.92        0.99
+merge registers and logic                      0.65        0.75        0.42        0.52
+rx FIFO registers and logic                    0.53        0.58        0.47        0.52
+tx FIFOs                                       0.22        4.29        0.22        4.29
+writer, builder, packers                       0.22        5.68        0.22        5.67
+parsers, configuration, line control, others   0.21        0.79        0.18        0.75
+top-level repair and port buffers              0.51        2.16        0.50        2.14
+all standard cells                             5.11        23.17       3.69        21.30
+idle share of full load                        22.1%                   17.3%
+=============================================  ==========  ==========  ==========  ==========
 
-Idle is 22.1% of full load against the limit of 15% (3.48 mW at this full
-load), so the limit is not met. The video path that must run at idle, the
-clk_rx and clk_tx trees with the merge, the rx FIFO and the tx FIFOs' read
-side, takes 2.75 mW, or 11.9% of full load, on its own. The core clock's
-free part adds 0.80 mW: the branch to the twelve enable registers and the
-synchronizers, the roots, and the delay cells that balance early branches
-ahead of their gates. The gated unit branches still take 0.56 mW at idle,
-since the parsers and the rx FIFO's read side run on every received packet
-and the packers and line control on every line. The 27 closed SRAM gates
-take 0.06 mW.
+Idle is 17.3% of full load in release 1.1 (17.0% in the ECO revision at
+12.0 ns, run eco-4) against the limit of 15% (3.20 mW at this full load),
+so the limit is not met. What remains is what the video path needs at
+idle: the registers that load on every video cycle (the merge's port,
+ring, counters and output registers, the rx FIFO's capture, extraction and
+pointers, the tx FIFOs' synchronizers), about 1.1 mW with their logic; the
+video trees, 0.92 mW, whose leaves drive those registers; and the receive
+side's unit branches (rx FIFO read side and parser for Y), open on 57% of
+the idle run's cycles because a packet word arrives in most of them. The
+top-level share is mostly the repair and port buffers on the video ports'
+800 um from the pins to the band's edges (0.22 mW in 177 cells) and the
+hold delay cells that scan inputs need.
 
-The figure came down in four steps, each measured with the same runs:
+The candidates of release 1.1 and the idle saving expected of each were
+derived, before its first layout, from the per-instance idle power of the
+signed-off layout of release 1.0 (run signoff-8). A ``clkbuf_16`` that
+switches at the video rate takes 13.4 uW of internal power at
+tt_025C_1v80, a ``clkbuf_4`` about 4.5 uW, and a register clocked every
+cycle about 4.4 uW with its share of the leaf net. The following table
+gives them with the change of the shares that each acts on, measured
+between runs signoff-8 and signoff-9. The shares move together where the
+changes meet, so the measured column is indicative for each row and exact
+for the total.
+
+====  ==========================================  ========  ==================================================  ================
+Item  Candidate                                   Expected  Derivation                                          Measured
+====  ==========================================  ========  ==================================================  ================
+a     video logic compact beside its pins, video  0.35 mW   24 video leaves as ``clkbuf_4`` (0.21 mW); the      0.43 mW (video
+      leaves sized down                                     spans from the pins to the band shortened (0.14     trees 1.35 to
+                                                            mW)                                                 0.92)
+b     video port nets                             0.15 mW   the port chains take 0.23 mW at idle; two thirds    0.02 mW (port
+                                                            go with the registers beside the pins               chains 0.23 to
+                                                                                                                0.22)
+c     free core branch at the entry, balancing    0.45 mW   22 delay cells ahead of the gates (0.12 mW); the    0.54 mW (free
+      delay behind the gates                                free span and tree across the band (0.56 mW) made   part 0.80 to
+                                                            one short branch (0.1 mW)                           0.26)
+d     video-rate register groups gated: merge     0.15 mW   60 of 80 look-ahead registers on one cycle in       0.29 mW (merge
+      look-ahead ring, line position, flag                  three; more groups were added on the way (section   0.65 to 0.42, rx
+      history, counters' high bits                          11.1)                                               FIFO 0.53 to
+                                                                                                                0.47)
+e     unit gates closed where they open at idle   under     0.56 mW of unit branches; a wake per parser keeps   0.12 mW (unit
+      without need                                0.05 mW   the C parser closed for Y packets                   branches 0.56 to
+                                                                                                                0.44)
+====  ==========================================  ========  ==================================================  ================
+
+The expected savings added up to about 1.15 mW; the measured total is
+1.42 mW (5.11 to 3.69 mW), while full load fell by 1.87 mW, mostly in the
+unit branches. Item b did not come: the registers could not stand beside
+the pins without spreading the video logic along the channel (run
+route-12, section 12.2), so the port nets still cross the 800 um to the
+band. Under item e, the parsers' gates were closed where they opened
+without need; the other units' gates open only for their own work at idle,
+for one line's loading, planning and markers of 6 to 17 cycles each (run
+record power-1).
+
+The figure came down in the following steps, each measured with the same
+runs. Trial layouts of release 1.1 are in run record power-1.
 
 ===============================================================  ===========  =====================
 Step                                                             Idle share   Measured on
@@ -725,38 +773,14 @@ register group gates (section 11.1)                              30.3%        cl
 as above, routed and signed off                                  31.8%        run signoff-5
 SRAM port gates at the entry driving the macros' clock pins,     22.1%        run signoff-7
 designed trunk (section 14)
+video logic in strips at the band's edges, free registers at     18.5%        trial route-15
+the entry, balancing delay behind the gates, small idle leaves
+RTL: merge look-ahead ring, group gates on video-rate            17.7%        trial route-19
+registers, 160 um strips
+RTL: a wake per parser, counters' high bits gated                17.1%        trial route-22
+hold delay cells on the loads that need them, padding groups     17.3%        run signoff-9
+over eight registers on ``clkbuf_16`` for clock-pin slew
 ===============================================================  ===========  =====================
-
-Release 1.1 removes power from the parts that run at idle. About 1.63 mW
-has to go to reach 15% at the full load above (3.48 mW of 23.17 mW). The
-candidates and the idle saving expected of each were derived, before the
-first layout of release 1.1, from the per-instance idle power of the
-signed-off layout of release 1.0 (run signoff-8, identical to signoff-7),
-as the following table shows. A ``clkbuf_16`` that switches at the video
-rate takes 13.4 uW of internal power at tt_025C_1v80, a ``clkbuf_4`` about
-4.5 uW, and a register clocked every cycle about 4.4 uW with its share of
-the leaf net.
-
-====  ==========================================  ========  ==================================================================
-Item  Candidate                                   Expected  Derivation
-====  ==========================================  ========  ==================================================================
-a     video registers beside their pins, in the   0.35 mW   24 video leaf buffers that switch at idle as ``clkbuf_4`` (0.21
-      middle channels and the band's edge; video            mW); the root and first-level spans from the pins to the band
-      leaf buffers sized down                               (0.21 mW of switching) shortened to local wires (0.14 mW)
-b     video port nets                             0.15 mW   the port chains' cells take 0.23 mW at idle on about 10 mm of
-                                                            wire per 10-bit group; with the port registers beside the pins
-                                                            about two thirds of it goes
-c     free core branch at the entry, balancing    0.45 mW   22 delay cells ahead of the gates (0.12 mW) move behind them; the
-      delay behind the gates                                free span and the tree across the band (0.56 mW) become one short
-                                                            branch with small leaves (about 0.1 mW)
-d     merge look-ahead loaded every third cycle   0.15 mW   60 of the 80 window registers clocked on one cycle in three
-                                                            (0.18 mW) less three gates and the flag registers
-e     unit gates closed where they open at idle   under     0.56 mW of gated unit branches, most of it in units that work on
-      without need                                0.05 mW   every received packet or line event at idle
-====  ==========================================  ========  ==================================================================
-
-The expected savings add up to about 1.15 mW, or 17% at the same full
-load, so the candidates alone were not expected to reach 15%.
 
 12 Floorplan
 ============

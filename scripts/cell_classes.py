@@ -13,7 +13,7 @@ import sys
 CLASSES = [
     ("fill and decap", r"FILLER_"),
     ("taps", r"TAP_"),
-    ("antenna diodes", r"ANTENNA_|antenna_fix_"),
+    ("antenna diodes and pin buffers", r"ANTENNA_|antenna_fix_|antenna_buf"),
     ("clock trunk", r"clkroot|clktrunk"),
     ("clock trees", r"clkbuf_"),
     ("clock balancing", r"clkpad|clkgroup"),
