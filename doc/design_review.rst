@@ -238,14 +238,18 @@ following table.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
 =====  ========  ==================================================  ==================================================  ==========================  ========
-F1     moderate  The worst setup path, ``u_filter.result_q[19]`` to  Traced: the path had +3.54 ns on the layout of      run trace-1                 open
+F1     moderate  The worst setup path, ``u_filter.result_q[19]`` to  Traced: the path had +3.54 ns on the layout of      runs trace-1, signoff-9     closed
                  ``u_parser_c.sum_q[8]``, fell to +0.68 ns           signoff-5 (its +1.52 ns was another path). A hold
                  (signoff-7), blamed on the new clock arrivals.      delay cell of 1.10 ns, placed at the tree stage
                                                                      for a scan hop, sits on the result bit's own net
                                                                      and is no longer needed after the routed
                                                                      balancing; the clock skew between the two branches
                                                                      costs 0.16 ns more and is the trunk's accepted
-                                                                     skew. Not changed in release 1.1.
+                                                                     skew. Release 1.1 moves every load with hold room
+                                                                     back ahead of its delay cell (specification,
+                                                                     section 12.1). Its worst setup path is
+                                                                     ``u_rx_fifo.flush_q`` to ``u_parser_y.sum_q[8]``
+                                                                     at +0.367 ns, whose delay cell that path needs.
 F2     minor     Setup repair is the largest class of added cells    Broken down by the nets it buffers in section       run trace-1                 closed
                  (13,669 of 56,137).                                 12.1 (``scripts/repair_classes.py``).
 F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` cannot be reached at the specification's   run trace-1 (scratch        open

@@ -72,8 +72,8 @@ north      ``scan_*``, ``test_mode``                                       over 
 The supplies are VPWR and VGND. The block's supply pins are its met5
 straps, which the chip grid feeds at their west and east ends; the static
 IR drop was judged with those ends as the sources and 3 mW in each SRAM
-macro (``signoff/alioth_anc.sources.toml``): 1.09 mV on VGND and 1.06 mV
-on VPWR, 0.06% of 1.8 V, against the specification's 3% (run signoff-7).
+macro (``signoff/alioth_anc.sources.toml``): 1.08 mV on VGND and 1.01 mV
+on VPWR, 0.06% of 1.8 V, against the specification's 3% (run signoff-9).
 The SRAM macros connect through their vccd1 and vssd1 pins inside the
 block.
 
@@ -82,25 +82,27 @@ block.
 
 The three clocks are mutually asynchronous. Their latency from the port to
 the register clock pins, macro clock pins included, was read on the
-signed-off base layout with sign-off's parasitics (run signoff-7, clock
-report). The ECO revision has the same trees.
+signed-off base layout of release 1.1 with sign-off's parasitics (run
+signoff-9, clock report). The ECO revision has the same trees.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    2.859 to 3.314      1.542 to 1.819      1.000 to 1.179
-clk_rx      2.631 to 3.002      1.466 to 1.667      0.969 to 1.108
-clk_tx      2.620 to 2.915      1.447 to 1.679      0.955 to 1.121
+clk_core    2.793 to 3.262      1.516 to 1.801      0.997 to 1.186
+clk_rx      1.704 to 2.083      0.930 to 1.161      0.618 to 0.781
+clk_tx      2.179 to 2.576      1.194 to 1.472      0.790 to 0.986
 ==========  ==================  ==================  ==================
 
 The figures count from the port, with the ``buf_4`` of the port model
 driving it. A chip that balances its own tree against the block should take
 these figures, or the timing models, which carry the clock tree delays.
 
-The clk_core pin drives 17 cells directly (the units' clock gates, their
-delay cells, the free branch's first repeater and two root buffers at the
-south middle), 0.105 to 0.111 pF with its wire at tt_025C_1v80, so the
-chip's clock driver sees more load there than at the video clock pins.
+The clk_core pin drives 17 cells directly (the units' 14 clock gates, the
+free branch's first repeater and two root buffers at the south middle),
+0.124 pF with its wire at tt_025C_1v80 (0.111 pF in release 1.0, when
+delay cells stood ahead of 11 of the gates), so the chip's clock driver
+sees more load there than at the video clock pins, which drive one root
+buffer each (0.009 and 0.010 pF).
 
 4 Port timing
 =============
@@ -117,8 +119,8 @@ synchronizer in their own domain (specification, section 2).
 5 Known limits
 ==============
 
-- Idle power is 22.1% of full-load standard-cell power on the base layout
-  (21.7% in the ECO revision), against the specification's 15%
+- Idle power is 17.3% of full-load standard-cell power on the base layout
+  (17.0% in the ECO revision), against the specification's 15%
   (``signoff/pending``).
 - SRAM timing and power come from typical-only views.
 - The timing models hold the func mode only; scan shift is not modelled.
