@@ -188,8 +188,8 @@ D2     moderate  Straps cut at the keep-outs leave the channel's     No video ce
                  rows fed from one end.                              grid is that of release 1.0.                        signoff-9
 D3     minor     Row segments cut by the keep-outs need their own    Taps are inserted after the rows are cut, as in     sign-off DRC, run           closed
                  taps.                                               release 1.0.                                        signoff-9
-D4     moderate  Soft blockages in the channels would push the       The guides lie in the band, outside the blockages;  run route-15, global       closed
-                 video groups out, and the east group needs more     each is sized for 50% (section 12.2).               placement log
+D4     moderate  Soft blockages in the channels would push the       The guides lie in the band, outside the             run route-15, global        closed
+                 video groups out, and the east group needs more     blockages; each is sized for 50% (section 12.2).    placement log
                  area than its channel gives.
 D5     moderate  The middle channel faces the write ports of banks   As in release 1.0; the rx capture registers and     sign-off slack at the       closed
                  1 and 2, whose clock and chip select sit at the     the clk_rx root left that end.                      macro pins, run signoff-9
@@ -198,14 +198,16 @@ D6     moderate  The bank orientations' order and the port facing    Section 12.
                  each channel were not stated.                       face each channel.                                  floorplan check
 D7     moderate  The video guides covered the rows that the write    The video guides left the channel.                  run route-15                closed
                  port registers need.
-D8     moderate  rx FIFO entries far from the read register lengthen The rx FIFO stands whole in one strip, the tx       sign-off slack of the       closed
-                 the crossing's data path against its bound.         FIFOs' output registers beside their storage.       crossing bounds, signoff-9
+D8     moderate  rx FIFO entries far from the read register          The rx FIFO stands whole in one strip, the tx       sign-off slack of the       closed
+                 lengthen the crossing's data path against its       FIFOs' output registers beside their storage.       crossing bounds, signoff-9
+                 bound.
 D9     moderate  A Gray pointer to a synchronizer at the entry runs  Each pointer has one synchronizer, whose output     sign-off crossings, slack   closed
                  2 mm; separate synchronizers for the enable and     feeds both the enable register and the read side.   of the crossing bounds
                  the read side could disagree.                       The bus is held to the crossing bound of section
                                                                      2.
 D10    moderate  The short free branch needs padding that runs at    Measured: the free branch takes 0.26 mW at idle,    clock report at every       closed
-                 idle, and delay cells scale apart from wires at ff. delay cells included; skew is read at every corner. corner, idle power check
+                 idle, and delay cells scale apart from wires at     delay cells included; skew is read at every         corner, idle power check
+                 ff.                                                 corner.
 D11    moderate  The clock entry becomes a congestion spot.          Judged on the routed layout.                        run signoff-9 (routing,     closed
                                                                                                                          DRC)
 D12    moderate  Chains 6 and 7 link padded and gated branches;      Hold is repaired with scan_en free, so shift paths  sign-off hold in shift at   closed

@@ -758,9 +758,31 @@ unit branches. Item b did not come: the registers could not stand beside
 the pins without spreading the video logic along the channel (run
 route-12, section 12.2), so the port nets still cross the 800 um to the
 band. Under item e, the parsers' gates were closed where they opened
-without need; the other units' gates open only for their own work at idle,
-for one line's loading, planning and markers of 6 to 17 cycles each (run
-record power-1).
+without need; the other units' gates open only for their own work at idle.
+The following table gives each root gate's open cycles over the ``idle``
+run's window (12,412 clk_core cycles, 24 program lines of 480 words),
+counted in RTL simulation.
+
+==========================  ==============  =================================================  ===========================================
+Gate                        Open cycles     Opens on                                           Closed in release 1.1
+==========================  ==============  =================================================  ===========================================
+``u_rx_fifo.u_cg``          7,077 (57%)     6,336 entries of unmatched packets, and one-cycle  no; closing a gap would add a cycle to the
+                                            gaps between them, since clk_rx is slower          next entry
+``u_parser_y.u_cg``         6,650 (7,077)   Y words and their lookups                          a wake of its own (section 16.2)
+``u_parser_c.u_cg``         463 (7,077)     C words and their lookups                          a wake of its own; was open for Y packets
+``u_filter.u_cg``           275             one cycle for each lookup                          nothing to close
+``u_filter.u_cg_table``     0               configuration writes                               -
+``u_writer.u_cg``           144             each line event: an empty slot's load and one      no; its own work
+``u_line_ctrl.u_cg``        264             each line event: capture, plan, slot load,         no; its own work
+                                            hand-over to the packers
+``u_packer_y/c.u_cg``       264 each        each line: load, an empty plan, hand-over          no; its own work
+``u_builder.u_cg``          288             each line: two end-of-line markers through its     no; its own work
+                                            pipeline, release
+``u_tx_fifo_y/c.u_cg``      216 each        one end-of-line marker a line                      no; the free count must follow the read side
+``u_config.u_cg``           408             the planning event each line (2 cycles), then the  no; closing sooner would hold ``cfg_in_ready``
+                                            16-cycle quiet count                               low for a host word
+``u_config.u_cg_capture``   48              an event arriving, then held                       -
+==========================  ==============  =================================================  ===========================================
 
 The figure came down in the following steps, each measured with the same
 runs. Trial layouts of release 1.1 are in run record power-1.

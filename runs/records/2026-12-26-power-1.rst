@@ -39,33 +39,33 @@ Idle and full load are standard-cell power at tt_025C_1v80 over the
 latest sink at ss on the flow's routed extraction. A dash was not
 measured, because the trial was stopped on its insertion delay.
 
-=========  ===================================================================  =====  =====  =====  =====  ===================================
-Run        Change                                                               Idle   Full   Share  Ins.   Result
-                                                                                (mW)   (mW)          (ns)
-=========  ===================================================================  =====  =====  =====  =====  ===================================
-signoff-8  release 1.0                                                          5.11   23.17  22.1%  3.314  reference (sign-off parasitics)
-route-12   video registers in the middle channels' rows and a strip at the      4.60   22.84  20.1%  3.475  video nets spread along 790 um:
-           band's edge; free registers at the entry; delay behind the gates;                               top-level repair 0.82 mW (0.51)
-           idle leaves sized down
-route-13   video registers alone in a box at the band's edge, unit strips       -      -      -      3.571  stopped
+=========  ==============================================================  =====  =====  =====  =====  ====================================
+Run        Change                                                          Idle   Full   Share  Ins.   Result
+                                                                           (mW)   (mW)          (ns)
+=========  ==============================================================  =====  =====  =====  =====  ====================================
+signoff-8  release 1.0                                                     5.11   23.17  22.1%  3.314  reference (sign-off parasitics)
+route-12   video registers in the middle channels' rows and a strip at     4.60   22.84  20.1%  3.475  video nets spread along 790 um: top-
+           the band's edge; free registers at the entry; delay behind the                              level repair 0.82 mW (0.51)
+           gates; idle leaves sized down
+route-13   video registers alone in a box at the band's edge, unit strips  -      -      -      3.571  stopped
            narrowed
-route-14   rx FIFO and merge whole in 200 um strips at the band's edges        4.24   22.41  18.9%  3.494  top-level repair back to 0.48 mW
-route-15   100 um strips; unit and configuration guides at 35%                  4.03   21.86  18.5%  3.291  entry congested (527 edges over)
-route-16   RTL: merge look-ahead as a gated ring, group gates on video-rate     3.89   21.63  18.0%  3.49   three spans split for length
-           registers (commit 0151830); leaves to 0.15 ns
-route-17   spans split for slew only; leaves to 0.2 ns                          -      -      -      3.580  rx span detoured to 2,374 um and
-                                                                                                           padding overshot: stopped
-route-18   configuration guide back at 30%; 0.85 of the room per round          3.82   21.65  17.7%  3.266  setup +0.53 ns
+route-14   rx FIFO and merge whole in 200 um strips at the band's edges    4.24   22.41  18.9%  3.494  top-level repair back to 0.48 mW
+route-15   100 um strips; unit and configuration guides at 35%             4.03   21.86  18.5%  3.291  entry congested (527 edges over)
+route-16   RTL: merge look-ahead as a gated ring, group gates on video-    3.89   21.63  18.0%  3.49   three spans split for length
+           rate registers (commit 0151830); leaves to 0.15 ns
+route-17   spans split for slew only; leaves to 0.2 ns                     -      -      -      3.580  rx span detoured to 2,374 um and
+                                                                                                       padding overshot: stopped
+route-18   configuration guide back at 30%; 0.85 of the room per round     3.82   21.65  17.7%  3.266  setup +0.53 ns
            behind a gate
-route-19   160 um strips, unit strips at 40%                                    3.76   21.28  17.7%  3.175  setup +0.62 ns
-route-20   RTL: a wake per parser (commit b5b6184); group gates drive up to     -      -      -      3.537  video trees 0.9 ns later: reverted
-           16 registers within 150 um directly; 100 um strips
-route-21   as route-20 with 160 um strips                                       -      -      -      3.597  reverted
-route-22   RTL: counters' high bits gated (commit 617d4b6); 160 um strips;       3.66   21.42  17.1%  3.229  clock-pin slew 158.7 ps at tt; ECO
-           padding groups of up to 24 registers on clkbuf_8                                               at 12.0 ns -0.278 ns
-route-23   hold delay loads moved ahead of their cells; groups over 8           3.71   21.47  17.3%  3.216  sign-off slack, clocks, electrical,
-           registers back on clkbuf_16                                                                     crossings pass; ECO +0.121 ns
-=========  ===================================================================  =====  =====  =====  =====  ===================================
+route-19   160 um strips, unit strips at 40%                               3.76   21.28  17.7%  3.175  setup +0.62 ns
+route-20   RTL: a wake per parser (commit b5b6184); group gates drive up   -      -      -      3.537  video trees 0.9 ns later: reverted
+           to 16 registers within 150 um directly; 100 um strips
+route-21   as route-20 with 160 um strips                                  -      -      -      3.597  reverted
+route-22   RTL: counters' high bits gated (commit 617d4b6); 160 um         3.66   21.42  17.1%  3.229  clock-pin slew 158.7 ps at tt; ECO
+           strips; padding groups of up to 24 registers on clkbuf_8                                    at 12.0 ns -0.278 ns
+route-23   hold delay loads moved ahead of their cells; groups over 8      3.71   21.47  17.3%  3.216  sign-off slack, clocks, electrical,
+           registers back on clkbuf_16                                                                 crossings pass; ECO +0.121 ns
+=========  ==============================================================  =====  =====  =====  =====  ====================================
 
 Findings
 --------
@@ -98,24 +98,36 @@ Findings
 Per tree
 --------
 
-The trees that run at idle, on release 1.0 (sign-off parasitics, run
-signoff-8) and on route-19 (the flow's routed extraction), from
-``scripts/tree_report.tcl``.
+The trees that run at idle, on release 1.0 (run signoff-8) and release
+1.1 (run signoff-9), both with sign-off's parasitics at ss_100C_1v60
+(``scripts/tree_report.tcl``), and their idle power at tt_025C_1v80 from
+the idle power check.
 
-=============  ======================  ======================
-Tree           release 1.0             route-19
-=============  ======================  ======================
-clk_rx         290 sinks, 3.002 ns,    290 sinks, 2.089 ns,
-               19,583 um, 78 cells     7,018 um, 67 cells
-clk_tx         478 sinks, 2.915 ns,    486 sinks, 2.296 ns,
-               15,868 um, 98 cells     9,815 um, 88 cells
-free branch    41 sinks, 3.128 ns,     41 sinks, 2.963 ns,
-               7,729 um, 46 cells      2,142 um, 12 cells
-=============  ======================  ======================
+=============  ==================================  ==================================
+Tree           release 1.0 (signoff-8)             release 1.1 (signoff-9)
+=============  ==================================  ==================================
+clk_rx         290 sinks, 3.002 ns, 19,583 um,     290 sinks, 2.083 ns, 7,066 um,
+               78 cells, 0.49 mW                   65 cells, 0.30 mW
+clk_tx         478 sinks, 2.915 ns, 15,868 um,     486 sinks, 2.576 ns, 10,269 um,
+               98 cells, 0.86 mW                   110 cells, 0.63 mW
+free branch    41 sinks, 3.128 ns, 7,729 um,       41 sinks, 2.925 ns, 2,153 um,
+               46 cells, 0.80 mW                   11 cells, 0.26 mW
+=============  ==================================  ==================================
+
+clk_tx gained eight sinks and seven gates with the gated register groups
+of the merge, each gate with its own small tree, hence more cells on less
+wire. What remains of the free part (0.26 mW) is needed at every edge: the
+two root buffers that clock the 27 SRAM gates at the entry (0.08 mW), the
+free branch's two repeaters (0.07 mW) and its five-cell tree over the 41
+enable registers and synchronizers (0.09 mW), and two delay cells that
+bring that short branch within the skew limit of the latest (0.01 mW).
 
 Not done
 --------
 
 The idle power of route-13, route-17, route-20 and route-21 was not
-measured. The trials' figures rest on the layout tool's own extraction, not
-on sign-off's; the release figures are in runs signoff-9 and eco-4.
+measured. Placing the video port registers beside the pins (candidate b)
+was tried only as part of route-12; the port chains took 0.23 mW at idle
+in release 1.0 and 0.22 mW in release 1.1 (177 cells against 173). The
+trials' figures rest on the layout tool's own extraction, not on
+sign-off's; the release figures are in runs signoff-9 and eco-4.

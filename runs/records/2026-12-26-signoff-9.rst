@@ -46,20 +46,20 @@ with an error.
 
 The following table compares the layout with that of release 1.0.
 
-===================================  =============  =============
-Figure                               signoff-8      signoff-9
-===================================  =============  =============
-setup, hold (ns)                     +0.682, +0.117 +0.367, +0.103
-core clock at ss (ns)                2.859 - 3.314  2.793 - 3.262
-idle, full load (mW)                 5.11, 23.17    3.69, 21.30
-idle share                           22.1%          17.3%
-cells synthesized, placed            34,908, 56,137 35,264, 55,436
-setup repair cells                   13,669         15,129
-slew, load and wire repair cells     6,384          4,904
-hold repair cells                    1,156          959
-clock trunk, trees, balancing        663 + 118      193 + 432 + 90
-video port chains (cells, idle mW)   173, 0.23      177, 0.22
-===================================  =============  =============
+===================================  ================  ================
+Figure                               signoff-8         signoff-9
+===================================  ================  ================
+setup, hold (ns)                     +0.682, +0.117    +0.367, +0.103
+core clock at ss (ns)                2.859 - 3.314     2.793 - 3.262
+idle, full load (mW)                 5.11, 23.17       3.69, 21.30
+idle share                           22.1%             17.3%
+cells synthesized, placed            34,908, 56,137    35,264, 55,436
+setup repair cells                   13,669            15,129
+slew, load and wire repair cells     6,384             4,904
+hold repair cells                    1,156             959
+clock trunk, trees, balancing        663 + 118         193 + 432 + 90
+video port chains (cells, idle mW)   173, 0.23         177, 0.22
+===================================  ================  ================
 
 Setup repair grew by 1,460 cells (``scripts/repair_classes.py``): band
 logic from 5,511 to 6,631 and bank wrappers from 3,382 to 3,601, as the
