@@ -45,7 +45,17 @@ eco-2      2a6f4c2  signoff       0.3158              0.1170               0    
 signoff-8  e67beb2  signoff       0.6817              0.1170               0      564988      56137
 eco-3      e67beb2  signoff       0.3158              0.1170               0      565084      56162
 release-1  e67beb2  signoff       0.6817              0.1170               0      564988      56137
+trace-1    1b5b3aa  analysis
+power-1    da451d9  route         0.3669              0.1029               0
+signoff-9  da451d9  signoff       0.3669              0.1029               0      557521      55436
+eco-4      da451d9  signoff       0.2855              0.1089               0      558320      55587
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
+
+Row power-1 stands for the twelve trial layouts of release 1.1 (route-12 to
+route-23), each listed in its record; its figures are those of route-23,
+read by sign-off's timing checks on a copy of the configuration. Row
+trace-1 is an analysis of the layout of signoff-8 and has no figures of
+its own.
 
 The ECO round's guard test (eco-guards-1, commit fc0621d) is recorded in
 the ECO round's README. The bench and verification runs are recorded in

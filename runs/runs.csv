@@ -27,3 +27,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-signoff-8,e67beb2,signoff,0.6817,,0.1170,,0,564988,56137,make signoff --record from a clean checkout of release 1.0; SIGNOFF PASS (29 passed); final DEF identical to signoff-7; own checks pass but idle 22.1%
 2026-12-26-eco-3,e67beb2,signoff,0.3158,,0.1170,,0,565084,56162,make eco-signoff --record from the same clean checkout; round 25 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); idle 21.7% at 12.0 ns
 2026-12-26-release-1,e67beb2,signoff,0.6817,,0.1170,,0,564988,56137,signoff run --release on both revisions from the clean checkout of signoff-8 and eco-3: SIGNOFF PASS alioth_anc (30) and alioth_anc_eco (31); release bars refused nothing; hand-off views and reports written and checked
+2026-12-26-trace-1,1b5b3aa,analysis,,,,,,,,release 1.0's worst setup path traced (hold delay cell 1.10 ns on a functional net); setup repair by nets served; rx FIFO full unreachable at the specification's clocks (survivor 108)
+2026-12-26-power-1,da451d9,route,0.3669,,0.1029,,0,,,twelve trial layouts of release 1.1 (route-12 to route-23); idle 20.1% to 17.1%; route-23 sign-off slack clocks electrical crossings pass on a copy; ECO +0.121 ns
+2026-12-26-signoff-9,da451d9,signoff,0.3669,,0.1029,,0,557521,55436,make signoff --record from a clean checkout of release 1.1; SIGNOFF PASS (29 passed); insertion 3.262 ns at ss; own checks pass but idle 17.3% (3.69 of 21.30 mW)
+2026-12-26-eco-4,da451d9,signoff,0.2855,,0.1089,,0,558320,55587,make eco eco-signoff --record from the same clean checkout; round 151 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); frozen 0 changes; idle 17.0% at 12.0 ns
