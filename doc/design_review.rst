@@ -95,9 +95,10 @@ layout of commit 5ba47fe (``runs/``), and S5 stays open:
 - R13: the electrical check passes, with the listed SRAM address and mask
   pins held to the SDC's limit and no other pin over 0.75 ns (signoff-1:
   325 pins over).
-- S5: the idle power check reads 22.1% of full-load standard-cell power on
-  the routed layout of signoff-7, after the SRAM port gates moved to the
-  clock entry (31.8% in signoff-5, 32.3% in signoff-2), against 15%. The
+- S5: the idle power check reads 17.3% of full-load standard-cell power on
+  the routed layout of release 1.1 (run signoff-9; section 5, D18), against
+  15%. It read 22.1% on the routed layout of signoff-7, after the SRAM port
+  gates moved to the clock entry (31.8% in signoff-5, 32.3% in signoff-2). The
   register group gates of section 11.1 of the specification took it from
   47.0% to 30.3% at the clock tree stage. At idle the free core clock tree
   takes 3.14 mW, the clk_tx and clk_rx trees 0.82 and 0.63 mW and the
