@@ -752,6 +752,15 @@ e     unit gates closed where they open at idle   under     0.56 mW of unit bran
                                                                                                                 0.44)
 ====  ==========================================  ========  ==================================================  ================
 
+Two candidates remain, neither attempted in release 1.1. The group
+buffers and delay cells that balance the video trees' ungated registers
+against their gated branches take 0.25 mW of clk_tx at idle (seven
+``clkbuf_16`` groups and eight delay cells, run signoff-9); the video
+domains use 0.40 ns of the 0.6 ns of skew allowed, so a wider balancing
+window there would save much of it. The video port nets would shorten
+only with the port registers and the logic next to them together beside
+the pins, which the channels' rows do not hold.
+
 The expected savings added up to about 1.15 mW; the measured total is
 1.42 mW (5.11 to 3.69 mW), while full load fell by 1.87 mW, mostly in the
 unit branches. Item b did not come: the registers could not stand beside
