@@ -49,6 +49,7 @@ trace-1    1b5b3aa  analysis
 power-1    da451d9  route         0.3669              0.1029               0
 signoff-9  da451d9  signoff       0.3669              0.1029               0      557521      55436
 eco-4      da451d9  signoff       0.2855              0.1089               0      558320      55587
+release-2  da451d9  signoff       0.3669              0.1029               0      557521      55436
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the twelve trial layouts of release 1.1 (route-12 to

@@ -31,3 +31,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-power-1,da451d9,route,0.3669,,0.1029,,0,,,twelve trial layouts of release 1.1 (route-12 to route-23); idle 20.1% to 17.1%; route-23 sign-off slack clocks electrical crossings pass on a copy; ECO +0.121 ns
 2026-12-26-signoff-9,da451d9,signoff,0.3669,,0.1029,,0,557521,55436,make signoff --record from a clean checkout of release 1.1; SIGNOFF PASS (29 passed); insertion 3.262 ns at ss; own checks pass but idle 17.3% (3.69 of 21.30 mW)
 2026-12-26-eco-4,da451d9,signoff,0.2855,,0.1089,,0,558320,55587,make eco eco-signoff --record from the same clean checkout; round 151 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); frozen 0 changes; idle 17.0% at 12.0 ns
+2026-12-26-release-2,da451d9,signoff,0.3669,,0.1029,,0,557521,55436,signoff run --release on both revisions from the clean checkout of signoff-9 and eco-4: SIGNOFF PASS alioth_anc (30) and alioth_anc_eco (31); release bars refused nothing; hand-off views and reports written and checked
