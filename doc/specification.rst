@@ -842,30 +842,37 @@ Entries      Synthesis (cells)   Placed (cells)  Run
 ===========  ==================  ==============  ===============================
 
 The smallest accepted count, 32, comes nearest the planned 37,000 cells.
-The planned count compares with the synthesized netlist, which has 34,908
-cells with scan flops (run signoff-7), 6% under the plan, although the
+The planned count compares with the synthesized netlist, which has 35,264
+cells with scan flops in release 1.1 (run signoff-9; 34,908 in release
+1.0), 5% under the plan, although the
 units came out larger than the first estimate (filter table about 160
 cells an entry against 90, queue writer 7,000 against 2,500, packers 8,000
 against 4,500, transmit FIFOs 2,800 against 1,200).
 
-The signed-off layout holds 56,137 placed cells, taps, fill and macros
-aside (run signoff-7; 57,561 in run signoff-5). The layout stages added
-them as the following table shows (``scripts/cell_classes.py``).
+The signed-off layout of release 1.1 holds 55,436 placed cells, taps,
+fill and macros aside (run signoff-9; 56,137 in release 1.0, run
+signoff-7, and 57,561 in run signoff-5). The layout stages added them as
+the following table shows (``scripts/cell_classes.py``).
 
-=================================  ==============  ==============
-Class                              signoff-5       signoff-7
-=================================  ==============  ==============
-synthesized, as repaired           32,708          33,052
-setup repair                       14,719          13,669
-slew, load and wire repair         6,677           6,384
-hold repair                        1,286           1,156
-reset, scan and test enable trees  1,015           837
-clock trees and trunk              837             663
-clock balancing                    98              118
-antenna diodes                     154             184
-port buffers                       67              74
-placed cells                       57,561          56,137
-=================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Class                               signoff-5       signoff-7       signoff-9
+==================================  ==============  ==============  ==============
+synthesized, as repaired            32,708          33,052          32,727
+setup repair                        14,719          13,669          15,129
+slew, load and wire repair          6,677           6,384           4,904
+hold repair                         1,286           1,156           959
+reset, scan and test enable trees   1,015           837             757
+clock trees and trunk               837             663             625
+clock balancing                     98              118             90
+antenna diodes and pin buffers      154             184             163
+port buffers                        67              74              82
+placed cells                        57,561          56,137          55,436
+==================================  ==============  ==============  ==============
+
+Setup repair grew by 1,460 cells in release 1.1, in the band's logic and
+the bank wrappers, as the units' strips fill 40% of the band instead of
+30% (section 12.2); slew repair fell by 1,480 cells and hold repair by
+197.
 
 The slew repair answers the design-wide 0.75 ns transition limit on the
 long nets of a 2.9 mm core; the constraints give the limit's reason.
@@ -892,8 +899,10 @@ filter lookup result                        53     362         fanout (median 21
 scan chain only                             16     124
 ==========================================  =====  ==========  ==========================================
 
-Distance sets the two large classes. The video ports' share (within the
-144 port cells) is what the band-edge strips of release 1.1 shorten.
+Distance sets the two large classes. The band-edge strips of release 1.1
+did not shorten the video ports' share: the ports still cross 800 um to the
+band's edges, and the class of other ports holds 169 cells in run
+signoff-9.
 
 The hold repair puts each delay cell on its driver's whole net. Where only
 a scan input needed it, every functional load beside it paid the cell's
@@ -904,9 +913,10 @@ cell's delay at ss by 0.15 ns is therefore moved back ahead of the cell,
 cells left without loads are removed, and the changed nets are routed
 again (430 loads and 406 cells in run route-23). Since the slow corner's
 delay is the largest, every moved load keeps at least that margin of
-hold. The trunk and its trees hold 174 cells fewer than the tree of run
-signoff-5. The fixed outline gives the netlist 46.01% utilization at the
-floorplan and 48.49% on the final layout (run signoff-7).
+hold.
+
+The fixed outline gives the netlist 46.04% utilization at the floorplan
+and 48.37% on the final layout (run signoff-9).
 
 12.2 Macros
 -----------
@@ -1043,7 +1053,9 @@ the entry (section 12.2), so its tap is there too, and the tree builder
 builds its short tree below it.
 
 The following table gives the delay of each stage on the two slowest
-branches at ss_100C_1v60, with sign-off's parasitics of the final layout.
+branches at ss_100C_1v60, with sign-off's parasitics of the layout of
+release 1.0 (run signoff-7). In release 1.1 the core clock reaches 2.793 to
+3.262 ns at ss (run signoff-9).
 
 ==========================================  =====================  ====================
 Stage                                       Bank 3 write (3.3 mm)  Writer unit (1.1 mm)
@@ -1218,3 +1230,9 @@ On the base layout of run signoff-5 the routed setup slack at 12.0 ns is
 found no change worth keeping, and the ECO database is the base laid again
 (run eco-1). Sign-off of the ECO revision reads setup +1.024 ns at 12.0 ns
 and hold +0.063 ns, with no change under the ``[frozen]`` table, and passes.
+
+On the base layout of release 1.1 (run signoff-9) the routed setup slack at
+12.0 ns is -0.281 ns before the round on the router's extraction. The
+round adds 151 cells, moves and resizes none, and ends at +0.121 ns; sign-off
+of the ECO revision reads setup +0.285 ns and hold +0.109 ns, with no change
+under the ``[frozen]`` table, and passes (run eco-4).
