@@ -757,7 +757,10 @@ buffers and delay cells that balance the video trees' ungated registers
 against their gated branches take 0.25 mW of clk_tx at idle (seven
 ``clkbuf_16`` groups and eight delay cells, run signoff-9); the video
 domains use 0.40 ns of the 0.6 ns of skew allowed, so a wider balancing
-window there would save much of it. The video port nets would shorten
+window there could save much of it. One trial that aimed the video trees
+0.3 ns short of their latest sink, in place of 0.1 ns, spread clk_tx over
+0.65 ns on the flow's extraction (run route-24), over the limit, so the
+window needs a finer rule than a wider aim. The video port nets would shorten
 only with the port registers and the logic next to them together beside
 the pins, which the channels' rows do not hold.
 

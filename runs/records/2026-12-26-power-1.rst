@@ -125,6 +125,13 @@ bring that short branch within the skew limit of the latest (0.01 mW).
 Not done
 --------
 
+After release 1.1 was built, trial route-24 laid the layout of route-23
+again from its clock tree stage with the video trees padded to 0.3 ns short
+of their latest sink instead of 0.1 ns, to spare the group buffers and
+delay cells that balance them (0.25 mW of clk_tx at idle). The flow's
+routed extraction spread clk_tx over 0.647 ns, against the 0.6 ns limit, so
+its idle power was not measured and the change was not taken.
+
 The idle power of route-13, route-17, route-20 and route-21 was not
 measured. Placing the video port registers beside the pins (candidate b)
 was tried only as part of route-12; the port chains took 0.23 mW at idle
