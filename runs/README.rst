@@ -52,8 +52,8 @@ eco-4      da451d9  signoff       0.2855              0.1089               0    
 release-2  da451d9  signoff       0.3669              0.1029               0      557521      55436
 =========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
-Row power-1 stands for the twelve trial layouts of release 1.1 (route-12 to
-route-23), each listed in its record; its figures are those of route-23,
+Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
+to route-24), each listed in its record; its figures are those of route-23,
 read by sign-off's timing checks on a copy of the configuration. Row
 trace-1 is an analysis of the layout of signoff-8 and has no figures of
 its own.

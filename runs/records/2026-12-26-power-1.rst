@@ -1,11 +1,11 @@
 .. ============================================================================
-.. 2026-12-26-power-1.rst: idle power recovery, twelve trial layouts
+.. 2026-12-26-power-1.rst: idle power recovery, thirteen trial layouts
 .. ============================================================================
 
 Idle power recovery
 ===================
 
-Twelve layouts of release 1.1 in the working checkout, from global
+Thirteen layouts of release 1.1 in the working checkout, from global
 placement or, where the RTL changed, from synthesis, to the final database
 at 6 or 8 threads, between commits 1b5b3aa and da451d9. They aimed to bring
 idle power down from 22.1% of full-load standard-cell power (run
