@@ -816,6 +816,39 @@ hold delay cells on the loads that need them, padding groups     17.3%        ru
 over eight registers on ``clkbuf_16`` for clock-pin slew
 ===============================================================  ===========  =====================
 
+Release 1.2 aims at the rest. The limit asks 0.58 mW of a saving that
+lowers idle and full load alike, (3.69 - 0.15 x 21.30) / 0.85, or 0.50 mW
+of one at idle alone. Its candidates and the saving expected of each were
+derived, before its first layout, from the per-instance idle power of run
+signoff-9, as the following table gives. "Both" marks a saving that full
+load shares, since the video runs alike in both runs.
+
+====  ======================================  ========  =====  ====================================================  ========
+Item  Candidate                               Expected  Acts   Derivation                                            Measured
+====  ======================================  ========  =====  ====================================================  ========
+a, b  video logic beside its pins (way a or   0.21 mW   both   port chains 0.215 mW in 177 cells, of which pgm and   -
+      b of section 12.2)                                       tx 0.156 mW; beside the pins each keeps about an
+                                                               input buffer (0.02 mW), and the rx FIFO's word
+                                                               crosses the column in place of the rx ports (0.03
+                                                               mW back); the two pin-side drivers of the video
+                                                               trees' first spans 0.086 mW, 0.07 mW of it with
+                                                               the spans
+c     video trees balanced to what the skew   0.12 mW   both   group buffers and delay cells that balance clk_tx     -
+      limit and the port budgets need                          0.25 mW; with local trees about half the spread is
+                                                               left to cover
+d     a deleted packet's body words clock     0.04 mW   idle   per body word: rx FIFO read side 37 registers         -
+      no more than the count that finds CS                     (0.007 mW) and branch (0.137 mW), Y parser 91
+                                                               registers (0.035 mW) and branch (0.066 mW); the
+                                                               registers beyond the count can stop
+e     scan hops                               0.02 mW   both   337 hold delay cells on scan-only hops 0.016 mW,      -
+                                                               45 on nets with functional loads 0.020 mW; they
+                                                               switch with their driver's functional output,
+                                                               mostly quiet at idle
+====  ======================================  ========  =====  ====================================================  ========
+
+The expected savings add up to about 0.39 mW, short of the 0.58 mW that
+the limit asks, so these candidates alone are not expected to reach 15%.
+
 12 Floorplan
 ============
 
@@ -924,14 +957,14 @@ and 48.37% on the final layout (run signoff-9).
 12.2 Macros
 -----------
 
-The banks stand in two columns of four, along the west and east edges, with
-the logic band between them. Within a column the banks alternate between
-mirror images about the x axis, so that the read ports of two banks face one
-channel, which holds both capture registers. The west column uses N and FS
-and the east column FN and S, so that the port 1 control pins face the band.
-From the south, the west column holds banks 0 to 3 as N, FS, N, FS and the
-east column banks 4 to 7 as FN, S, FN, S. The channels between rows 0 and 1
-and between rows 2 and 3 thus face both read ports (port 1) and hold the
+The banks stand in two columns of four, west and east, with the logic band
+between them. Within a column the banks alternate between mirror images
+about the x axis, so that the read ports of two banks face one channel,
+which holds both capture registers. The west column uses N and FS and the
+east column FN and S, so that the port 1 control pins face the band. From
+the south, the west column holds banks 0 to 3 as N, FS, N, FS and the east
+column banks 4 to 7 as FN, S, FN, S. The channels between rows 0 and 1 and
+between rows 2 and 3 thus face both read ports (port 1) and hold the
 capture registers. The middle channel faces the write ports (port 0) of
 banks 1, 2, 5 and 6, with data, address and mask pins along its edges and
 the port's clock and chip select on the macros' outer sides, next to the
@@ -941,40 +974,67 @@ edge, so the channels keep rows of cells with taps and room for the macros'
 pin drivers. The descriptor memory stands at the north end of the band with
 port 1 facing south.
 
-From west to east the band holds the rx FIFO and parsers, the filter table,
-the queue writer, the packers, the builder and bank mux, then the tx FIFOs
-and merge. The rx ports enter through the middle west channel and the video
-ports of the east edge through the middle east channel. The configuration
-unit stands at the south middle, beside its pins and the core clock entry.
+The logic of clk_rx and clk_tx runs at idle, so it stands beside its pins
+at the core edge, centred on the middle channel through which its ports
+and clock enter, and its port nets and clock trees stay short. On the west
+this is the rx FIFO's write side whole: the rx capture, the packet
+extraction, the entries with the logic ahead of them and the read mux
+behind them. Only the chosen word, the read pointer and the pointers'
+synchronizer inputs cross the bank column, and the rx FIFO's core-side
+registers, with their synchronizers, stand with the parsers in the band.
+On the east this is the merge whole (the program look-ahead, the insertion
+and the output registers) with the tx FIFOs' read side (read pointers,
+output registers and the synchronizers of the write pointers). The tx
+FIFOs' entries stay with their write side in the band, so that the read
+pointer and the chosen word cross. Each group is guided at 50% of its
+area. Release 1.1 kept the groups in strips 160 um deep at the band's edges
+(149 um tall on the west, 252 um on the east), 800 um of bank column away
+from their pins, with the port nets and the video trees' first spans
+across it (run signoff-9). Two floorplans make room at the edge, and both
+keep the outline, the pins' edges, the macros' orientations and keep-outs,
+and the grid.
 
-The logic of clk_rx and clk_tx, which runs at idle, stands compactly at the
-band's edge in front of the middle channel where its ports and clock
-enter. On the west this is the rx FIFO whole (the rx capture, the packet
-extraction, the entries and both sides' pointers); on the east the merge
-whole (the program look-ahead, the insertion and the output registers) and
-the tx FIFOs' read side. Each group is guided into a strip 160 um deep at
-the band's edge, centred on the channel and as tall as the group's cells
-take at 50%, or the channel's height if that is more (149 um on the west,
-252 um on the east). The units' strips fill the rest of the band at 40%
-instead of 30%, so that they keep the heights, and their clock trees the
-reach, of release 1.0; the configuration unit's guide stays at 30%. A
-strip 100 um deep gave the same idle power and 0.09 ns more insertion
-delay (runs route-18 and route-19). The middle
-channels themselves hold only the banks' port registers, the video port
-nets and the core clock's trunk spans: a first layout with the video
-registers in the channel's rows spread them along 790 um, and the repair
-buffers on the nets between them then took 0.31 mW more at idle, as much
-as the video clock trees saved (run route-12). The enable registers and
-synchronizers on the free core clock (41 registers) join the configuration
-unit's guide at the south middle, beside the clock entry.
-Placement uses region guides, each unit's strip filled to 30% about the
-band's middle, with a placement density of 0.45; the channels between and
-beside macros carry soft blockages, except where port and capture
-registers must stand. At 55% the band's logic filled 465 um of its height
-and global routing overflowed by 11,223 tracks (signoff-2); at 30% it spans
-about 830 um and routes clean (signoff-3). The guides serve global
-placement only and are removed before the clock trees are built, because
-the legalizer otherwise pulls clock cells back into their units' regions.
+==================  ===================================================  ===================================================
+Item                Way a: columns moved in                              Way b: tall middle channel
+==================  ===================================================  ===================================================
+bank columns        230 um in from the core's west and east edges        70 um in from the west and east edges, as in 1.1
+                    (70 um in 1.1)
+bank rows           as in 1.1: south margin 63 um, channels 129, 129     south margin 49 um, channels 101, 211 and 94 um,
+                    and 122 um, north margin 76 um                       north margin 62 um
+video strip         190 um deep between the core edge and the column's   the middle channel's 131 um of rows, as deep as the
+                    keep-out, as tall as the group takes at 50%          group takes at 50% (about 180 um west, 310 east)
+band                1,006 um wide, units' strips at 40%                  1,326 um wide, units' strips at 30%
+==================  ===================================================  ===================================================
+
+In way a the band keeps the width of release 1.1's unit strips, so the
+units keep its 40% and their clock trees its reach, while the banks come
+160 um nearer the band's middle. In way b the band keeps its full width and
+the units the 30% of release 1.0, while the capture channels and the south
+and north margins give up the rows that the middle channel gains: a capture
+channel keeps 21 um of rows between its keep-outs (46 um in release 1.1)
+and the south and north banks' write port registers stand in 9 to 22 um of
+rows. Both ways were built to the clock tree stage before one of them was
+routed; section 12.4 gives the comparison.
+
+From west to east the band holds the rx FIFO's read side and the parsers,
+the filter table, the queue writer, the packers, the builder and bank mux,
+then the tx FIFOs' write side and entries. The configuration unit stands at
+the south middle, beside its pins and the core clock entry. The enable
+registers and synchronizers on the free core clock (41 registers) join the
+configuration unit's guide there.
+
+Placement uses region guides, each unit's strip filled to its density about
+the band's middle, with a placement density of 0.45; the bank columns carry
+soft blockages, except the middle channels, the video strips and a strip
+just outside each keep-out, where the port and capture registers stand. A
+layout of release 1.1 with the video registers spread along a channel's
+rows took 0.31 mW more at idle in the repair buffers between them (run
+route-12), so each video group is guided as one compact box. At 55% the
+band's logic filled 465 um of its height and global routing overflowed by
+11,223 tracks (signoff-2); at 30% it spans about 830 um and routes clean
+(signoff-3). The guides serve global placement only and are removed before
+the clock trees are built, because the legalizer otherwise pulls clock
+cells back into their units' regions.
 
 12.3 Macro pin drivers
 ----------------------
