@@ -79,12 +79,18 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Macros
 # ------------------------------------------------------------------------------
 
-# Banks stand in two columns of four along the west and east edges. Within a
-# column they alternate between mirror images, so that the read ports of two
-# banks face one channel, and both columns turn their port 1 control pins to
-# the band between them. The descriptor memory closes the band at its north
-# end, with port 1 facing south.
+# Banks stand in two columns of four, one in from the west edge and one in
+# from the east edge. Within a column they alternate between mirror images,
+# so that the read ports of two banks face one channel, and both columns turn
+# their port 1 control pins to the band between them. The descriptor memory
+# closes the band at its north end, with port 1 facing south.
+#
+# The video logic stands beside its pins. Way a moves each column in from its
+# edge by the depth of a video strip; way b keeps the columns at the edges and
+# gives the middle channel the height of a video strip, taken from the
+# capture channels and the south and north margins.
 set edge_margin  70.0
+set video_shift  [expr {$floorplan_way eq "a" ? 160.0 : 0.0}]
 set grid_pitch   6.9
 set grid_offset  0.8
 
@@ -115,16 +121,34 @@ set banks [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set free_height [expr {$core_height - 4 * $bank_height - 2 * $edge_margin}]
-set channel     [expr {$free_height / 3.0}]
-if {$channel < 2 * $keep_out} { error [format "floorplan: bank channels of %.1f um leave no room between keep-outs" $channel] }
+set free_height [expr {$core_height - 4 * $bank_height}]
 
-set west_x [snap_site [expr {$core_lx + $edge_margin}]]
-set east_x [snap_site [expr {$core_ux - $edge_margin - $bank_width}]]
-set bank_rows {}
-foreach row {0 1 2 3} {
-    lappend bank_rows [snap_top [expr {$core_ly + $edge_margin + $row * ($bank_height + $channel)}] $bank_height]
+# Way b: a margin of 56 um leaves the south and north banks' write port
+# registers five rows outside their keep-out, and a capture channel of 96 um
+# leaves its two facing read ports' registers six rows.
+if {$floorplan_way eq "a"} {
+    set end_margin [expr {$edge_margin}]
+    set capture    [expr {($free_height - 2 * $edge_margin) / 3.0}]
+    set middle     $capture
+} else {
+    set end_margin 56.0
+    set capture    96.0
+    set middle     [expr {$free_height - 2 * $end_margin - 2 * $capture}]
 }
+if {$capture < 2 * $keep_out + 10 || $middle < 2 * $keep_out + 10} {
+    error [format "floorplan: bank channels of %.1f and %.1f um leave no rows between keep-outs" $capture $middle]
+}
+
+set west_x [snap_site [expr {$core_lx + $edge_margin + $video_shift}]]
+set east_x [snap_site [expr {$core_ux - $edge_margin - $video_shift - $bank_width}]]
+set bank_rows {}
+set y [expr {$core_ly + $end_margin}]
+foreach gap [list $capture $middle $capture 0] {
+    lappend bank_rows [snap_top $y $bank_height]
+    set y [expr {$y + $bank_height + $gap}]
+}
+puts [format "floorplan: way %s, columns at x %.2f and %.2f, bank rows at y %s" \
+    $floorplan_way $west_x $east_x [join [lmap row $bank_rows { format %.2f $row }] ", "]]
 
 foreach bank $banks index {0 1 2 3 4 5 6 7} {
     set row [expr {$index % 4}]
@@ -143,7 +167,7 @@ set desc_master [$descriptor getMaster]
 set desc_width  [expr {double([$desc_master getWidth]) / $dbu}]
 set desc_height [expr {double([$desc_master getHeight]) / $dbu}]
 set desc_x [snap_site [expr {($core_lx + $core_ux - $desc_width) / 2.0}]]
-set desc_y [snap_top [expr {$core_uy - $edge_margin - $desc_height}] $desc_height]
+set desc_y [snap_top [expr {$core_uy - $end_margin - $desc_height}] $desc_height]
 place_macro -macro_name [$descriptor getName] -location [list $desc_x $desc_y] -orientation MX
 
 foreach inst [concat $banks [list $descriptor]] { $inst setPlacementStatus FIRM }

@@ -102,17 +102,18 @@ set strips {
 }
 set place_density 0.45
 
-# The video logic takes a strip at each edge of the band (below), and the
-# units' strips fill the rest more densely, so that they keep the heights,
-# and their clock trees the reach, of a band-wide layout at 30%. The
-# configuration guide stays at 30%: denser, it crowded the trunk's exits at
-# the clock entry, and spans there detoured by up to 850 um.
-set video_depth 160.0
-set strip_low   [expr {$band_low + $video_depth}]
-set strip_high  [expr {$band_high - $video_depth}]
-set strip_width [expr {$strip_high - $strip_low}]
-set guide_density [expr {0.30 * ($band_high - $band_low) / $strip_width}]
-puts [format "place: unit strips at %.0f%%" [expr {100 * $guide_density}]]
+# The video logic stands outside the band, beside its pins (below). In way a
+# the band keeps the width of release 1.1's unit strips, so they keep its 40%;
+# in way b the band keeps its full width and the strips their 30% of release
+# 1.0. Either way the strips keep the heights, and their clock trees the
+# reach, of a band-wide layout at 30%. The configuration guide stays at 30%:
+# denser, it crowded the trunk's exits at the clock entry, and spans there
+# detoured by up to 850 um.
+set strip_low     $band_low
+set strip_high    $band_high
+set strip_width   [expr {$strip_high - $strip_low}]
+set guide_density [expr {$floorplan_way eq "a" ? 0.40 : 0.30}]
+puts [format "place: unit strips at %.0f%% over %.0f um" [expr {100 * $guide_density}] $strip_width]
 
 # ------------------------------------------------------------------------------
 # Clock domains
@@ -153,12 +154,66 @@ proc without {insts excluded} {
     return $kept
 }
 
-# The rx FIFO and the merge go whole with the video registers, their logic
-# included, so that the video nets stay within their strips.
+# The rx FIFO's write side goes whole with the clk_rx registers: the logic
+# ahead of them and the read mux behind the entries, so that only the chosen
+# word and the pointers cross the bank column. Its core-side registers join
+# the parsers. The merge goes whole with the clk_tx registers, the tx FIFOs'
+# entries stay with their write side in the band.
+proc unit_logic {inst unit} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    return [string match $unit [string map {\\ {}} [$inst getName]]]
+}
+
+proc fanin_logic {registers unit} {
+    set found {}
+    set pending $registers
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set driver [$other getInst]
+                if {[dict exists $found $driver] || ![unit_logic $driver $unit]} continue
+                dict set found $driver 1
+                lappend pending $driver
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc fanout_logic {registers unit} {
+    set found {}
+    set pending $registers
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {![$other isInputSignal]} continue
+                set load [$other getInst]
+                if {[dict exists $found $load] || ![unit_logic $load $unit]} continue
+                dict set found $load 1
+                lappend pending $load
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
 set free_cells  [clock_loads clk_core 1]
-set rx_cells    [lsort -unique [concat [clock_loads clk_rx 0] [without [members {u_rx_fifo.*}] $free_cells]]]
+set rx_loads    [clock_loads clk_rx 0]
+set rx_entries  [members {u_rx_fifo.g_entry*}]
+set rx_cells    [lsort -unique [concat $rx_loads [fanin_logic $rx_loads u_rx_fifo.*] [fanout_logic $rx_entries u_rx_fifo.*]]]
 set tx_cells    [lsort -unique [concat [clock_loads clk_tx 0] [without [members {u_merge.*}] $free_cells]]]
 set video_cells [concat $rx_cells $tx_cells]
+puts [format "place: %d cells with clk_rx, %d with clk_tx" [llength $rx_cells] [llength $tx_cells]]
 
 set config_cells [concat [without [members {u_config.*}] $free_cells] $free_cells]
 set config_width [expr {0.3 * $strip_width}]
@@ -193,21 +248,44 @@ foreach {name patterns} $strips {
 # ------------------------------------------------------------------------------
 
 # The logic of clk_rx and clk_tx runs at idle, so each edge's share stands
-# compactly at the band's edge in front of the middle channel, where its
-# ports and clock enter. Its clock tree then stays local.
+# compactly beside its pins and clock at the core edge, centred on the middle
+# channel through which they enter. In way a it fills the rows between the
+# core edge and the column's keep-out, as tall as its cells take at 50%; in
+# way b it fills the middle channel's rows, as deep as they take at 50%.
 set middle_low    [lindex $bank_rows 1 1]
 set middle_high   [lindex $bank_rows 2 0]
 set video_density 0.5
-
-proc video_guide {name insts x0 x1} {
-    set height [expr {max($::middle_high - $::middle_low, [cell_area $insts] / $::video_density / ($x1 - $x0))}]
-    set y0 [expr {($::middle_low + $::middle_high - $height) / 2}]
-    guide $name $insts [list $x0 $y0 $x1 [expr {$y0 + $height}]]
-    puts [format "place: %s strip %.0f x %.0f um at (%.0f, %.0f)" $name [expr {$x1 - $x0}] $height $x0 $y0]
+set column_west   [expr {$band_low - $keep_out}]
+set column_east   [expr {$band_high + $keep_out}]
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $band_low} { set column_west [expr {min($column_west, $x0)}] }
+    if {$x0 >= $band_high} { set column_east [expr {max($column_east, $x1)}] }
 }
 
-video_guide rx_video $rx_cells $band_low [expr {$band_low + $video_depth}]
-video_guide tx_video $tx_cells [expr {$band_high - $video_depth}] $band_high
+proc video_guide {name insts side} {
+    set area [expr {[cell_area $insts] / $::video_density}]
+    if {$::floorplan_way eq "a"} {
+        set depth  [expr {$side eq "west" ? $::column_west - $::keep_out - $::west_edge : $::east_edge - $::column_east - $::keep_out}]
+        set height [expr {max($::middle_high - $::middle_low, $area / $depth)}]
+        set y0     [expr {($::middle_low + $::middle_high - $height) / 2}]
+    } else {
+        set height [expr {$::middle_high - $::middle_low - 2 * $::keep_out}]
+        set depth  [expr {max(160.0, $area / $height)}]
+        set y0     [expr {$::middle_low + $::keep_out}]
+    }
+    if {$side eq "west"} {
+        set x0 $::west_edge
+    } else {
+        set x0 [expr {$::east_edge - $depth}]
+    }
+    set box [list $x0 $y0 [expr {$x0 + $depth}] [expr {$y0 + $height}]]
+    guide $name $insts $box
+    puts [format "place: %s strip %.0f x %.0f um at (%.0f, %.0f)" $name $depth $height $x0 $y0]
+    return $box
+}
+
+set video_boxes [list [video_guide rx_video $rx_cells west] [video_guide tx_video $tx_cells east]]
 
 # ------------------------------------------------------------------------------
 # Channel blockages
@@ -215,13 +293,17 @@ video_guide tx_video $tx_cells [expr {$band_high - $video_depth}] $band_high
 
 # Soft blockages keep the band's logic out of the bank columns. They leave free
 # a strip just outside each keep-out, where the wrappers' port and capture
-# registers stand, and the middle channels, where the video ports enter and
-# their capture registers stand.
+# registers stand, the middle channels, where the video ports enter and the
+# write ports' registers stand, and the video strips.
 set register_strip 10.0
 set tile           10.0
 
 proc kept_free {x y} {
     if {$y >= $::middle_low && $y <= $::middle_high} { return 1 }
+    foreach box $::video_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
     set reach [expr {$::keep_out + $::register_strip}]
     foreach box $::macro_boxes {
         lassign $box x0 y0 x1 y1
