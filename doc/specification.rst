@@ -214,9 +214,10 @@ filter table in the cycle after SDID arrives. A packet with a parity error
 in DID, SDID or DC is dropped and counted in the stream's error counter,
 whatever the lookup gives. A packet that matches no enabled entry for its
 stream, or whose entry says delete without the keep flag, is deleted at its
-header: its body words are only counted against the CS position and go no
-further. While ``CTRL.RUN`` is 0 every packet is deleted at its header and
-nothing is counted.
+header. The parser then waits for the code of the packet's last word, or an
+abort, and the body words go no further: neither the parser nor the rx
+FIFO's word register of that stream loads on them. While ``CTRL.RUN`` is 0
+every packet is deleted at its header and nothing is counted.
 
 Packets that are kept are handed to the queue writer as a header event
 (DID, SDID, DC, action, class, offset, space, deletion mark), DC word
@@ -621,8 +622,12 @@ The program word passes a 3:1 mux, and the delay from ``pgm_y`` and
 and HANC word counters keep their low four bits on the clock that they
 count on, and their high eight bits load only at EAV and on a carry out of
 the low bits, once in sixteen counted words. The HANC counter's high gate
-takes the HANC gate's clock, so that it sees no edge outside HANC. The
-groups are listed in the following table.
+takes the HANC gate's clock, so that it sees no edge outside HANC. The rx
+FIFO's output register loads the codes of every entry, but a stream's word
+and space only when its parser reads them, which it does not inside the
+body of a packet deleted at its header (``rxw_skip_y``, ``rxw_skip_c``).
+There the parser's root gate also stays closed until the end wake of
+section 16.2. The groups are listed in the following table.
 
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
@@ -633,6 +638,8 @@ SRAM wrappers  ``u_cg_capture``           clk_core   capture register           
 rx FIFO        ``g_entry[i].u_cg``        clk_rx     entry i                                   write to entry i
 rx FIFO        ``g_lane[s].u_cg_count``   clk_rx     word count of stream s                    inside a packet
 rx FIFO        ``g_lane[s].u_cg_flags``   clk_rx     TRS and ADF flags, region of stream s     3FFh or 000h word, or a flag set
+rx FIFO        ``g_out[s].u_cg_data``     root gate  output word and space of stream s         entry with a word of stream s that its parser
+                                                                                                 reads
 tx FIFOs       ``u_cg_pointer``           clk_tx     read pointer and valid flag               load, pop or clear
 tx FIFOs       ``u_cg_data``              clk_tx     output register                           load
 merge          ``g_ring[e].u_cg``         clk_tx     look-ahead entry e, its TRS flags         ring slot e loads (one cycle in three)
@@ -1218,7 +1225,12 @@ From, to                  Signals
 rx FIFO to parsers        ``rxw_valid``, per stream ``rxw_code[1:0]`` (0 none, 1 word, 2 last, 3 abort),
                           ``rxw_space``, ``rxw_data[9:0]``; ``rxw_flush`` (pulse on an rx-side clear);
                           ``rxw_wake_y``, ``rxw_wake_c`` (high in each cycle that ends in a load of a
-                          word of the stream or of ``rxw_flush``, for that parser's gate enable)
+                          word of the stream or of ``rxw_flush``, for that parser's gate enable);
+                          ``rxw_wake_end_y``, ``rxw_wake_end_c`` (the same for a last word, an abort or
+                          ``rxw_flush`` alone, which wakes a parser inside a deleted packet's body)
+parsers to rx FIFO        ``rxw_skip_y``, ``rxw_skip_c`` (high in each cycle in which the parser is in
+                          the body of a packet deleted at its header and no end of it arrives, so the
+                          stream's next word and space need not load)
 parser to filter          ``lk_valid``, ``lk_did[7:0]``, ``lk_sdid[7:0]``; back one cycle later
                           ``lk_match``, ``lk_action[1:0]``, ``lk_keep``, ``lk_class[1:0]``, ``lk_offset[3:0]``
 parser to filter (wake)   ``lk_wake`` (high in the cycle before ``lk_valid`` loads), into ``lk_wake_y``, ``lk_wake_c``

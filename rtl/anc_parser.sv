@@ -22,6 +22,8 @@ module anc_parser
   input  logic [9:0] rxw_data_c,
   input  logic       rxw_flush,
   input  logic       rxw_wake,
+  input  logic       rxw_wake_end,
+  output logic       rxw_skip,
 
   // filter lookup
   output logic       lk_wake,
@@ -101,13 +103,24 @@ module anc_parser
   logic       word_q;
   logic       done_q;
   logic       cnt_err_q;
+  logic       decided_q;
+  logic       deleted_body;
+  logic       skip;
+
+  // Inside the body of a packet deleted at its header no register changes
+  // until the last word or an abort arrives, so the gate waits for the end
+  // wake alone and the rx FIFO does not load the stream's words.
+  assign deleted_body = (position_q == POS_BODY) & decided_q & ~kept_q;
+  assign skip         = deleted_body & ~is_last & ~is_abort & ~rxw_flush;
+  assign rxw_skip     = skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cg_en_q <= 1'b1;
     end else begin
-      cg_en_q <= rxw_wake
-               | (position_q != POS_DID)
+      cg_en_q <= (rxw_wake & ~skip)
+               | rxw_wake_end
+               | ((position_q != POS_DID) & ~deleted_body)
                | lk_valid_q
                | result_ready_q
                | kept_q
@@ -135,7 +148,6 @@ module anc_parser
   logic       space_q;
   logic       header_bad_q;
   logic       quiet_q;
-  logic       decided_q;
   logic       decide;
   logic       keep;
   logic       header_abort;
@@ -380,7 +392,7 @@ module anc_parser
   // The resets appear here only as the assertions' disable condition.
   /* verilator lint_off SYNCASYNCNET */
   property entry_gate_open;
-    @(posedge clk) disable iff (!rst_n) (arrive | rxw_flush) |-> cg_en_q;
+    @(posedge clk) disable iff (!rst_n) ((arrive & ~(deleted_body & is_word)) | rxw_flush) |-> cg_en_q;
   endproperty
 
   property one_packet_in_body;

@@ -26,7 +26,11 @@ module anc_rx_fifo
   output logic [9:0] rxw_data_c,
   output logic       rxw_flush,
   output logic       rxw_wake_y,
-  output logic       rxw_wake_c
+  output logic       rxw_wake_c,
+  output logic       rxw_wake_end_y,
+  output logic       rxw_wake_end_c,
+  input  logic       rxw_skip_y,
+  input  logic       rxw_skip_c
 );
 
   localparam int DEPTH = 8;
@@ -392,11 +396,18 @@ module anc_rx_fifo
   logic [3:0] read_bin_q;
   logic [3:0] read_bin_next;
   logic       pop;
-  entry_t     out_q;
+  entry_t     head;
+  lane_t      head_lane [2];
+  logic       skip [2];
 
   assign empty         = (read_gray_q == write_gray_late_q);
   assign pop           = cg_en_q & ~empty & ~read_clear;
   assign read_bin_next = read_bin_q + 4'd1;
+  assign head          = store[read_bin_q[2:0]];
+  assign head_lane[0]  = head.y;
+  assign head_lane[1]  = head.c;
+  assign skip[0]       = rxw_skip_y;
+  assign skip[1]       = rxw_skip_c;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,30 +430,57 @@ module anc_rx_fifo
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (pop) begin
-      out_q <= store[read_bin_q[2:0]];
+  // The codes load with every entry. A stream's word and space load only
+  // when its parser will read them: inside the body of a packet deleted at
+  // its header the parser reads codes alone.
+  for (genvar s = 0; s < 2; s++) begin : g_out
+    logic       data_load;
+    logic       data_gclk;
+    logic [1:0] code_q;
+    logic       space_q;
+    logic [9:0] data_q;
+
+    assign data_load = pop & (head_lane[s].code != CODE_NONE) & ~skip[s];
+
+    anc_clock_gate u_cg_data (
+      .clk       (gclk),
+      .en        (data_load),
+      .test_mode (test_mode),
+      .gclk      (data_gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (pop) begin
+        code_q <= head_lane[s].code;
+      end
+    end
+
+    always_ff @(posedge data_gclk) begin
+      if (data_load) begin
+        space_q <= head_lane[s].space;
+        data_q  <= head_lane[s].data;
+      end
     end
   end
 
   assign rxw_valid   = valid_q;
-  assign rxw_code_y  = out_q.y.code;
-  assign rxw_space_y = out_q.y.space;
-  assign rxw_data_y  = out_q.y.data;
-  assign rxw_code_c  = out_q.c.code;
-  assign rxw_space_c = out_q.c.space;
-  assign rxw_data_c  = out_q.c.data;
+  assign rxw_code_y  = g_out[0].code_q;
+  assign rxw_space_y = g_out[0].space_q;
+  assign rxw_data_y  = g_out[0].data_q;
+  assign rxw_code_c  = g_out[1].code_q;
+  assign rxw_space_c = g_out[1].space_q;
+  assign rxw_data_c  = g_out[1].data_q;
   assign rxw_flush   = flush_q;
 
   // parser wakes
   // Each stream's wake is high in every cycle that ends in a load of a word
-  // of that stream or of rxw_flush. The head entry's codes are read only
-  // while the synchronized write pointer shows the entry written.
-  entry_t head;
-
-  assign head       = store[read_bin_q[2:0]];
-  assign rxw_wake_y = cg_en_q & (read_clear | (~empty & (head.y.code != CODE_NONE)));
-  assign rxw_wake_c = cg_en_q & (read_clear | (~empty & (head.c.code != CODE_NONE)));
+  // of that stream or of rxw_flush, and its end wake only for a last word,
+  // an abort or rxw_flush. The head entry's codes are read only while the
+  // synchronized write pointer shows the entry written.
+  assign rxw_wake_y     = cg_en_q & (read_clear | (~empty & (head.y.code != CODE_NONE)));
+  assign rxw_wake_c     = cg_en_q & (read_clear | (~empty & (head.c.code != CODE_NONE)));
+  assign rxw_wake_end_y = cg_en_q & (read_clear | (~empty & ((head.y.code == CODE_LAST) | (head.y.code == CODE_ABORT))));
+  assign rxw_wake_end_c = cg_en_q & (read_clear | (~empty & ((head.c.code == CODE_LAST) | (head.c.code == CODE_ABORT))));
 
   // ==========================================================================
   // Assertions
