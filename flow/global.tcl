@@ -222,24 +222,40 @@ set config_x1 [expr {$config_x0 + $config_width}]
 set config_y1 [expr {$band_bottom + max(150.0, [cell_area $config_cells] / 0.30 / $config_width)}]
 guide config $config_cells [list $config_x0 $band_bottom $config_x1 $config_y1]
 
+# Each strip is as wide as its share of the logic, but at least 60 um, and
+# as tall as its own cells take at the strips' density. The receive strip,
+# about 2% of the logic, was otherwise 30 um wide and 780 um tall, and its
+# parsers' clock branches reached 0.2 ns past the rest of the core clock.
+set narrowest 60.0
 set shares {}
 set total 0.0
-set least [expr {0.02 * [cell_area [members {*}]]}]
 foreach {name patterns} $strips {
     set insts [without [without [members $patterns] $video_cells] $free_cells]
-    set area [expr {max([cell_area $insts], $least)}]
+    set area [cell_area $insts]
     dict set shares $name [list $insts $area]
     set total [expr {$total + $area}]
+}
+set fixed 0.0
+set spread $total
+foreach {name patterns} $strips {
+    set area [lindex [dict get $shares $name] 1]
+    if {$strip_width * $area / $total < $narrowest} {
+        set fixed [expr {$fixed + $narrowest}]
+        set spread [expr {$spread - $area}]
+    }
 }
 
 set middle [expr {($config_y1 + $desc_bottom) / 2}]
 set x0 $strip_low
 foreach {name patterns} $strips {
     lassign [dict get $shares $name] insts area
-    set x1 [expr {$x0 + $strip_width * $area / $total}]
-    set height [expr {min($desc_bottom - $config_y1, max(100.0, $area / $guide_density / ($x1 - $x0)))}]
+    set width [expr {max($narrowest, ($strip_width - $fixed) * $area / $spread)}]
+    if {$strip_width * $area / $total < $narrowest} { set width $narrowest }
+    set x1 [expr {$x0 + $width}]
+    set height [expr {min($desc_bottom - $config_y1, max(100.0, $area / $guide_density / $width))}]
     set y0 [expr {$middle - $height / 2}]
     guide $name $insts [list [expr {$x0 + 5}] $y0 [expr {$x1 - 5}] [expr {$y0 + $height}]]
+    puts [format "place: %s strip %.0f x %.0f um" $name $width $height]
     set x0 $x1
 }
 
