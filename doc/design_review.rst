@@ -265,3 +265,89 @@ F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` ca
                                                                      release 1.1, so the mutant stays a listed
                                                                      survivor until a later bench change.
 =====  ========  ==================================================  ==================================================  ==========================  ========
+
+7 Review of the floorplan change of release 1.2
+===============================================
+
+The floorplan change of release 1.2 (sections 11, 12, 13 and 14 of the
+specification, with the two ways of section 12.2) was reviewed before its
+first layout by a reader who had only the requirements and those sections.
+The reader worked the seven cases that the power issue named through both
+ways and one case of its own, and reported eighteen findings, five of them
+serious; the reader expected way a to be the better. Both ways were then
+built to the clock tree stage and globally routed (run floorplan-1), and
+way a was taken (section 12.4). The findings are listed in the following
+table with the answer and the run that covers each. Run signoff-10 is the
+sign-off run of the base revision of release 1.2 and eco-5 that of its
+ECO revision; the trial layouts route-25 to route-28 are in run record
+power-2 (``runs/``).
+
+=====  ========  ==================================================  ==================================================  ==========================  ========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ========
+E1     serious   Way b: the capture channels keep 21 and 14 um of    Way a was taken; its capture channels are those of  run floorplan-1             closed
+                 rows for 64 capture registers a column, their       release 1.1 (49 and 42 um of rows).
+                 leaves and buffers; registers pushed from their
+                 pins lose the half-cycle read path.
+E2     moderate  Way b: the south and north margins keep 9 and 22    Way a was taken; its margins are those of release   run floorplan-1             closed
+                 um of rows for the write port registers of banks    1.1.
+                 0, 3, 4 and 7.
+E3     serious   Way b: the video groups fill the middle channel's   Way a was taken; its video groups stand between     run floorplan-1             closed
+                 rows where the write port registers of banks 1, 2,  the core edge and the columns' keep-outs.
+                 5 and 6 stand.
+E4     moderate  Way a: the east group (212 um tall) covers the      The guides are inclusive: the pin registers are     runs route-25 to route-28,  closed
+                 outer clock and chip select pins of banks 5 and 6,  set in front of their pins before placement and     signoff-10 (clocks,
+                 so the trunk's taps and the csb registers fall      the taps after it, and the group keeps 50%. The     electrical, routing)
+                 inside it.                                          routed layouts place every cell legally and the
+                                                                     bank branches meet slew and insertion.
+E5     minor     The straps shift against the moved macros, which    The grid is built over the placed macros as         run signoff-10 (grid, DRC,  closed
+                 changes their supply vias, and the far macros add   before; sign-off checks it and the drop.            IR)
+                 drop.
+E6     serious   The core clock keeps 0.238 ns of insertion margin,  The first way a layout reached 3.463 ns at ss: not  runs route-25, route-26,    closed
+                 less than one mid-span repeater.                    a span but the receive strip, 30 um wide and 780    signoff-10 (clock report)
+                                                                     um tall, whose parsers' branches set the padding's
+                                                                     aim. Strips are now at least 60 um wide and only
+                                                                     as tall as their cells take (section 12.2), and
+                                                                     the bank branches are 140 um shorter.
+E7     minor     Way a: the open rows of the edge strips can draw    Soft blockages cover the bank columns and the edge  layout picture of           closed
+                 unguided repair cells away from their loads.        strips outside the video groups and the strips      signoff-10
+                                                                     beside the keep-outs, as before.
+E8     minor     Way b: the congestion moves into the channels and   Way a was taken.                                    run floorplan-1             closed
+                 margins.
+E9     serious   The rx FIFO's read pointer, read mux and core-side  The chosen word is registered on the core side      runs route-25 to route-28,  closed
+                 registers now cross the column twice, about 1.7     before the parsers see it, and the read mux stands  signoff-10 (slack), eco-5
+                 mm; a path into the parsers could lose the +0.367   beside the entries. Worst setup at 12.5 ns is
+                 ns of release 1.1 and the ECO's +0.285 ns.          positive on every trial layout and at sign-off,
+                                                                     and the ECO revision meets 12.0 ns.
+E10    moderate  Way b returns the units to release 1.0's spread,    Way a was taken; the ECO revision is rebuilt on     runs floorplan-1, eco-5     closed
+                 where the worst path and the ECO margin were not    its routed base.
+                 measured; the ECO must be redone.
+E11    moderate  The pointers and chosen words of both FIFOs cross   Each crossing bus is held to the bound of section   run signoff-10 (crossings,  closed
+                 0.7 to 0.85 mm of column before their receiving     2 by the SDC, and sign-off's crossing check         slack)
+                 registers.                                          passes; the synchronizers stand beside the
+                                                                     receiving side.
+E12    minor     Video port budgets and hold at ff with short port   A minimum input and output delay of 0 against the   run signoff-10 (slack,      closed
+                 nets.                                               mean arrival is timed at every corner; sign-off     clocks)
+                                                                     holds the port registers within 0.5 ns of the
+                                                                     mean.
+E13    moderate  Balancing the video trees only as far as the skew   The video trees end within about 0.45 ns at ss      runs route-27, route-28,    closed
+                 limit needs raises hold risk at ff and adds hold    (0.6 ns allowed); hold is repaired after the        signoff-10 (slack, clock
+                 cells at idle.                                      balancing and met at every corner.                  report)
+E14    moderate  A chain hop from a video register to a core         No chain crosses a clock domain (section 15):       scan flush, sign-off hold   closed
+                 register needs twice the hold delay with the        chains 6 and 7 hold only clk_rx and clk_tx          in shift
+                 shorter video trees.                                registers.
+E15    moderate  The csb registers of banks 1, 2, 5 and 6 beside     The csb registers are core registers in the chains  run signoff-10 (antenna)    closed
+                 the video groups, with long scan hops that break    of their own region; the antenna repair puts a
+                 the antenna rule.                                   buffer beside any listed macro pin (section 12.3).
+E16    minor     The scan ports are on the north edge, 1.1 mm from   The chains start and end there as before; each      runs route-25, route-28,    closed
+                 the video chains.                                   chain now ends on a register behind a clock gate,   idle power check
+                                                                     so its scan output net stays quiet at idle (0.035
+                                                                     mW on chain 7 before).
+E17    serious   The planned savings add up to 0.39 mW against the   Measured per layout in section 11.2; the deleted    idle power check of         open
+                 0.58 mW needed; the crossing pointers were left     packets' body words and the chain ends were added   signoff-10
+                 out.                                                as candidates.
+E18    minor     Section 12.4 was not among the reviewed sections;   Section 12.4 gives the comparison. The rows follow  specification 12.2 and      closed
+                 the bank rows' sums and release 1.1's channel rows  the 6.9 um pin grid, so the channel heights are     12.4
+                 were misstated.                                     rounded; the channel rows of release 1.1 are 49
+                                                                     and 42 um (corrected).
+=====  ========  ==================================================  ==================================================  ==========================  ========

@@ -1017,10 +1017,10 @@ In way a the band keeps the width of release 1.1's unit strips, so the
 units keep its 40% and their clock trees its reach, while the banks come
 160 um nearer the band's middle. In way b the band keeps its full width and
 the units the 30% of release 1.0, while the capture channels and the south
-and north margins give up the rows that the middle channel gains: a capture
-channel keeps 21 um of rows between its keep-outs (46 um in release 1.1)
-and the south and north banks' write port registers stand in 9 to 22 um of
-rows. Both ways were built to the clock tree stage before one of them was
+and north margins give up the rows that the middle channel gains: the
+capture channels keep 21 and 14 um of rows between their keep-outs (49 and
+42 um in release 1.1), and the south and north banks' write port registers
+stand in 9 and 22 um of rows. Both ways were built to the clock tree stage before one of them was
 routed; section 12.4 gives the comparison.
 
 From west to east the band holds the rx FIFO's read side and the parsers,
@@ -1057,6 +1057,32 @@ After routing, a macro input pin that the antenna check lists gets a
 ``buf_4`` of its own beside it, where a cell pin gets a diode: a diode did
 not protect a chip select whose net also ran 230 um to a scan input (run
 route-22).
+
+12.4 Choice of floorplan
+------------------------
+
+Both ways were built from the same netlist to the clock tree stage and
+globally routed with the route stage's settings, before any repair on the
+routes (run floorplan-1). The following table compares them.
+
+============================================  ==================  ==================
+Figure                                        Way a               Way b
+============================================  ==================  ==================
+global placement overflow                     0.097               0.098
+global route wire                             6,287 mm            6,814 mm
+global route track use                        22.3%               26.6%
+edges over capacity (met2 to met4 maximum)    91 (2)              87 (2)
+setup at ss before repair on routes           -0.251 ns           -0.188 ns
+longest SRAM write / read branch              3,162 / 2,436 um    3,303 / 2,578 um
+clk_rx / clk_tx tree cells                    60 / 84             56 / 82
+============================================  ==================  ==================
+
+Way a routes with 8% less wire and four points less track use, its SRAM
+branches are 140 um shorter, and it keeps the capture channels and margins
+of release 1.1, where way b leaves them 14 to 21 um of rows and covers the
+write port registers of four banks with the video groups (design review,
+section 7). The design takes way a. Both setups are repaired to positive
+slack by the route stage.
 
 13 Power grid
 =============
