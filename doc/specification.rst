@@ -192,6 +192,23 @@ last word, abort), a space bit and the 10-bit word. An entry is written
 only when either stream has a code other than none, so between packets the
 core domain sees no traffic.
 
+Once the core side has deleted a packet at its header (section 4.3), the
+write side stops writing that packet's body words. It still writes the
+packet's last word code and an abort, which are all that the parser reads
+of such a packet, and an entry that is left with nothing to carry for
+either stream is not written. Each parser returns a 2-bit Gray count of the
+last packet that it deleted (``rxw_drop_y``, ``rxw_drop_c``) through a
+two-stage synchronizer on clk_rx, and the write side counts the DIDs that it
+writes in the same code. A body word is dropped only while the synchronized
+count equals the write side's count of its own packet. The parser's count
+trails its packet count by one until it deletes the packet and moves one
+bit at a time, so a count that arrives late never names the next packet.
+With the clocks of section 2.1 the write side is at most two packets ahead
+of the parser, because the parser trails it by under ten clk_rx cycles and a
+packet with its ADF takes at least six, so the four values never wrap onto
+a later packet. Both counts return to 0 on either domain's reset. A dropped
+word is not lost, so only a written word can make the FIFO abort a packet.
+
 A TRS that begins inside a packet truncates it. The words already delivered
 stand, an abort code follows, and the stream returns to ADF search. If the
 FIFO is full the word is lost and the stream's packet is aborted at the next
@@ -216,7 +233,9 @@ whatever the lookup gives. A packet that matches no enabled entry for its
 stream, or whose entry says delete without the keep flag, is deleted at its
 header. The parser then waits for the code of the packet's last word, or an
 abort, and the body words go no further: neither the parser nor the rx
-FIFO's word register of that stream loads on them. While ``CTRL.RUN`` is 0
+FIFO's word register of that stream loads on them, and from about three
+clk_rx cycles after the decision the rx FIFO's write side no longer writes
+them (section 4.2). While ``CTRL.RUN`` is 0
 every packet is deleted at its header and nothing is counted.
 
 Packets that are kept are handed to the queue writer as a header event
@@ -627,7 +646,10 @@ FIFO's output register loads the codes of every entry, but a stream's word
 and space only when its parser reads them, which it does not inside the
 body of a packet deleted at its header (``rxw_skip_y``, ``rxw_skip_c``).
 There the parser's root gate also stays closed until the end wake of
-section 16.2. The groups are listed in the following table.
+section 16.2, and once the write side has seen the deletion, such words are
+no longer written (section 4.2), so the entries' gates and the read side's
+root gate stay closed as well. The groups are listed in the following
+table.
 
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
@@ -1256,7 +1278,9 @@ rx FIFO to parsers        ``rxw_valid``, per stream ``rxw_code[1:0]`` (0 none, 1
                           ``rxw_flush`` alone, which wakes a parser inside a deleted packet's body)
 parsers to rx FIFO        ``rxw_skip_y``, ``rxw_skip_c`` (high in each cycle in which the parser is in
                           the body of a packet deleted at its header and no end of it arrives, so the
-                          stream's next word and space need not load)
+                          stream's next word and space need not load); ``rxw_drop_y``, ``rxw_drop_c``
+                          (2-bit Gray count of the last packet deleted at its header, into a
+                          synchronizer on clk_rx, so that the write side drops its body words)
 parser to filter          ``lk_valid``, ``lk_did[7:0]``, ``lk_sdid[7:0]``; back one cycle later
                           ``lk_match``, ``lk_action[1:0]``, ``lk_keep``, ``lk_class[1:0]``, ``lk_offset[3:0]``
 parser to filter (wake)   ``lk_wake`` (high in the cycle before ``lk_valid`` loads), into ``lk_wake_y``, ``lk_wake_c``

@@ -89,6 +89,8 @@ module alioth_anc
   logic       rxw_wake_end_c;
   logic       rxw_skip_y;
   logic       rxw_skip_c;
+  logic [1:0] rxw_drop_y;
+  logic [1:0] rxw_drop_c;
 
   // parsers to filter
   logic       lk_wake_y;
@@ -276,7 +278,9 @@ module alioth_anc
     .rxw_wake_end_y  (rxw_wake_end_y),
     .rxw_wake_end_c  (rxw_wake_end_c),
     .rxw_skip_y      (rxw_skip_y),
-    .rxw_skip_c      (rxw_skip_c)
+    .rxw_skip_c      (rxw_skip_c),
+    .rxw_drop_y      (rxw_drop_y),
+    .rxw_drop_c      (rxw_drop_c)
   );
 
   anc_parser #(
@@ -297,6 +301,7 @@ module alioth_anc
     .rxw_wake     (rxw_wake_y),
     .rxw_wake_end (rxw_wake_end_y),
     .rxw_skip     (rxw_skip_y),
+    .rxw_drop     (rxw_drop_y),
     .lk_wake      (lk_wake_y),
     .lk_valid     (lk_valid_y),
     .lk_did       (lk_did_y),
@@ -341,6 +346,7 @@ module alioth_anc
     .rxw_wake     (rxw_wake_c),
     .rxw_wake_end (rxw_wake_end_c),
     .rxw_skip     (rxw_skip_c),
+    .rxw_drop     (rxw_drop_c),
     .lk_wake      (lk_wake_c),
     .lk_valid     (lk_valid_c),
     .lk_did       (lk_did_c),

@@ -24,6 +24,7 @@ module anc_parser
   input  logic       rxw_wake,
   input  logic       rxw_wake_end,
   output logic       rxw_skip,
+  output logic [1:0] rxw_drop,
 
   // filter lookup
   output logic       lk_wake,
@@ -69,6 +70,10 @@ module anc_parser
     return {^value, value};
   endfunction
 
+  function automatic logic [1:0] next_gray2(input logic [1:0] value);
+    return {value[0], ~value[1]};
+  endfunction
+
   // ==========================================================================
   // Stream select
   // ==========================================================================
@@ -106,6 +111,8 @@ module anc_parser
   logic       decided_q;
   logic       deleted_body;
   logic       skip;
+  logic [1:0] packet_q;
+  logic [1:0] drop_q;
 
   // Inside the body of a packet deleted at its header no register changes
   // until the last word or an abort arrives, so the gate waits for the end
@@ -113,6 +120,12 @@ module anc_parser
   assign deleted_body = (position_q == POS_BODY) & decided_q & ~kept_q;
   assign skip         = deleted_body & ~is_last & ~is_abort & ~rxw_flush;
   assign rxw_skip     = skip;
+
+  // The rx FIFO's write side counts DIDs in the same Gray code and drops the
+  // body words of the packet that drop_q names. drop_q trails packet_q by one
+  // until the packet is deleted, and moves one step at a time, so it crosses
+  // through a plain synchronizer and never names a packet still undecided.
+  assign rxw_drop = drop_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,10 +183,14 @@ module anc_parser
       decided_q      <= 1'b0;
       lk_valid_q     <= 1'b0;
       result_ready_q <= 1'b0;
+      packet_q       <= 2'd0;
+      drop_q         <= 2'd0;
     end else if (rxw_flush) begin
       position_q     <= POS_DID;
       lk_valid_q     <= 1'b0;
       result_ready_q <= 1'b0;
+      packet_q       <= 2'd0;
+      drop_q         <= 2'd0;
     end else begin
       lk_valid_q <= 1'b0;
       if (lk_valid_q) begin
@@ -184,6 +201,9 @@ module anc_parser
       if (decide) begin
         decided_q <= 1'b1;
       end
+      if (decide && !keep) begin
+        drop_q <= packet_q;
+      end
 
       case (position_q)
         POS_DID: begin
@@ -191,6 +211,8 @@ module anc_parser
             position_q   <= POS_SDID;
             header_bad_q <= parity_bad(data);
             decided_q    <= 1'b0;
+            packet_q     <= next_gray2(packet_q);
+            drop_q       <= packet_q;
           end
         end
         POS_SDID: begin
@@ -407,7 +429,15 @@ module anc_parser
     @(posedge clk) disable iff (!rst_n) (kept_active & is_word & hold_valid_q) |-> send_word;
   endproperty
 
+  // The drop count crosses into clk_rx through a plain synchronizer, so it
+  // must change one bit at a time. A flush may jump it, because the receive
+  // side is then still in reset.
+  property drop_one_step;
+    @(posedge clk) disable iff (!rst_n) !$past(rxw_flush) |-> ($countones(drop_q ^ $past(drop_q)) <= 1);
+  endproperty
+
   assert property (entry_gate_open);
+  assert property (drop_one_step);
   assert property (one_packet_in_body);
   assert property (one_event_a_cycle);
   assert property (hold_never_overruns);

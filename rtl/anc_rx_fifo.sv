@@ -30,7 +30,9 @@ module anc_rx_fifo
   output logic       rxw_wake_end_y,
   output logic       rxw_wake_end_c,
   input  logic       rxw_skip_y,
-  input  logic       rxw_skip_c
+  input  logic       rxw_skip_c,
+  input  logic [1:0] rxw_drop_y,
+  input  logic [1:0] rxw_drop_c
 );
 
   localparam int DEPTH = 8;
@@ -48,6 +50,10 @@ module anc_rx_fifo
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [1:0] next_gray2(input logic [1:0] value);
+    return {value[0], ~value[1]};
   endfunction
 
   function automatic logic [3:0] from_gray(input logic [3:0] value);
@@ -97,10 +103,13 @@ module anc_rx_fifo
   logic        write_open;
   logic        write;
   logic [9:0]  port_word [2];
+  logic [1:0]  drop [2];
   lane_t [1:0] lane;
 
   assign port_word[0] = port_y_q;
   assign port_word[1] = port_c_q;
+  assign drop[0]      = rxw_drop_y;
+  assign drop[1]      = rxw_drop_c;
   assign write_open   = ~full & ~write_clear;
   assign write        = write_open & ((lane[0].code != CODE_NONE) | (lane[1].code != CODE_NONE));
 
@@ -120,6 +129,9 @@ module anc_rx_fifo
     logic [8:0] remain_q;
     logic       space_q;
     logic       abort_pending_q;
+    logic [1:0] packet_q;
+    logic [1:0] drop_sync;
+    logic       drop_body;
     logic       preamble;
     logic       adf_found;
     logic       in_packet;
@@ -144,6 +156,21 @@ module anc_rx_fifo
     assign adf_found  = prev2_zeros_q & prev1_ones_q & word_ones
                       & search_q & ~in_packet & ~abort_pending_q;
 
+    // Body words of a packet that the core side has deleted are not written.
+    // The core side returns the Gray count of the last such packet, and the
+    // write side counts packets in the same way, so a request that arrives
+    // late never matches the next packet.
+    anc_sync #(
+      .WIDTH (2)
+    ) u_drop_sync (
+      .clk   (clk_rx),
+      .rst_n (rst_rx_n),
+      .d     (drop[s]),
+      .q     (drop_sync)
+    );
+
+    assign drop_body = (position_q == POS_BODY) & (packet_q == drop_sync);
+
     // word code
     always_comb begin
       result.code  = CODE_NONE;
@@ -158,7 +185,7 @@ module anc_rx_fifo
         result.code = CODE_ABORT;
       end else if (position_q == POS_BODY && remain_q == 9'd1) begin
         result.code = CODE_LAST;
-      end else if (in_packet) begin
+      end else if (in_packet && !drop_body) begin
         result.code = CODE_WORD;
       end
     end
@@ -238,13 +265,25 @@ module anc_rx_fifo
       end
     end
 
-    // The word count runs only inside a packet, so it has a gate of its own.
+    // The word and packet counts run only inside a packet, so they have a
+    // gate of their own.
     anc_clock_gate u_cg_count (
       .clk       (clk_rx),
-      .en        (in_packet),
+      .en        (in_packet | write_clear),
       .test_mode (test_mode),
       .gclk      (count_gclk)
     );
+
+    // packet count, one step for each DID written
+    always_ff @(posedge count_gclk or negedge rst_rx_n) begin
+      if (!rst_rx_n) begin
+        packet_q <= 2'd0;
+      end else if (write_clear) begin
+        packet_q <= 2'd0;
+      end else if (position_q == POS_SDID) begin
+        packet_q <= next_gray2(packet_q);
+      end
+    end
 
     always_ff @(posedge count_gclk or negedge rst_rx_n) begin
       if (!rst_rx_n) begin
