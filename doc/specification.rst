@@ -976,7 +976,11 @@ revision's period (runs trace-1 and route-22). After the last repair on
 routed wires, each load of a hold delay cell whose hold slack exceeds the
 cell's delay at ss by 0.15 ns is therefore moved back ahead of the cell,
 cells left without loads are removed, and the changed nets are routed
-again (430 loads and 406 cells in run route-23). Since the slow corner's
+again (430 loads and 406 cells in run route-23). A cell on a port's own net stays.
+The repairs can also leave logic on an input pin's own net (the rx reset
+synchronizer on ``rst_rx_n`` in trial route-26), which the port buffer
+rule forbids, so in the same step such loads get a ``buf_2`` of their own
+beside the pin. Since the slow corner's
 delay is the largest, every moved load keeps at least that margin of
 hold.
 
@@ -1201,13 +1205,49 @@ wrappers and an insertion delay of 4.47 to 4.87 ns at ss (run signoff-5).
 The branches are balanced on wires extracted with the slow corner's rules
 after routing, not on placement estimates, which gave the trunks' long
 spans up to 0.8 ns more than extraction and the trees less. Three rounds
-each pad every branch that ends more than 0.22 ns before the latest sink
-with delay cells at its head (``flow/clock.tcl``), aiming 0.1 ns short of
-the latest, and route the changed nets again; the latest branch itself is
-not padded. The clock networks are then held through the last repair. The
-trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a transition aim of
-0.2 ns at the slow corner, which keeps register clock pins under 150 ps at
-the typical corner.
+each pad every early branch with delay cells at its head
+(``flow/clock.tcl``) and route the changed nets again; the latest branch
+itself is not padded. The clock networks are then held through the last
+repair. The trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a
+transition aim of 0.2 ns at the slow corner. Before the first round, a
+leaf whose sinks see more than 0.225 ns at ss on the extracted wires takes
+the next larger buffer, which keeps register clock pins under about
+140 ps at the typical corner against the limit of 150 ps: a ``clkbuf_8``
+on 18 registers reached 0.253 ns at ss and 155 ps at tt (trial route-28).
+
+Each clock has a window, given in the following table. A branch that ends
+more than the aim and the threshold before the latest sink is padded to
+the aim; a cell is added where the room left reaches the given share of
+the smallest delay cell (0.30 ns). Registers that share a driver with
+later branches get a group buffer of their own (0.25 ns, then padded)
+where their room exceeds the least room for a group.
+
+==========  =====  =========  ================  ==============
+Clock       Aim    Threshold  Least room for a  Share of the
+            (ns)   (ns)       group (ns)        smallest cell
+==========  =====  =========  ================  ==============
+clk_core    0.10   0.12       0.37              1.0
+clk_rx      0.30   0.10       0.10              0.5
+clk_tx      0.30   0.10       0.10              0.5
+==========  =====  =========  ================  ==============
+
+The core clock keeps the narrow window of release 1.1, since its gated
+and free branches must stay within the port budgets of the SRAMs and the
+configuration ports. The video trees are local (section 12.2), and the
+tree builder hangs their clock gates on the same leaves as the ungated
+registers, so the gated branches ended up to 1.3 ns after the port
+registers, and the registers beside later gates could only be delayed
+behind group buffers that switch every video cycle (ten took 0.18 mW of
+clk_tx at idle in trial route-25). After the trees are built, each video
+gate on a leaf that also drives registers therefore takes that leaf's
+input, one level earlier (29 gates), and the leaf is left with registers
+alone. The unpadded spread then falls from 1.0 and 1.3 ns to 0.7 ns on
+placement estimates, and the video trees are padded only as far as the
+0.6 ns skew limit needs, with delay cells at the leaves' heads and no
+group buffer (trial route-30). A wide window without the rounding left
+branches up to 0.35 ns short of their aim with no cell and spread clk_tx
+over 0.62 ns (trial route-26); with the rounding but the gates on the
+leaves, it saved nothing (trial route-27).
 
 A branch below a clock gate is padded at the gate's output, so that its
 delay cells stop with the gate; a buffer above gates, such as a root
@@ -1216,11 +1256,10 @@ Only the free branch and the video trees' ungated branches carry delay
 cells that run at idle.
 
 The video clocks enter on their edges, and their trees stay local to the
-middle channels and the band's edges in front of them (section 12.2). They
-are balanced in the same rounds. The leaves of the video trees and of the
-free branch, which run at idle, each take the smallest of ``clkbuf_4``,
-``clkbuf_8`` and ``clkbuf_16`` whose output slew stays within 0.2 ns at
-ss_100C_1v60 on placement estimates.
+video strips beside their pins (section 12.2). The leaves of the video
+trees and of the free branch, which run at idle, each take the smallest of
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` whose output slew stays
+within 0.2 ns at ss_100C_1v60 on placement estimates.
 
 14.3 Buffer trees
 -----------------
@@ -1237,7 +1276,11 @@ recovery by 2 ns.
 Full scan uses ``sdfrtp`` and ``sdfxtp`` flops in eight chains, each within
 one clock domain, so no lockup latch is needed. The chains are stitched by
 location after the first global placement, and no chain ends on the first
-stage of a synchronizer. ``scan_en`` gets a buffer tree. The scan ports
+stage of a synchronizer. Where it can, a chain ends on a register behind a
+clock gate, since the last register drives the scan output's net to the
+north edge in every mode: chain 7 ended on a merge register clocked every
+cycle, whose 12 buffers to the pin took 0.035 mW at idle (trial
+route-25). ``scan_en`` gets a buffer tree. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
 
 16 Unit interfaces

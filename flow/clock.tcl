@@ -116,6 +116,7 @@ set delay_cells {
     sky130_fd_sc_hd__clkbuf_1        0.30
 }
 set pad_threshold 0.12
+set pad_round     1.0
 set pad_count 0
 set padded_heads {}
 
@@ -135,14 +136,26 @@ proc pad_head {node amount} {
     set added 0.0
     foreach {cell delay} $::delay_cells {
         while {$amount - $added >= $delay} {
-            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clkpad -net_name clkpad \
-                -location $location]
-            set pin "[inst_name $buffer]/A"
+            set pin [pad_cell $cell $pin $location]
             set added [expr {$added + $delay}]
-            incr ::pad_count
         }
     }
+    # A window wider than the smallest cell takes one more where what is left
+    # reaches the given share of it, so that no branch stays early by a
+    # whole cell; the branch then ends at most that much past its aim.
+    lassign [lrange $::delay_cells end-1 end] cell delay
+    if {$amount - $added >= $::pad_round * $delay} {
+        set pin [pad_cell $cell $pin $location]
+        set added [expr {$added + $delay}]
+    }
     return $added
+}
+
+proc pad_cell {cell pin location} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clkpad -net_name clkpad \
+        -location $location]
+    incr ::pad_count
+    return "[inst_name $buffer]/A"
 }
 
 # Whether a clock gate stands below a node. A buffer above gates is not
@@ -179,8 +192,9 @@ proc pad_behind_gate {gate amount} {
 # Registers that share a driver with padded branches get a buffer at their
 # centroid, padded at its head; the buffer itself counts 0.25 ns, so they are
 # left as they are when they end less early than that.
+set group_least [expr {0.25 + $pad_threshold}]
 proc pad_group {node sinks amount} {
-    if {$amount < 0.25 + $::pad_threshold} { return 0.0 }
+    if {$amount < $::group_least} { return 0.0 }
     # A clkbuf_8 on 17 registers reached 159 ps at tt against the 150 ps
     # limit on register clock pins.
     set cell [expr {[llength $sinks] > 8 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
@@ -223,6 +237,41 @@ proc pad_node {node target above} {
         pad_group $node $sinks $room
     }
     foreach child $children { pad_node $child $target $above }
+}
+
+# ------------------------------------------------------------------------------
+# Gates lifted off mixed leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs the video clocks' gates on the same leaves as
+# ungated registers. The gated branches end up to 1.3 ns after those
+# registers, and registers that share a leaf with later gates can only be
+# delayed behind a group buffer of their own, which switches every video
+# cycle (ten of them took 0.18 mW of clk_tx at idle, trial route-25). Each
+# gate on such a leaf therefore takes the leaf's input instead: its branch
+# starts one level earlier, and the leaf, left with registers alone, is
+# padded at its head.
+proc lift_gates {port} {
+    set lifted 0
+    set pending [list port:$port]
+    while {[llength $pending]} {
+        set pending [lassign $pending node]
+        lassign [walk_node $node] children sinks
+        set gates {}
+        foreach child $children {
+            if {[is_clock_gate [$child getMaster]]} { lappend gates $child } else { lappend pending $child }
+        }
+        foreach gate $gates { lappend pending $gate }
+        if {[string match port:* $node] || [is_clock_gate [$node getMaster]] || ![llength $sinks] || ![llength $gates]} continue
+        set parent [[clock_input $node] getNet]
+        foreach gate $gates {
+            set iterm [clock_input $gate]
+            $iterm disconnect
+            $iterm connect $parent
+            incr lifted
+        }
+    }
+    puts "clock: $port $lifted gates lifted off leaves with registers"
 }
 
 # ------------------------------------------------------------------------------
@@ -280,6 +329,38 @@ proc size_clock_leaves {leaves limit} {
     set_dont_touch [get_cells [lmap leaf $leaves { $leaf getName }]]
 }
 
+# A leaf whose sinks see more than the limit at ss on extracted wires takes
+# the next larger clock buffer. A clkbuf_8 on 18 registers reached 0.253 ns
+# at ss and 155.5 ps at tt, over the 150 ps limit on register clock pins
+# (route-28). The flow's extraction read leaves about 8% faster than
+# sign-off's: at a limit of 0.225 ns it sized none, and 23 pins reached
+# 150 ps at tt at sign-off (route-31), so the limit is 0.2 ns.
+set leaf_slew_limit 0.2
+proc size_up_slow_leaves {limit} {
+    set db [ord::get_db]
+    set larger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    set sized 0
+    foreach port {clk_core clk_rx clk_tx} {
+        foreach leaf [clock_leaves $port 0] {
+            set master [[$leaf getMaster] getName]
+            if {![dict exists $larger $master]} continue
+            set net [[clock_output $leaf] getNet]
+            set slew 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins [pin_name $iterm]]
+                set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            if {$slew <= $limit} continue
+            $leaf swapMaster [$db findMaster [dict get $larger $master]]
+            lappend ::padded_heads [$net getName] [[[clock_input $leaf] getNet] getName]
+            incr sized
+        }
+    }
+    puts "clock: $sized leaves over [format %.3f $limit] ns of slew sized up"
+    return $sized
+}
+
 proc clock_spread {port corner} {
     set ::sink_count 0
     set ::earliest 1e9
@@ -295,7 +376,11 @@ proc clock_spread {port corner} {
 # slow corner's rules, pads the early branches beside their heads, and routes
 # the changed nets incrementally. The parent net of each padded head loses
 # its wires and is routed again.
-proc pad_routed_clock_trees {rules spef rounds {headroom 0.0}} {
+# The window of each clock: how far short of its latest sink the branches are
+# aimed, how early a branch may end before it is padded, the least room for
+# which sinks beside later branches get a group buffer of their own, and the
+# share of the smallest delay cell that still takes one.
+proc pad_routed_clock_trees {rules spef rounds windows} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         extract_parasitics -ext_model_file $rules
@@ -304,16 +389,18 @@ proc pad_routed_clock_trees {rules spef rounds {headroom 0.0}} {
         set ::padded_heads {}
         set before $::pad_count
         global_route -start_incremental
+        set sized [expr {$round == 1 ? [size_up_slow_leaves $::leaf_slew_limit] : 0}]
         foreach port {clk_core clk_rx clk_tx} {
             array unset ::latest
             array unset ::direct
             lassign [clock_spread $port ss_100C_1v60] count earliest latest
             puts [format "clock: routed %-8s round %d  earliest %.3f  latest %.3f ns  spread %.3f ns at %s" \
                 $port $round $earliest $latest [expr {$latest - $earliest}] $::latest_pin]
+            lassign [dict get $windows $port] headroom ::pad_threshold ::group_least ::pad_round
             pad_node port:$port [expr {$latest - $headroom}] 0.0
         }
-        set added [expr {$::pad_count - $before}]
-        puts "clock: routed round $round added $added delay cells"
+        set added [expr {$::pad_count - $before + $sized}]
+        puts "clock: routed round $round added [expr {$added - $sized}] delay cells"
         foreach net_name [lsort -unique $::padded_heads] {
             set net [$block findNet $net_name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -47,6 +47,8 @@ set_propagated_clock [all_clocks]
 # The video trees and the free branch run at idle, so their leaves are sized
 # down where the slew allows.
 source $flow_dir/clock.tcl
+lift_gates clk_rx
+lift_gates clk_tx
 set idle_leaves [concat [clock_leaves clk_rx 0] [clock_leaves clk_tx 0] [clock_leaves clk_core 1]]
 size_clock_leaves $idle_leaves 0.2
 detailed_placement

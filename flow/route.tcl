@@ -87,18 +87,20 @@ source $flow_dir/clock.tcl
 trunk_dont_touch 0
 unset_dont_touch [get_cells [lmap leaf [concat [clock_leaves clk_rx 0] [clock_leaves clk_tx 0] [clock_leaves clk_core 1]] { $leaf getName }]]
 split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 0.68
-pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3 0.1
+# The video trees are local and their gated branches end up to 1.3 ns after
+# their port registers, so they are aimed only as far as the 0.6 ns skew
+# limit needs. A branch is padded to 0.3 ns short of the latest, rounded to
+# the nearest half of the smallest delay cell, and a group buffer (0.25 ns)
+# serves any room over 0.1 ns: each branch then ends within about 0.5 ns of
+# the latest at ss. Without the rounding, branches up to 0.35 ns short of
+# their aim took no cell, and clk_tx spread 0.62 ns (run route-26).
+set windows {
+    clk_core {0.10 0.12 0.37 1.0}
+    clk_rx   {0.30 0.10 0.10 0.5}
+    clk_tx   {0.30 0.10 0.10 0.5}
+}
+pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3 $windows
 trunk_dont_touch 1
-
-# The balanced clock networks are held through the last repair, which
-# otherwise resized their cells after the balancing.
-lassign [clock_network] clock_cells clock_nets
-set_dont_touch [get_cells $clock_cells]
-set_dont_touch [get_nets $clock_nets]
-repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
-    -design_args {-slew_margin 10 -cap_margin 10}
-report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
 # Hold delay cells
@@ -109,7 +111,8 @@ report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_r
 # 1.2 ns at ss (run trace-1). A load whose hold slack exceeds the cell's
 # delay at ss by 0.15 ns goes back to the cell's input, and a cell left
 # without loads is removed; the changed nets are routed again. The slow
-# corner's delay is the largest, so hold keeps at least that margin.
+# corner's delay is the largest, so hold keeps at least that margin. A cell
+# on a port's own net stays, so that no load moves onto a pin's net.
 global_route -start_incremental
 set moved 0
 set changed {}
@@ -119,7 +122,7 @@ foreach cell [get_cells -quiet hold*] {
     set inst  [[ord::get_db_block] findInst $name]
     set from  [[$inst findITerm A] getNet]
     set to    [[$inst findITerm X] getNet]
-    if {$from eq "NULL" || $to eq "NULL" || [llength [$to getBTerms]]} continue
+    if {$from eq "NULL" || $to eq "NULL" || [llength [$to getBTerms]] || [llength [$from getBTerms]]} continue
     set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
     set kept 0
     foreach iterm [$to getITerms] {
@@ -140,13 +143,55 @@ foreach cell [get_cells -quiet hold*] {
         dict set changed [$from getName] $from
     }
 }
+
+# The repairs re-buffer port nets and can leave logic on an input pin's own
+# net (the rx reset synchronizer on rst_rx_n in route-26), which sign-off's
+# port buffer rule forbids. Such loads get a buffer of their own beside the
+# pin. An output pin driven by logic stops the flow.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|scan_)} [$bterm getName]]} continue
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {[regexp {__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf)} [[[$iterm getInst] getMaster] getName]]} continue
+        if {[$iterm isOutputSignal]} { error "route: output [$bterm getName] is driven by [[$iterm getInst] getName]" }
+        lappend logic [pin_name $iterm]
+    }
+    if {![llength $logic]} continue
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu) / double($dbu)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu) / double($dbu)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $logic] -buffer_name port_buffer \
+        -net_name port_buffer -location [list $x $y]
+    dict set changed [$net getName] $net
+    incr port_buffers [llength $logic]
+}
+if {$port_buffers} { detailed_placement }
+
 foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 if {[llength $emptied]} { remove_buffers [get_cells $emptied] }
 global_route -end_incremental
-if {$moved} { detailed_route }
+if {$moved || $port_buffers} { detailed_route }
 puts "route: $moved loads moved ahead of hold delay cells, [llength $emptied] cells left without loads removed"
+puts "route: $port_buffers loads on input pins' nets moved behind a buffer"
+
+# The balanced clock networks are held through the last repair, which
+# otherwise resized their cells after the balancing. It runs after the moves
+# above, which add load to the nets that take the moved pins: a net there
+# reached 0.83 ns of slew at sign-off after them (trial route-30).
+lassign [clock_network] clock_cells clock_nets
+set_dont_touch [get_cells $clock_cells]
+set_dont_touch [get_nets $clock_nets]
+repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
+    -design_args {-slew_margin 10 -cap_margin 10}
+report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -81,6 +81,16 @@ proc clock_root {inst} {
 # A synchronizer's first stage takes its data from a flop of another domain or
 # from a port, through buffers at most, or holds a constant behind a reset that
 # comes from a port.
+# Whether a flop's clock comes straight from a clock gate.
+proc gated {inst} {
+    set net [iterm_net $inst CLK]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc first_stage {inst domain} {
     set net [iterm_net $inst D]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -222,10 +232,19 @@ proc stitch_scan_chains {} {
             set last  [expr {$total * ($part + 1) / $count - 1}]
             set order [chain_order [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }]]
 
-            # Chains never end on a synchronizer's first stage.
+            # Chains never end on a synchronizer's first stage. The last cell
+            # drives the scan output's net to the north edge in every mode, so
+            # it is one behind a clock gate where the chain has one: a video
+            # register clocked every cycle there took 0.035 mW at idle
+            # (route-25).
             set tail [llength $order]
             while {$tail > 0 && [first_stage [lindex $order $tail-1] $domain]} { incr tail -1 }
             if {$tail == 0} { error "scan: chain $chain holds only synchronizer first stages" }
+            for {set quiet $tail} {$quiet > 0} {incr quiet -1} {
+                set inst [lindex $order $quiet-1]
+                if {[gated $inst] && ![first_stage $inst $domain]} break
+            }
+            if {$quiet > 0} { set tail $quiet }
             set order [concat [lrange $order 0 $tail-2] [lrange $order $tail end] [list [lindex $order $tail-1]]]
 
             set previous [port_net "scan_in\[$chain\]"]
