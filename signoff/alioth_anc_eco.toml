@@ -92,8 +92,9 @@ scheme = "synchroniser"
 from   = ["u_rx_fifo.write_gray_q", "u_rx_fifo.read_gray_q",
           "u_tx_fifo_y.write_gray_q", "u_tx_fifo_y.read_gray_q",
           "u_tx_fifo_c.write_gray_q", "u_tx_fifo_c.read_gray_q",
-          "u_merge.toggle_q", "u_line_ctrl.ack_q", "u_config.run_q"]
-reason = "Gray-coded FIFO pointers, the line event toggle and its acknowledge, and the RUN level, each into a two-stage synchronizer"
+          "u_merge.toggle_q", "u_line_ctrl.ack_q", "u_config.run_q",
+          "u_parser_y.drop_q", "u_parser_c.drop_q"]
+reason = "Gray-coded FIFO pointers, the line event toggle and its acknowledge, the RUN level, and the parsers' Gray counts of the last deleted packet, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
