@@ -1210,10 +1210,14 @@ each pad every early branch with delay cells at its head
 itself is not padded. The clock networks are then held through the last
 repair. The trees are built with ``clkbuf_8`` and ``clkbuf_16`` and a
 transition aim of 0.2 ns at the slow corner. Before the first round, a
-leaf whose sinks see more than 0.225 ns at ss on the extracted wires takes
-the next larger buffer, which keeps register clock pins under about
-140 ps at the typical corner against the limit of 150 ps: a ``clkbuf_8``
-on 18 registers reached 0.253 ns at ss and 155 ps at tt (trial route-28).
+leaf whose sinks see more than 0.2 ns at ss on the extracted wires takes
+the next larger buffer, and a ``clkbuf_16`` leaf hands the half of its
+sinks beyond the median along its longer side to a second ``clkbuf_16`` on
+its own input net, which keeps register clock pins under about 140 ps at
+the typical corner against the limit of 150 ps. Without it, ``clkbuf_16``
+leaves over the filter table, which the flow's extraction read at 0.19 to
+0.22 ns at ss, reached 150.7 ps at tt at sign-off (first build of release
+1.2).
 
 Each clock has a window, given in the following table. A branch that ends
 more than the aim and the threshold before the latest sink is padded to

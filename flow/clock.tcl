@@ -330,35 +330,77 @@ proc size_clock_leaves {leaves limit} {
 }
 
 # A leaf whose sinks see more than the limit at ss on extracted wires takes
-# the next larger clock buffer. A clkbuf_8 on 18 registers reached 0.253 ns
-# at ss and 155.5 ps at tt, over the 150 ps limit on register clock pins
-# (route-28). The flow's extraction read leaves about 8% faster than
-# sign-off's: at a limit of 0.225 ns it sized none, and 23 pins reached
-# 150 ps at tt at sign-off (route-31), so the limit is 0.2 ns.
+# the next larger clock buffer, and a clkbuf_16 leaf hands the half of its
+# sinks beyond its centroid's median to a second clkbuf_16 on its own input
+# net. Clock-pin slew reached 150.7 ps at tt at sign-off against the 150 ps
+# limit on clkbuf_16 leaves that the flow's extraction read at 0.19 to
+# 0.22 ns at ss (trial of release 1.2); the limit of 0.2 ns at ss stands for
+# about 137 ps at tt there.
 set leaf_slew_limit 0.2
+proc leaf_slew {net} {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [pin_name $iterm]]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $slew
+}
+
+proc split_leaf {leaf index} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set net [[clock_output $leaf] getNet]
+    set parent [[clock_input $leaf] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] $iterm] }
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set sx 0; set sy 0
+    foreach sink $moved { incr sx [lindex $sink 0]; incr sy [lindex $sink 1] }
+    set name "clksplit_$index"
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    $buffer setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $output
+    foreach sink $moved {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend ::padded_heads [$parent getName] [$net getName]
+}
+
 proc size_up_slow_leaves {limit} {
     set db [ord::get_db]
     set larger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
     set sized 0
+    set split 0
     foreach port {clk_core clk_rx clk_tx} {
         foreach leaf [clock_leaves $port 0] {
             set master [[$leaf getMaster] getName]
-            if {![dict exists $larger $master]} continue
             set net [[clock_output $leaf] getNet]
-            set slew 0.0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set pin [get_pins [pin_name $iterm]]
-                set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {[leaf_slew $net] <= $limit} continue
+            if {[dict exists $larger $master]} {
+                $leaf swapMaster [$db findMaster [dict get $larger $master]]
+                lappend ::padded_heads [$net getName] [[[clock_input $leaf] getNet] getName]
+                incr sized
+            } elseif {$master eq "sky130_fd_sc_hd__clkbuf_16"} {
+                split_leaf $leaf [incr split]
             }
-            if {$slew <= $limit} continue
-            $leaf swapMaster [$db findMaster [dict get $larger $master]]
-            lappend ::padded_heads [$net getName] [[[clock_input $leaf] getNet] getName]
-            incr sized
         }
     }
-    puts "clock: $sized leaves over [format %.3f $limit] ns of slew sized up"
-    return $sized
+    global_connect
+    puts "clock: [format %.3f $limit] ns of leaf slew: $sized leaves sized up, $split split"
+    return [expr {$sized + $split}]
 }
 
 proc clock_spread {port corner} {

@@ -65,7 +65,9 @@ detailed_route -output_drc [file join $build_dir 5_route_drc.rpt] -verbose 1
 # limit once the wires were extracted (repair and antenna buffers on long
 # nets), so limits and timing are repaired again on wires extracted with the
 # slow corner's rules, and the changed nets routed again.
-# The limits are aimed 10% under the SDC's.
+# Transition is aimed 20% under the SDC's limit and capacitance 10%: at 10%,
+# nets that the flow's extraction passed read up to 0.77 ns at sign-off
+# against 0.75 ns (first build of release 1.2).
 # The trunk's nets are open to this first repair, so that a span that
 # routing made too slow for the limit gets a buffer before the balancing.
 define_process_corner -ext_model_index 0 X
@@ -74,7 +76,7 @@ trunk_dont_touch 0
 set_dont_touch [get_cells -quiet {clkroot* clktrunk*}]
 repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
-    -design_args {-slew_margin 10 -cap_margin 10}
+    -design_args {-slew_margin 20 -cap_margin 10}
 trunk_dont_touch 1
 
 # The branches are balanced here, on wires extracted with the slow corner's
@@ -184,13 +186,61 @@ puts "route: $port_buffers loads on input pins' nets moved behind a buffer"
 # The balanced clock networks are held through the last repair, which
 # otherwise resized their cells after the balancing. It runs after the moves
 # above, which add load to the nets that take the moved pins: a net there
-# reached 0.83 ns of slew at sign-off after them (trial route-30).
+# reached 0.83 ns of slew at sign-off after them (trial route-30). Two
+# rounds ended short of the limits with a net at 0.77 ns (first build of
+# release 1.2), so it takes the rounds that it needs.
 lassign [clock_network] clock_cells clock_nets
 set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_nets $clock_nets]
-repair_routed_timing -rounds 2 -setup_margin 0.05 -hold_margin 0.05 \
+repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
-    -design_args {-slew_margin 10 -cap_margin 10}
+    -design_args {-slew_margin 20 -cap_margin 10}
+
+# The repair's later rounds can be undone as a whole when they cost more than
+# they win, and a net they meant to mend stays: a nand2_2 on 0.09 pF read
+# 0.734 ns here and 0.77 ns at sign-off (first build of release 1.2). A
+# driver whose loads see more than 0.68 ns at ss takes the next larger size
+# of its cell, and its nets are routed again.
+extract_parasitics -ext_model_file [dict get $rc_rules ss_100C_1v60]
+set spef [file join $build_dir 5_route_clock.spef]
+write_spef $spef
+read_spef $spef
+set slow_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver ""
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver ne "" && $slew > 0.68 && ![[$driver getMaster] isBlock]} { lappend slow_drivers $driver }
+}
+global_route -start_incremental
+set sized 0
+foreach driver [lsort -unique $slow_drivers] {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} continue
+    foreach larger {2 4 6 8 12 16} {
+        if {$larger <= $size} continue
+        set bigger [[ord::get_db] findMaster "$stem$larger"]
+        if {$bigger eq "NULL"} continue
+        $driver swapMaster $bigger
+        foreach iterm [$driver getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        incr sized
+        break
+    }
+}
+if {$sized} { detailed_placement }
+global_route -end_incremental
+if {$sized} { detailed_route }
+puts "route: [llength [lsort -unique $slow_drivers]] drivers over 0.68 ns of slew, $sized sized up"
 report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
