@@ -367,7 +367,9 @@ proc split_leaf {leaf index} {
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] $name]
     $buffer setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # The net must not share the buffer's name: sign-off's parasitics lost
+    # such nets.
+    set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $output
