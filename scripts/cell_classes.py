@@ -15,13 +15,13 @@ CLASSES = [
     ("taps", r"TAP_"),
     ("antenna diodes and pin buffers", r"ANTENNA_|antenna_fix_|antenna_buf"),
     ("clock trunk", r"clkroot|clktrunk"),
-    ("clock trees", r"clkbuf_"),
+    ("clock trees", r"clkbuf_|clksplit_"),
     ("clock balancing", r"clkpad|clkgroup"),
     ("reset, scan and test enable trees", r"fanout\d"),
     ("hold repair", r"hold\d"),
     ("setup repair", r"rebuffer\d|split\d|remap\d|clone\d"),
     ("slew, load and wire repair", r"load_slew\d|wire\d|max_cap\d|max_length\d|antbuf\d|antload\d"),
-    ("port buffers", r"input\d|output\d"),
+    ("port buffers", r"input\d|output\d|port_buffer\d"),
     ("synthesized", r"u_|_\d+_$|\\?_\d+_"),
 ]
 
