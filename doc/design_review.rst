@@ -61,8 +61,8 @@ S3     medium    A descriptor written during its slot's load was     The slot cl
                  neither sent nor counted.                           descriptors for that line are late.
 S4     high      One domain's reset cleared flops of a running       Assertion and release synchronized in the           bench ``reset_*``,          closed
                  neighbour domain asynchronously.                    neighbour; used as a synchronous clear.             crossing check
-S5     high      Idle power came to about 45% of full load, against  Packet words alone cross from clk_rx, so the core   idle power on the final     open
-                 15%, because always-on units dominate.              clock stops between packets; CRC logic runs only    netlist
+S5     high      Idle power came to about 45% of full load, against  Packet words alone cross from clk_rx, so the core   idle power on the final     closed
+                 15%, because always-on units dominate.              clock stops between packets; CRC logic runs only    netlist, run signoff-12
                                                                      on changed lines; budget by unit.
 S6     high      Inserted VANC left the line CRC wrong.              The merge recomputes CR0 and CR1 on every line      bench ``vanc``              closed
                                                                      whose active area it changed.
@@ -80,7 +80,7 @@ closed by the floorplan check, which reads 46.01% utilization at the
 floorplan (``make check-floorplan``).
 
 R10 and R13 are closed by the whole sign-off run signoff-5 on the routed
-layout of commit 5ba47fe (``runs/``), and S5 stays open:
+layout of commit 5ba47fe (``runs/``), and S5 by run signoff-12:
 
 - R10: the clock report reads a core clock skew of 0.397 ns at
   ss_100C_1v60, 0.255 ns at tt_025C_1v80 and 0.174 ns at ff_n40C_1v95 in
@@ -103,7 +103,10 @@ layout of commit 5ba47fe (``runs/``), and S5 stays open:
   47.0% to 30.3% at the clock tree stage. At idle the free core clock tree
   takes 3.14 mW, the clk_tx and clk_rx trees 0.82 and 0.63 mW and the
   video-rate registers of the merge and the rx FIFO 0.67 and 0.56 mW
-  (signoff-3), so the video path alone is about 12% of full load.
+  (signoff-3), so the video path alone is about 12% of full load. Release
+  1.2 reads 13.8% (run signoff-12, section 7, E17): the video logic
+  stands beside its pins, the video trees need no group buffers, and a
+  deleted packet's body no longer crosses the rx FIFO.
 
 4 Review of the clock distribution change
 =========================================
@@ -226,9 +229,9 @@ D16    serious   A span split after routing adds a stage and takes   Spans are s
 D17    moderate  Write spans run beside video nets; crosstalk is     The video registers left the channel, but the       none                        open
                  not checked.                                        video port nets still run beside the spans, as in
                                                                      release 1.0. Sign-off has no crosstalk check.
-D18    serious   The candidates also cut full-load power, so 15%     The budget of section 11.2 gives full load beside   idle power check,           open
-                 needs more than 1.63 mW, and the expected savings   idle for each layout.                               run signoff-9
-                 leave the share near 18%.
+D18    serious   The candidates also cut full-load power, so 15%     The budget of section 11.2 gives full load beside   idle power check,           closed
+                 needs more than 1.63 mW, and the expected savings   idle for each layout. Release 1.2 meets 15%         runs signoff-9,
+                 leave the share near 18%.                           (13.8%, section 11.2).                              signoff-12
 =====  ========  ==================================================  ==================================================  ==========================  ========
 
 6 Findings on release 1.0
@@ -277,9 +280,9 @@ ways and one case of its own, and reported eighteen findings, five of them
 serious; the reader expected way a to be the better. Both ways were then
 built to the clock tree stage and globally routed (run floorplan-1), and
 way a was taken (section 12.4). The findings are listed in the following
-table with the answer and the run that covers each. Run signoff-10 is the
+table with the answer and the run that covers each. Run signoff-12 is the
 sign-off run of the base revision of release 1.2 and eco-5 that of its
-ECO revision; the trial layouts route-25 to route-28 are in run record
+ECO revision; the trial layouts route-25 to route-31 are in run record
 power-2 (``runs/``).
 
 =====  ========  ==================================================  ==================================================  ==========================  ========
@@ -296,56 +299,61 @@ E3     serious   Way b: the video groups fill the middle channel's   Way a was t
                  rows where the write port registers of banks 1, 2,  the core edge and the columns' keep-outs.
                  5 and 6 stand.
 E4     moderate  Way a: the east group (212 um tall) covers the      The guides are inclusive: the pin registers are     runs route-25 to route-28,  closed
-                 outer clock and chip select pins of banks 5 and 6,  set in front of their pins before placement and     signoff-10 (clocks,
+                 outer clock and chip select pins of banks 5 and 6,  set in front of their pins before placement and     signoff-12 (clocks,
                  so the trunk's taps and the csb registers fall      the taps after it, and the group keeps 50%. The     electrical, routing)
                  inside it.                                          routed layouts place every cell legally and the
                                                                      bank branches meet slew and insertion.
-E5     minor     The straps shift against the moved macros, which    The grid is built over the placed macros as         run signoff-10 (grid, DRC,  closed
+E5     minor     The straps shift against the moved macros, which    The grid is built over the placed macros as         run signoff-12 (grid, DRC,  closed
                  changes their supply vias, and the far macros add   before; sign-off checks it and the drop.            IR)
                  drop.
 E6     serious   The core clock keeps 0.238 ns of insertion margin,  The first way a layout reached 3.463 ns at ss: not  runs route-25, route-26,    closed
-                 less than one mid-span repeater.                    a span but the receive strip, 30 um wide and 780    signoff-10 (clock report)
+                 less than one mid-span repeater.                    a span but the receive strip, 30 um wide and 780    signoff-12 (clock report)
                                                                      um tall, whose parsers' branches set the padding's
                                                                      aim. Strips are now at least 60 um wide and only
                                                                      as tall as their cells take (section 12.2), and
-                                                                     the bank branches are 140 um shorter.
+                                                                     the bank branches are 140 um shorter; the release
+                                                                     reads 3.420 ns.
 E7     minor     Way a: the open rows of the edge strips can draw    Soft blockages cover the bank columns and the edge  layout picture of           closed
-                 unguided repair cells away from their loads.        strips outside the video groups and the strips      signoff-10
+                 unguided repair cells away from their loads.        strips outside the video groups and the strips      signoff-12
                                                                      beside the keep-outs, as before.
 E8     minor     Way b: the congestion moves into the channels and   Way a was taken.                                    run floorplan-1             closed
                  margins.
 E9     serious   The rx FIFO's read pointer, read mux and core-side  The chosen word is registered on the core side      runs route-25 to route-28,  closed
-                 registers now cross the column twice, about 1.7     before the parsers see it, and the read mux stands  signoff-10 (slack), eco-5
+                 registers now cross the column twice, about 1.7     before the parsers see it, and the read mux stands  signoff-12 (slack), eco-5
                  mm; a path into the parsers could lose the +0.367   beside the entries. Worst setup at 12.5 ns is
                  ns of release 1.1 and the ECO's +0.285 ns.          positive on every trial layout and at sign-off,
                                                                      and the ECO revision meets 12.0 ns.
 E10    moderate  Way b returns the units to release 1.0's spread,    Way a was taken; the ECO revision is rebuilt on     runs floorplan-1, eco-5     closed
                  where the worst path and the ECO margin were not    its routed base.
                  measured; the ECO must be redone.
-E11    moderate  The pointers and chosen words of both FIFOs cross   Each crossing bus is held to the bound of section   run signoff-10 (crossings,  closed
+E11    moderate  The pointers and chosen words of both FIFOs cross   Each crossing bus is held to the bound of section   run signoff-12 (crossings,  closed
                  0.7 to 0.85 mm of column before their receiving     2 by the SDC, and sign-off's crossing check         slack)
                  registers.                                          passes; the synchronizers stand beside the
                                                                      receiving side.
-E12    minor     Video port budgets and hold at ff with short port   A minimum input and output delay of 0 against the   run signoff-10 (slack,      closed
+E12    minor     Video port budgets and hold at ff with short port   A minimum input and output delay of 0 against the   run signoff-12 (slack,      closed
                  nets.                                               mean arrival is timed at every corner; sign-off     clocks)
                                                                      holds the port registers within 0.5 ns of the
                                                                      mean.
-E13    moderate  Balancing the video trees only as far as the skew   The video trees end within about 0.45 ns at ss      runs route-27, route-28,    closed
-                 limit needs raises hold risk at ff and adds hold    (0.6 ns allowed); hold is repaired after the        signoff-10 (slack, clock
-                 cells at idle.                                      balancing and met at every corner.                  report)
+E13    moderate  Balancing the video trees only as far as the skew   The video gates hang one level above the register   runs route-27, route-28,    closed
+                 limit needs raises hold risk at ff and adds hold    leaves, and the trees are padded to 0.3 ns short    signoff-12 (slack, clock
+                 cells at idle.                                      of their latest: they end within 0.42 and 0.46 ns   report)
+                                                                     at ss (0.6 ns allowed); hold is repaired after the
+                                                                     balancing and met at every corner.
 E14    moderate  A chain hop from a video register to a core         No chain crosses a clock domain (section 15):       scan flush, sign-off hold   closed
                  register needs twice the hold delay with the        chains 6 and 7 hold only clk_rx and clk_tx          in shift
                  shorter video trees.                                registers.
-E15    moderate  The csb registers of banks 1, 2, 5 and 6 beside     The csb registers are core registers in the chains  run signoff-10 (antenna)    closed
+E15    moderate  The csb registers of banks 1, 2, 5 and 6 beside     The csb registers are core registers in the chains  run signoff-12 (antenna)    closed
                  the video groups, with long scan hops that break    of their own region; the antenna repair puts a
                  the antenna rule.                                   buffer beside any listed macro pin (section 12.3).
 E16    minor     The scan ports are on the north edge, 1.1 mm from   The chains start and end there as before; each      runs route-25, route-28,    closed
                  the video chains.                                   chain now ends on a register behind a clock gate,   idle power check
                                                                      so its scan output net stays quiet at idle (0.035
                                                                      mW on chain 7 before).
-E17    serious   The planned savings add up to 0.39 mW against the   Measured per layout in section 11.2; the deleted    idle power check of         open
-                 0.58 mW needed; the crossing pointers were left     packets' body words and the chain ends were added   signoff-10
-                 out.                                                as candidates.
+E17    serious   The planned savings add up to 0.39 mW against the   Measured per layout in section 11.2. The gates      idle power check of         closed
+                 0.58 mW needed; the crossing pointers were left     lifted off the video leaves (0.28 mW) and the rx    signoff-12 and eco-5
+                 out.                                                FIFO's write side dropping deleted bodies were
+                                                                     added; idle is 13.8% in the base revision and
+                                                                     13.5% in the ECO revision.
 E18    minor     Section 12.4 was not among the reviewed sections;   Section 12.4 gives the comparison. The rows follow  specification 12.2 and      closed
                  the bank rows' sums and release 1.1's channel rows  the 6.9 um pin grid, so the channel heights are     12.4
                  were misstated.                                     rounded; the channel rows of release 1.1 are 49

@@ -72,8 +72,8 @@ north      ``scan_*``, ``test_mode``                                       over 
 The supplies are VPWR and VGND. The block's supply pins are its met5
 straps, which the chip grid feeds at their west and east ends; the static
 IR drop was judged with those ends as the sources and 3 mW in each SRAM
-macro (``signoff/alioth_anc.sources.toml``): 1.08 mV on VGND and 1.01 mV
-on VPWR, 0.06% of 1.8 V, against the specification's 3% (run signoff-9).
+macro (``signoff/alioth_anc.sources.toml``): 1.20 mV on VGND and 1.17 mV
+on VPWR, 0.067% of 1.8 V, against the specification's 3% (run signoff-12).
 The SRAM macros connect through their vccd1 and vssd1 pins inside the
 block.
 
@@ -82,15 +82,15 @@ block.
 
 The three clocks are mutually asynchronous. Their latency from the port to
 the register clock pins, macro clock pins included, was read on the
-signed-off base layout of release 1.1 with sign-off's parasitics (run
-signoff-9, clock report). The ECO revision has the same trees.
+signed-off base layout of release 1.2 with sign-off's parasitics (run
+signoff-12, clock report). The ECO revision has the same trees.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    2.793 to 3.262      1.516 to 1.801      0.997 to 1.186
-clk_rx      1.704 to 2.083      0.930 to 1.161      0.618 to 0.781
-clk_tx      2.179 to 2.576      1.194 to 1.472      0.790 to 0.986
+clk_core    2.947 to 3.420      1.599 to 1.868      1.039 to 1.226
+clk_rx      1.177 to 1.597      0.639 to 0.866      0.421 to 0.573
+clk_tx      1.406 to 1.868      0.775 to 0.991      0.507 to 0.641
 ==========  ==================  ==================  ==================
 
 The figures count from the port, with the ``buf_4`` of the port model

@@ -843,6 +843,11 @@ registers, 160 um strips
 RTL: a wake per parser, counters' high bits gated                17.1%        trial route-22
 hold delay cells on the loads that need them, padding groups     17.3%        run signoff-9
 over eight registers on ``clkbuf_16`` for clock-pin slew
+floorplan way a: video logic beside its pins; RTL: parsers'      16.1%        trial route-25
+gates closed inside a deleted packet's body
+video gates lifted off the leaves with registers                 15.1%        trial route-30
+RTL: rx FIFO's write side drops a deleted packet's body          13.9%        run signoff-10
+slow clock leaves split, slow drivers sized up                   13.8%        run signoff-12
 ===============================================================  ===========  =====================
 
 Release 1.2 aims at the rest. The limit asks 0.58 mW of a saving that
@@ -855,28 +860,75 @@ load shares, since the video runs alike in both runs.
 ====  ======================================  ========  =====  ====================================================  ========
 Item  Candidate                               Expected  Acts   Derivation                                            Measured
 ====  ======================================  ========  =====  ====================================================  ========
-a, b  video logic beside its pins (way a or   0.21 mW   both   port chains 0.215 mW in 177 cells, of which pgm and   -
+a, b  video logic beside its pins (way a or   0.21 mW   both   port chains 0.215 mW in 177 cells, of which pgm and   0.13 mW
       b of section 12.2)                                       tx 0.156 mW; beside the pins each keeps about an
                                                                input buffer (0.02 mW), and the rx FIFO's word
                                                                crosses the column in place of the rx ports (0.03
                                                                mW back); the two pin-side drivers of the video
                                                                trees' first spans 0.086 mW, 0.07 mW of it with
                                                                the spans
-c     video trees balanced to what the skew   0.12 mW   both   group buffers and delay cells that balance clk_tx     -
+c     video trees balanced to what the skew   0.12 mW   both   group buffers and delay cells that balance clk_tx     0.28 mW
       limit and the port budgets need                          0.25 mW; with local trees about half the spread is
                                                                left to cover
-d     a deleted packet's body words clock     0.04 mW   idle   per body word: rx FIFO read side 37 registers         -
+d     a deleted packet's body words clock     0.04 mW   idle   per body word: rx FIFO read side 37 registers         0.12 mW
       no more than the count that finds CS                     (0.007 mW) and branch (0.137 mW), Y parser 91
                                                                registers (0.035 mW) and branch (0.066 mW); the
                                                                registers beyond the count can stop
-e     scan hops                               0.02 mW   both   337 hold delay cells on scan-only hops 0.016 mW,      -
+e     scan hops                               0.02 mW   both   337 hold delay cells on scan-only hops 0.016 mW,      not
                                                                45 on nets with functional loads 0.020 mW; they
                                                                switch with their driver's functional output,
-                                                               mostly quiet at idle
+                                                               mostly quiet at idle                                  measured
 ====  ======================================  ========  =====  ====================================================  ========
 
 The expected savings add up to about 0.39 mW, short of the 0.58 mW that
-the limit asks, so these candidates alone are not expected to reach 15%.
+the limit asks, so these candidates alone were not expected to reach 15%.
+The measured figures differ from the expected ones as follows; each is
+read between two layouts of run record power-2 or the release runs, and
+layouts that differ in placement scatter by about 0.03 mW.
+
+- a: the first layout of way a (trial route-25) took the top-level repair
+  and port buffers from 0.50 to 0.41 mW and the video trees from 0.92 to
+  0.89 mW. The trees themselves did not shrink, because their cost lay in
+  the strip, not in the spans from the pins.
+- c: the window alone saved nothing (trials route-26 and route-27), since
+  the registers that share a leaf with a later gate still needed group
+  buffers. With the gates lifted off those leaves (section 14.2), the video
+  trees fell from 0.92 to 0.64 mW at idle and full load alike (trials
+  route-29 and route-30).
+- d: the parsers' root gates inside a deleted body (1,515 open cycles for
+  the Y parser, against 6,650) and the rx FIFO's write side dropping the
+  body (3,850 open cycles of ``u_rx_fifo.u_cg``, against 7,077; 360 writes
+  to each entry, against 792) took the unit branches from 0.39 to 0.31 mW
+  and the rx FIFO's registers from 0.37 to 0.35 mW at idle (trial route-31
+  and run signoff-10), more than expected, because the write side's part
+  was not a candidate when the table was drawn.
+- e: the scan hops' delay cells were left as they are; instead each chain
+  now ends on a register behind a clock gate (section 15), which spares the
+  0.035 mW that chain 7's output buffers took in trial route-25. The
+  saving is within the layouts' scatter.
+
+Release 1.2 meets the limit: idle is 13.8% of full load in the base
+revision (2.91 of 21.06 mW, run signoff-12) and 13.5% in the ECO
+revision (run eco-5). The following table gives its budget beside release
+1.1's.
+
+=============================================  ==========  ==========  ==========  ==========
+Share                                          1.1 idle    1.1 full    1.2 idle    1.2 full
+                                               (mW)        (mW)        (mW)        (mW)
+=============================================  ==========  ==========  ==========  ==========
+clk_core free part: roots, free branch, pads   0.26        0.26        0.24        0.24
+clk_core SRAM branches (27 gates)              0.06        0.27        0.06        0.27
+clk_core unit branches                         0.44        5.89        0.31        6.04
+clk_rx and clk_tx trees                        0.92        0.99        0.65        0.73
+merge registers and logic                      0.42        0.52        0.42        0.53
+rx FIFO registers and logic                    0.47        0.52        0.38        0.50
+tx FIFOs                                       0.22        4.29        0.22        4.29
+writer, builder, packers                       0.22        5.67        0.22        5.67
+parsers, configuration, line control, others   0.18        0.75        0.15        0.75
+top-level repair and port buffers              0.50        2.14        0.26        2.04
+all standard cells                             3.69        21.30       2.91        21.06
+idle share of full load                        17.3%                   13.8%
+=============================================  ==========  ==========  ==========  ==========
 
 12 Floorplan
 ============
@@ -914,30 +966,34 @@ units came out larger than the first estimate (filter table about 160
 cells an entry against 90, queue writer 7,000 against 2,500, packers 8,000
 against 4,500, transmit FIFOs 2,800 against 1,200).
 
-The signed-off layout of release 1.1 holds 55,436 placed cells, taps,
-fill and macros aside (run signoff-9; 56,137 in release 1.0, run
-signoff-7, and 57,561 in run signoff-5). The layout stages added them as
-the following table shows (``scripts/cell_classes.py``).
+The signed-off layout of release 1.2 holds 54,492 placed cells, taps,
+fill and macros aside (run signoff-12, from 35,105 synthesized cells;
+55,436 in release 1.1, run signoff-9; 56,137 in release 1.0, run
+signoff-7; 57,561 in run signoff-5). The layout stages added them as the
+following table shows (``scripts/cell_classes.py``).
 
-==================================  ==============  ==============  ==============
-Class                               signoff-5       signoff-7       signoff-9
-==================================  ==============  ==============  ==============
-synthesized, as repaired            32,708          33,052          32,727
-setup repair                        14,719          13,669          15,129
-slew, load and wire repair          6,677           6,384           4,904
-hold repair                         1,286           1,156           959
-reset, scan and test enable trees   1,015           837             757
-clock trees and trunk               837             663             625
-clock balancing                     98              118             90
-antenna diodes and pin buffers      154             184             163
-port buffers                        67              74              82
-placed cells                        57,561          56,137          55,436
-==================================  ==============  ==============  ==============
+==================================  ==============  ==============  ==============  ==============
+Class                               signoff-5       signoff-7       signoff-9       signoff-12
+==================================  ==============  ==============  ==============  ==============
+synthesized, as repaired            32,708          33,052          32,727          33,964
+setup repair                        14,719          13,669          15,129          13,337
+slew, load and wire repair          6,677           6,384           4,904           4,804
+hold repair                         1,286           1,156           959             491
+reset, scan and test enable trees   1,015           837             757             736
+clock trees and trunk               837             663             625             647
+clock balancing                     98              118             90              123
+antenna diodes and pin buffers      154             184             163             297
+port buffers                        67              74              82              93
+placed cells                        57,561          56,137          55,436          54,492
+==================================  ==============  ==============  ==============  ==============
 
 Setup repair grew by 1,460 cells in release 1.1, in the band's logic and
 the bank wrappers, as the units' strips fill 40% of the band instead of
 30% (section 12.2); slew repair fell by 1,480 cells and hold repair by
-197.
+197. In release 1.2 setup repair fell by 1,792 cells and hold repair by
+468, and the antenna class rose by 134 cells; these changes were not
+traced cell by cell. The synthesized count rose with the logic that drops
+a deleted packet's body (section 4.2).
 
 The slew repair answers the design-wide 0.75 ns transition limit on the
 long nets of a 2.9 mm core; the constraints give the limit's reason.
@@ -1177,7 +1233,9 @@ builds its short tree below it.
 The following table gives the delay of each stage on the two slowest
 branches at ss_100C_1v60, with sign-off's parasitics of the layout of
 release 1.0 (run signoff-7). In release 1.1 the core clock reaches 2.793 to
-3.262 ns at ss (run signoff-9).
+3.262 ns at ss (run signoff-9), and in release 1.2 2.947 to 3.420 ns (run
+signoff-12): its latest sink is again a bank branch (bank 7's read port),
+against which the other branches are padded.
 
 ==========================================  =====================  ====================
 Stage                                       Bank 3 write (3.3 mm)  Writer unit (1.1 mm)

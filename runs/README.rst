@@ -15,46 +15,56 @@ markers for a sign-off run. Each run's record in ``records/`` gives the
 failing paths or report lines, the diagnosis and the figures before and
 after. An empty cell was not measured in that run.
 
-=========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
-Run        Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Cells
-=========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
-place-1    01b6067  place         -0.398    -10.874   0.158                                   43719
-route-1    67ae67b  global route                                 10286
-route-2    67ae67b  route         0.005     0.000     0.038      2104      0
-route-3    ae9d68d  route                                        16432     32604
-route-4    ae9d68d  route         -0.192    -0.238    0.068      640       0      555739      51070
-route-5    4febba8  route         -1.129    -7.921    0.067      282       0
-route-6    4febba8  route         -1.052    -7.397    0.057      282       0
-signoff-1  93d0d60  signoff       -0.192    -0.238    0.068      640       18     555739      51070
-route-7    49a60af  route         -2.286    -52.12    0.080      211       0
-route-8    49a60af  route         -2.297    -52.06    0.085      211       0
-signoff-2  436fd52  signoff       0.288               -0.045     11223     2193   579397      57600
-place-2    436fd52  place         1.536     0.000     0.609                                   43719
-cts-2      88b16d7  cts           0.388               0.372      446
-route-9    1630d3c  route         1.188               0.039      446       0
-route-10   1630d3c  route         1.188               0.077                0
-route-11   81c4701  route         1.244               0.083      219       0
-signoff-3  81c4701  signoff       1.2435              0.0833     219       0      569280
-signoff-4  1f535e4  signoff       0.6716              0.1363               0      570610
-signoff-5  5ba47fe  signoff       1.5236              0.0634     219       0      568070      57561
-eco-1      270a3c6  signoff       1.0236              0.0634               0      568070      57561
-signoff-6  789f213  signoff       1.5236              0.0634     219       0      568070      57561
-clock-1    2a6f4c2  route         0.6817              0.1170               0
-signoff-7  2a6f4c2  signoff       0.6817              0.1170               0      564988      56137
-eco-2      2a6f4c2  signoff       0.3158              0.1170               0      565084      56162
-signoff-8  e67beb2  signoff       0.6817              0.1170               0      564988      56137
-eco-3      e67beb2  signoff       0.3158              0.1170               0      565084      56162
-release-1  e67beb2  signoff       0.6817              0.1170               0      564988      56137
-trace-1    1b5b3aa  analysis
-power-1    da451d9  route         0.3669              0.1029               0
-signoff-9  da451d9  signoff       0.3669              0.1029               0      557521      55436
-eco-4      da451d9  signoff       0.2855              0.1089               0      558320      55587
-release-2  da451d9  signoff       0.3669              0.1029               0      557521      55436
-=========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
+==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
+Run         Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Cells
+==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
+place-1     01b6067  place         -0.398    -10.874   0.158                                   43719
+route-1     67ae67b  global route                                 10286
+route-2     67ae67b  route         0.005     0.000     0.038      2104      0
+route-3     ae9d68d  route                                        16432     32604
+route-4     ae9d68d  route         -0.192    -0.238    0.068      640       0      555739      51070
+route-5     4febba8  route         -1.129    -7.921    0.067      282       0
+route-6     4febba8  route         -1.052    -7.397    0.057      282       0
+signoff-1   93d0d60  signoff       -0.192    -0.238    0.068      640       18     555739      51070
+route-7     49a60af  route         -2.286    -52.12    0.080      211       0
+route-8     49a60af  route         -2.297    -52.06    0.085      211       0
+signoff-2   436fd52  signoff       0.288               -0.045     11223     2193   579397      57600
+place-2     436fd52  place         1.536     0.000     0.609                                   43719
+cts-2       88b16d7  cts           0.388               0.372      446
+route-9     1630d3c  route         1.188               0.039      446       0
+route-10    1630d3c  route         1.188               0.077                0
+route-11    81c4701  route         1.244               0.083      219       0
+signoff-3   81c4701  signoff       1.2435              0.0833     219       0      569280
+signoff-4   1f535e4  signoff       0.6716              0.1363               0      570610
+signoff-5   5ba47fe  signoff       1.5236              0.0634     219       0      568070      57561
+eco-1       270a3c6  signoff       1.0236              0.0634               0      568070      57561
+signoff-6   789f213  signoff       1.5236              0.0634     219       0      568070      57561
+clock-1     2a6f4c2  route         0.6817              0.1170               0
+signoff-7   2a6f4c2  signoff       0.6817              0.1170               0      564988      56137
+eco-2       2a6f4c2  signoff       0.3158              0.1170               0      565084      56162
+signoff-8   e67beb2  signoff       0.6817              0.1170               0      564988      56137
+eco-3       e67beb2  signoff       0.3158              0.1170               0      565084      56162
+release-1   e67beb2  signoff       0.6817              0.1170               0      564988      56137
+trace-1     1b5b3aa  analysis
+power-1     da451d9  route         0.3669              0.1029               0
+signoff-9   da451d9  signoff       0.3669              0.1029               0      557521      55436
+eco-4       da451d9  signoff       0.2855              0.1089               0      558320      55587
+release-2   da451d9  signoff       0.3669              0.1029               0      557521      55436
+floorp-1    356cafd  global route  -0.251    -1.30                91
+power-2     d2d4806  route         0.8409              0.0524               0
+signoff-10  d2d4806  signoff       0.6935              0.0668               0      552800
+signoff-11  1e15203  signoff
+==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
 to route-24), each listed in its record; its figures are those of route-23,
 read by sign-off's timing checks on a copy of the configuration. Row
+power-2 stands in the same way for the seven trial layouts of release 1.2
+(route-25 to route-31), with the figures of route-29. Row floorp-1 is run
+floorplan-1, the two floorplan ways to the clock tree stage, with the
+figures of way a on global routes before repair. Runs signoff-10 and
+signoff-11 are clean builds of release 1.2 that failed sign-off; their
+records give the causes. Row
 trace-1 is an analysis of the layout of signoff-8 and has no figures of
 its own.
 

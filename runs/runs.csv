@@ -32,3 +32,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-signoff-9,da451d9,signoff,0.3669,,0.1029,,0,557521,55436,make signoff --record from a clean checkout of release 1.1; SIGNOFF PASS (29 passed); insertion 3.262 ns at ss; own checks pass but idle 17.3% (3.69 of 21.30 mW)
 2026-12-26-eco-4,da451d9,signoff,0.2855,,0.1089,,0,558320,55587,make eco eco-signoff --record from the same clean checkout; round 151 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); frozen 0 changes; idle 17.0% at 12.0 ns
 2026-12-26-release-2,da451d9,signoff,0.3669,,0.1029,,0,557521,55436,signoff run --release on both revisions from the clean checkout of signoff-9 and eco-4: SIGNOFF PASS alioth_anc (30) and alioth_anc_eco (31); release bars refused nothing; hand-off views and reports written and checked
+2026-12-26-floorplan-1,356cafd,global route,-0.251,-1.30,,91,,,,floorplan ways a and b to the clock tree stage and global routes from one netlist; way a taken (8% less wire; figures of way a; way b -0.188 ns and 87 edges)
+2026-12-26-power-2,d2d4806,route,0.8409,,0.0524,,0,,,seven trial layouts of release 1.2 (route-25 to route-31); idle 16.1% to 15.1%; figures of route-29 (sign-off slack electrical clocks crossings pass on a copy)
+2026-12-26-signoff-10,d2d4806,signoff,0.6935,,0.0668,,0,552800,,make signoff --record from a clean checkout; SIGNOFF FAIL (27 passed; electrical 0.7695 ns on 5 pins; clock-pin slew 150.66 ps at tt); idle 13.9% (2.91 of 20.94 mW)
+2026-12-26-signoff-11,1e15203,signoff,,,,,,,,make signoff from a clean checkout; stopped after parasitics failed on 37 split-leaf nets named like their buffers; electrical and slack passed

@@ -76,6 +76,38 @@ Findings
   buffer's output that the router took over 0.18 pF; the flow's extraction
   did not report it, and its last repair left it.
 
+Per tree
+--------
+
+The trees and port chains that run at idle, on release 1.1 (run
+signoff-9) and release 1.2 (run signoff-12), with sign-off's parasitics:
+sinks, insertion, wire and cells at ss_100C_1v60 from
+``scripts/tree_report.tcl``, idle power at tt_025C_1v80 from the idle
+power check. The port chains are the buffers and delay cells from each
+video port's pin to its first register, and their wire; they were counted
+with a scratch script over the per-instance power that the idle power
+check's activity and sign-off's parasitics give, which is not committed.
+
+==================  ==================================  ==================================
+Tree or share       release 1.1 (signoff-9)             release 1.2 (signoff-12)
+==================  ==================================  ==================================
+clk_rx              290 sinks, 2.083 ns, 7,066 um,      302 sinks, 1.597 ns, 7,576 um,
+                    65 cells, 0.30 mW                   68 cells, 0.24 mW
+clk_tx              486 sinks, 2.576 ns, 10,269 um,     486 sinks, 1.868 ns, 8,737 um,
+                    110 cells, 0.63 mW                  92 cells, 0.41 mW
+free branch         41 sinks, 2.925 ns, 2,153 um,       41 sinks, 3.105 ns, 2,024 um,
+                    11 cells, 0.26 mW                   11 cells, 0.24 mW
+video port chains   177 cells, 53.7 mm, 0.215 mW        94 cells, 8.7 mm, 0.033 mW
+top-level repair    0.50 mW                             0.26 mW
+and port buffers
+==================  ==================================  ==================================
+
+clk_rx gained twelve sinks with the write side's deleted-packet counters
+and their synchronizers. clk_tx lost its ten group buffers; its 92 cells
+are 17 gates, 58 leaf and level buffers, 9 ``clkdlybuf4s15_1`` and 8
+``clkbuf_1`` delay cells. The free branch's insertion rose with the core
+clock's latest sink (3.420 ns against 3.262 ns), to which it is padded.
+
 Not done
 --------
 
