@@ -54,6 +54,9 @@ floorp-1    356cafd  global route  -0.251    -1.30                91
 power-2     d2d4806  route         0.8409              0.0524               0
 signoff-10  d2d4806  signoff       0.6935              0.0668               0      552800
 signoff-11  1e15203  signoff
+signoff-12  754c69c  signoff       0.6963              0.0762               0      553815      54492
+eco-5       754c69c  signoff       0.3742              0.0762               0      553865      54500
+release-3   754c69c  signoff       0.6963              0.0762               0      553815      54492
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12

@@ -36,3 +36,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-power-2,d2d4806,route,0.8409,,0.0524,,0,,,seven trial layouts of release 1.2 (route-25 to route-31); idle 16.1% to 15.1%; figures of route-29 (sign-off slack electrical clocks crossings pass on a copy)
 2026-12-26-signoff-10,d2d4806,signoff,0.6935,,0.0668,,0,552800,,make signoff --record from a clean checkout; SIGNOFF FAIL (27 passed; electrical 0.7695 ns on 5 pins; clock-pin slew 150.66 ps at tt); idle 13.9% (2.91 of 20.94 mW)
 2026-12-26-signoff-11,1e15203,signoff,,,,,,,,make signoff from a clean checkout; stopped after parasitics failed on 37 split-leaf nets named like their buffers; electrical and slack passed
+2026-12-26-signoff-12,754c69c,signoff,0.6963,,0.0762,,0,553815,54492,make signoff --record from a clean checkout of release 1.2; SIGNOFF PASS (29 passed); insertion 3.420 ns at ss; every own check passes; idle 13.8% (2.91 of 21.06 mW)
+2026-12-26-eco-5,754c69c,signoff,0.3742,,0.0762,,0,553865,54500,make eco eco-signoff --record from the same clean checkout; round 8 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (30 passed); frozen 0 changes; idle 13.5% at 12.0 ns
+2026-12-26-release-3,754c69c,signoff,0.6963,,0.0762,,0,553815,54492,signoff run --release on both revisions from the clean checkout of signoff-12 and eco-5; hand-off views and reports written and checked

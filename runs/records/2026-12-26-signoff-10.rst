@@ -9,7 +9,9 @@ First sign-off of release 1.2
 d2d4806 (the design of release 1.2 with floorplan way a, the gated video
 trees without group buffers and the rx FIFO's write side dropping deleted
 packets' bodies), at 8 threads. ``make eco`` ran on its routed base beside
-it; its sign-off was stopped once the base had failed (below).
+it. The ECO sign-off failed the crossings check on the parsers' new
+crossing, which the ECO configuration did not yet list (mended in commit
+b2d9480); its rerun was stopped once the base had failed (below).
 
 Result
 ------
