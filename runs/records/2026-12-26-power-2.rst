@@ -7,7 +7,8 @@ Idle power recovery of release 1.2
 
 Seven layouts of floorplan way a (specification, section 12.2), from
 global placement or, where the netlist changed, from synthesis, to the
-final database at 8 threads, between commits 356cafd and d2d4806. Each was
+final database at 8 threads, between commits 356cafd and d2d4806, in
+worktrees of the repository with the flow files of each trial. Each was
 read by sign-off's slack, electrical, clocks and crossings checks on a copy
 of the configuration that points at the trial's files, and by the idle
 power check (``scripts/idle_power.py``) with the parasitics that those
@@ -58,9 +59,11 @@ Route-30 took the video trees from 0.32 to 0.24 mW (clk_rx) and from 0.60
 to 0.40 mW (clk_tx) at idle, with no group buffer and 25 small delay cells
 at the leaves' heads; the unpadded spread fell from 1.0 and 1.3 ns to 0.7 ns,
 and the video insertion from 1.77 and 2.14 ns to 1.60 and 1.79 ns at ss.
-The design of release 1.2 (commit d2d4806) adds the rx FIFO's write side
-dropping a deleted packet's body words (commit da45fa2) and a leaf slew
-limit of 0.2 ns at ss; its figures are those of run signoff-10.
+The design of release 1.2 adds to route-31 the rx FIFO's write side
+dropping a deleted packet's body words (commit da45fa2), split clock
+leaves and sized-up drivers (commits 1e15203 and 754c69c): 13.9% in its
+first clean build (run signoff-10) and 13.8% in the signed-off one (run
+signoff-12).
 
 Findings
 --------
