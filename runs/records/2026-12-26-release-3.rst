@@ -43,7 +43,9 @@ each mode and corner, the IR reports and the power report, and
 CI
 --
 
-``.ci/run`` on a fresh clone of the documents' commit, with its own empty
-HOME, passed in 6 min 27 s (lock, design, bench and mutants through
-sign-off, the flow through global placement with its stage checks, both
-equivalence jobs, the floorplan check and ``signoff run --early``).
+``.ci/run`` on fresh clones, with its own empty HOME, passed in 6 min
+27 s on commit e5f0b23 and in 7 min 14 s on commit d2b5faa (lock, design,
+bench and mutants through sign-off, the flow through global placement with
+its stage checks, both equivalence jobs, the floorplan check and
+``signoff run --early``). The commits between them change documents
+only.
