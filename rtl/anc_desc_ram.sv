@@ -7,6 +7,7 @@ module anc_desc_ram (
   input  logic        clk_rd,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -20,17 +21,19 @@ module anc_desc_ram (
   // ----------------------------------------------------------------------------
 
   logic        write_csb_q;
+  logic        write_sampled_q;
   logic [3:0]  write_mask_q;
   logic [7:0]  write_addr_q;
   logic [31:0] write_data_q;
 
   // The request itself enables the gate: the latch takes it while the clock
   // is low, so the gate passes exactly the edge that loads it. The edge after
-  // a request returns csb to 1.
+  // a request returns csb to 1, and one more edge lets the macro sample csb
+  // at 1, so that its clock never stops with a write selected.
   logic write_gate_en;
   logic write_gclk;
 
-  assign write_gate_en = wr_en | !write_csb_q;
+  assign write_gate_en = wr_en | !write_csb_q | write_sampled_q;
 
   anc_clock_gate u_cg_write (
     .clk       (clk_wr),
@@ -43,11 +46,13 @@ module anc_desc_ram (
   // the macro drives them instead of a tie cell.
   always_ff @(posedge write_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      write_csb_q  <= 1'b1;
-      write_mask_q <= 4'b1111;
+      write_csb_q     <= 1'b1;
+      write_sampled_q <= 1'b0;
+      write_mask_q    <= 4'b1111;
     end else begin
-      write_csb_q  <= !wr_en;
-      write_mask_q <= 4'b1111;
+      write_csb_q     <= !wr_en;
+      write_sampled_q <= !write_csb_q;
+      write_mask_q    <= 4'b1111;
     end
   end
 
@@ -120,21 +125,30 @@ module anc_desc_ram (
   // Macro
   // ----------------------------------------------------------------------------
 
+  // Every gate is open in scan shift, so the chains' contents would reach
+  // the macro as random accesses. The scan enable deselects both ports
+  // instead, which leaves the clock tree and the port registers as they are.
+  logic write_csb;
+  logic read_csb;
+
+  assign write_csb = write_csb_q | scan_en;
+  assign read_csb  = read_csb_q | scan_en;
+
   // Each port's clock pin takes its port gate's clock, so the macro sees the
   // edge that loads its port registers, the edge at which it samples them and
-  // the edge that returns csb to 1, and no other (specification, section
-  // 11.1). Port 0 only writes, so its read data stays open.
+  // the edge at which it samples csb at 1 again, and no other in func
+  // (specification, section 11.1). Port 0 only writes, so its read data stays open.
   /* verilator lint_off PINCONNECTEMPTY */
   sky130_sram_1kbyte_1rw1r_32x256_8 u_ram (
     .clk0   (write_gclk),
-    .csb0   (write_csb_q),
+    .csb0   (write_csb),
     .web0   (1'b0),
     .wmask0 (write_mask_q),
     .addr0  (write_addr_q),
     .din0   (write_data_q),
     .dout0  (),
     .clk1   (read_gclk),
-    .csb1   (read_csb_q),
+    .csb1   (read_csb),
     .addr1  (read_addr_q),
     .dout1  (ram_dout)
   );
