@@ -29,11 +29,13 @@ module anc_bank_ram (
   // The request itself enables the gate: the latch takes it while the clock
   // is low, so the gate passes exactly the edge that loads it. The edge after
   // a request returns csb to 1, and one more edge lets the macro sample csb
-  // at 1, so that its clock never stops with a write selected.
+  // at 1, so that its clock never stops with a write selected. The gate is
+  // also open through a core reset, which can cut that sequence short, so
+  // the macro samples csb at 1 before the clock stops.
   logic write_gate_en;
   logic write_gclk;
 
-  assign write_gate_en = wr_en | !write_csb_q | write_sampled_q;
+  assign write_gate_en = wr_en | !write_csb_q | write_sampled_q | !rst_n;
 
   anc_clock_gate u_cg_write (
     .clk       (clk_wr),
@@ -74,7 +76,8 @@ module anc_bank_ram (
   logic [31:0] ram_dout;
 
   // The port gate passes the request's edge, the edge that returns csb to 1
-  // and the edge that clears the sampled flag. The capture gate passes only
+  // and the edge that clears the sampled flag, and every edge of a core
+  // reset. The capture gate passes only
   // the edge after the macro's sample, two edges after the request's. Both
   // take the free clock, so that each stands at the clock entry with a trunk
   // of its own (specification, section 14).
@@ -82,7 +85,7 @@ module anc_bank_ram (
   logic read_gclk;
   logic capture_gclk;
 
-  assign read_gate_en = rd_en | !read_csb_q | read_sampled_q;
+  assign read_gate_en = rd_en | !read_csb_q | read_sampled_q | !rst_n;
 
   anc_clock_gate u_cg_read (
     .clk       (clk_rd),
