@@ -207,24 +207,49 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.05
 # keeps its round's margin there without a change.
 extract_parasitics -ext_model_file [dict get $rc_rules ss_100C_1v60]
 set masters {}
+set inst_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set inst_nets [$inst getName] [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+    }]
 }
 repair_timing -recover_power 100 -setup_margin 0.65
+
+# Recovery can also take out or replace buffers, so new cells and the nets of
+# removed ones are routed again too.
 global_route -start_incremental
+set block [ord::get_db_block]
+set stale {}
 set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
-    incr resized
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    } else {
+        incr resized
     }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set stale [[$iterm getNet] getName] 1 }
+    }
+}
+set removed 0
+dict for {name nets} $inst_nets {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach net_name $nets { if {$net_name ne ""} { dict set stale $net_name 1 } }
+}
+foreach net_name [dict keys $stale] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 detailed_placement
 global_route -end_incremental
 detailed_route
-puts "route: $resized cells sized down on paths with room"
+puts "route: $resized cells sized down on paths with room, $added added and $removed removed by the recovery"
 
 # The repair's later rounds can be undone as a whole when they cost more than
 # they win, and a net they meant to mend stays: a nand2_2 on 0.09 pF read
