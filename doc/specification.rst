@@ -654,7 +654,8 @@ table.
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
 =============  =========================  =========  ========================================  =============================================
-SRAM wrappers  ``u_cg_write``             clk_core   clk0 pin, write csb, mask, address, data  write request, or write csb low
+SRAM wrappers  ``u_cg_write``             clk_core   clk0 pin, write csb, mask, address,       write request, write csb low, or sampled flag
+                                                     data, sampled
 SRAM wrappers  ``u_cg_read``              clk_core   clk1 pin, read csb, address, sampled      read request, read csb low, or sampled flag
 SRAM wrappers  ``u_cg_capture``           clk_core   capture register                          sampled flag
 rx FIFO        ``g_entry[i].u_cg``        clk_rx     entry i                                   write to entry i
@@ -683,14 +684,18 @@ configuration  ``u_cg_capture``           clk_core   counter event registers    
 =============  =========================  =========  ========================================  =============================================
 
 A wrapper request presented in cycle k loads the port registers at edge
-k + 1. The port gate passes that edge and the next, at which the macro
-samples csb low and which returns csb to 1, and the capture gate passes edge
+k + 1. The port gate passes that edge and the next two: the macro samples
+csb low at edge k + 2, which returns csb to 1 and sets the port's sampled
+flag, and samples csb high at edge k + 3. The capture gate passes edge
 k + 3 alone, so the read latency of section 16.2 is unchanged. The macro's
 clock pin takes the port gate's clock, so each port of the macro sees edge
-k + 1 with csb high and edge k + 2 with csb low, the read port also edge
-k + 3 with csb high, and neither sees an edge while its port is idle. The
-write port's clock thus stops low after the edge at which the macro samples
-a write; the macro's typical-only model does nothing on a stopped clock. The
+k + 1 with csb high, edge k + 2 with csb low and edge k + 3 with csb high,
+and neither sees an edge while its port is idle. Each port's clock
+therefore stops only after the macro has sampled csb high, and no access
+stays selected inside the macro while its clock is held low. Until release
+1.3 the write port had no sampled flag, and its clock stopped low after the
+edge that sampled a write. In scan shift the wrappers deselect both ports
+(section 15). The
 filter table's gate takes the free clock beside the unit's root gate rather
 than below it: the root gate is open whenever a write is pending (an
 assertion in the filter checks it), so the table loads on the same edges,
@@ -1217,6 +1222,13 @@ meets with the repair's own margin. At 0.07 ns the limit could not be met,
 and every pass of the limit repair put another pair of buffers ahead of
 about 180 pins, in chains of up to eight (run repair-1).
 
+The chip selects ``csb0`` and ``csb1`` take the OR of the port's csb
+register and ``scan_en`` (section 15). The gate is placed beside the macro
+with its register, and in func, where ``scan_en`` is 0, the register's edge
+reaches the pin one gate later than in release 1.3. The pin is sampled at
+the next edge of the same port clock, so the gate costs setup margin on a
+path of a full cycle and adds hold margin.
+
 After routing, a macro input pin that the antenna check lists gets a
 ``buf_4`` of its own beside it, where a cell pin gets a diode: a diode did
 not protect a chip select whose net also ran 230 um to a scan input (run
@@ -1432,6 +1444,34 @@ north edge in every mode: chain 7 ended on a merge register clocked every
 cycle, whose 12 buffers to the pin took 0.035 mW at idle (trial
 route-25). ``scan_en`` gets a buffer tree. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
+
+In shift every clock gate is open, so each macro port sees every shift edge
+with whatever the chains leave in its port registers. Each wrapper
+therefore drives the macro's ``csb0`` and ``csb1`` pins as the OR of its
+port's csb register and ``scan_en``, so that no port is selected while
+``scan_en`` is 1, whatever ``test_mode`` is. The macros keep their contents
+through any shift and draw no access power in it. Holding the macro clocks
+off in shift was not chosen: it would need a second enable on each of the
+27 port and capture gates, change the clock tree that the layout balances,
+and stop the port registers, which are chain members, from shifting. The OR
+gate stands between the port register and the macro pin, which in func
+costs one gate delay on a path with most of a cycle to spare (section
+12.3).
+
+The following cases follow from the rule above.
+
+- A request that is in the port registers when ``scan_en`` rises is not
+  performed, since the macro samples it with csb forced to 1. Entering
+  shift from func traffic therefore loses at most the access in flight.
+- A capture cycle (``scan_en`` 0, ``test_mode`` 1) works as in func: a
+  write request left in the chains at the last shift edge is performed at
+  the capture edge with the chains' address, mask and data. Test patterns
+  that must keep the contents load csb registers at 1.
+- ``scan_en`` at 1 with ``test_mode`` at 0 is not a legal state. The
+  macros are deselected, the gated registers keep their clocks off and the
+  scan flops shift, so the func state is lost and a core reset must follow.
+- A core reset during shift returns every csb register to 1 and every
+  sampled flag to 0 asynchronously; the macros stay deselected either way.
 
 16 Unit interfaces
 ==================
