@@ -18,8 +18,20 @@ set_clock_uncertainty -hold  $hold_uncertainty        [get_clocks {clk_core clk_
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Scan enable and test mode are static in each mode: 0 in func, 1 in shift.
-set_case_analysis $test_level [get_ports {scan_en test_mode}]
+# Test mode is static in each mode: 0 in func, 1 in shift.
+set_case_analysis $test_level [get_ports test_mode]
+
+# Scan enable is held at 0 in func. In shift it is left free, so that its
+# change is timed from the port to every load within the shift period. The
+# shift mode then also times the capture paths into the scan flops' D pins at
+# the 40 ns shift clock. The layout sets ::scan_enable_free to leave it free
+# in func as well, for the hold repair of its paths.
+set scan_enable [get_ports scan_en]
+set scan_enable_free [expr {$test_level || ([info exists ::scan_enable_free] && $::scan_enable_free)}]
+if {!$scan_enable_free} {
+    # Held at 0 by the tester in func, so no path starts at it.
+    set_case_analysis 0 $scan_enable
+}
 
 # The tester holds every reset inactive while it shifts.
 if {$test_level} {
@@ -66,10 +78,19 @@ set_input_delay  {*}$core_outside -min 0.0            $cfg_inputs
 set_output_delay {*}$core_outside -max $cfg_delay_max $cfg_outputs
 set_output_delay {*}$core_outside -min 0.0            $cfg_outputs
 
-# test controls, north
-set test_inputs [get_ports {scan_en test_mode}]
+# test mode, north
+set test_inputs [get_ports test_mode]
 set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0.0                                 $test_inputs
+
+# scan enable, north: one delay on each clock, so that the scan flops of each
+# domain and the macro chip selects are timed against their own clock
+set add_delay {}
+foreach {outside enable_period} [list $core_outside $core_period $rx_outside $video_period $tx_outside $video_period] {
+    set_input_delay {*}$outside -max [expr {$scan_share * $enable_period}] {*}$add_delay $scan_enable
+    set_input_delay {*}$outside -min 0.0 -add_delay                                   $scan_enable
+    set add_delay -add_delay
+}
 
 # scan chains, north: 0 to 5 shift on clk_core, 6 on clk_rx, 7 on clk_tx
 foreach chain {0 1 2 3 4 5 6 7} {
@@ -119,6 +140,17 @@ foreach {launch capture} {clk_rx clk_core  clk_core clk_rx  clk_core clk_tx  clk
     set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $crossing_bound
     # Captured by a synchronizer or held stable by the pointer, so no hold check applies.
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# Scan enable carries a delay on each of the three clocks, but each load takes
+# it on its own clock only. Its change launched on one clock and captured on
+# another is no real path, so those pairs get neither setup nor hold check.
+foreach launch {clk_core clk_rx clk_tx} {
+    foreach capture {clk_core clk_rx clk_tx} {
+        if {$launch eq $capture} continue
+        # Scan enable's delay on another clock than the load's own
+        set_false_path -from [get_clocks $launch] -through $scan_enable -to [get_clocks $capture]
+    }
 }
 
 # ------------------------------------------------------------------------------
