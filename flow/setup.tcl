@@ -73,14 +73,16 @@ proc hook {name} {
     if {[info commands ::hook_$name] ne ""} { ::hook_$name }
 }
 
-# Scan enable stays free in the layout, so that shift paths get hold repair and
-# scan_en gets its buffer tree, but setup from it is not timed: sign-off holds
-# it at 0 in func and at 1 in shift, and timed here it took 507 setup repair
-# cells in release 1.2. Test mode stays at 0: it is static, and left
-# free it would time the reset muxes as if it switched with the clock.
+# The SDC leaves scan enable free here as in shift, with a delay on each clock,
+# so that its paths in all three domains get hold repair and it gets its buffer
+# tree. Setup from it is not timed: it switches only at the 40 ns shift clock,
+# which sign-off times in shift, and timed here at the func periods it took 507
+# setup repair cells in release 1.2. Test mode stays at 0: it is static, and
+# left free it would time the reset muxes as if it switched with the clock.
 proc read_constraints {} {
+    set ::scan_enable_free 1
     read_sdc $::sdc_file
-    unset_case_analysis [get_ports scan_en]
+    # Scan enable settles within a shift period, timed at sign-off in shift.
     set_false_path -setup -from [get_ports scan_en]
     set_dont_use $::dont_use_cells
     hook constraints
