@@ -16,6 +16,7 @@ MODES   := func shift
 define check_views
 	python3 scripts/check_views.py --def $(2)/6_final.def --lef $(HANDOFF)/$(1)/alioth_anc.lef \
 	    --sdc $(HANDOFF)/$(1)/alioth_anc_common.sdc $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/alioth_anc_$(corner).lib) \
+	    $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/alioth_anc_shift_$(corner).lib) \
 	    > $(HANDOFF)/$(1)/check_views.rpt; status=$$?; cat $(HANDOFF)/$(1)/check_views.rpt; exit $$status
 endef
 

@@ -6,8 +6,8 @@
 # MODE (func, the default, or shift) and CORE_PERIOD, which the functional
 # SDC reads, from the environment. One session for each corner and mode, so
 # that each view, SPEF and report holds that corner's delays alone. The func
-# session extracts the SPEF and writes the timing model, the shift session
-# reads that SPEF back. The func session of the typical corner also writes
+# session extracts the SPEF, the shift session reads it back, and each writes
+# its mode's timing model. The func session of the typical corner also writes
 # the LEF abstract, the netlist and the SDCs.
 
 source [file join [file dirname [info script]] cells.tcl]
@@ -50,6 +50,7 @@ if {$mode eq "func"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [dict get $rc_rules $corner]
     write_spef $spef
+    puts "handoff: $corner SPEF in $out"
 } elseif {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
     stop "no SPEF of this database in $spef, the func session writes it"
 }
@@ -65,29 +66,29 @@ set ::clock_tree_built 1
 # Timing model, abstract and netlist
 # ------------------------------------------------------------------------------
 
-if {$mode eq "func"} {
-    # The SDC's driving cell would be counted into every arc of the model and
-    # hides set_input_transition, so it is left out here. The model sees sharp
-    # input edges instead, and the integrator's own drivers come on top.
-    rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {}
-    read_sdc $root_dir/constraints/alioth_anc_func.sdc
-    rename set_driving_cell {}
-    rename sdc_set_driving_cell set_driving_cell
-    set_propagated_clock [all_clocks]
-    set_input_transition 0.05 [all_inputs]
+# The SDC's driving cell would be counted into every arc of the model and
+# hides set_input_transition, so it is left out here. The model sees sharp
+# input edges instead, and the integrator's own drivers come on top.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $root_dir/constraints/alioth_anc_$mode.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+set_input_transition 0.05 [all_inputs]
 
-    write_timing_model -library_name ${top}_$corner -cell_name $top [file join $out ${top}_$corner.lib]
-    puts "handoff: $corner SPEF and timing model in $out"
+# The func models keep the names of the earlier releases.
+set model [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name $top [file join $out $model.lib]
+puts "handoff: $mode/$corner timing model $model.lib in $out"
 
-    if {$corner eq "tt_025C_1v80"} {
-        write_abstract_lef -bloat_occupied_layers [file join $out $top.lef]
-        write_verilog [file join $out $top.v]
-        foreach sdc {func shift common} {
-            file copy -force $root_dir/constraints/alioth_anc_$sdc.sdc [file join $out ${top}_$sdc.sdc]
-        }
-        puts "handoff: LEF abstract, netlist and constraints in $out"
+if {$mode eq "func" && $corner eq "tt_025C_1v80"} {
+    write_abstract_lef -bloat_occupied_layers [file join $out $top.lef]
+    write_verilog [file join $out $top.v]
+    foreach sdc {func shift common} {
+        file copy -force $root_dir/constraints/alioth_anc_$sdc.sdc [file join $out ${top}_$sdc.sdc]
     }
+    puts "handoff: LEF abstract, netlist and constraints in $out"
 }
 
 # ------------------------------------------------------------------------------

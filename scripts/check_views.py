@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -12,12 +13,22 @@ import sys
 # at least 0.005 um, and anything below one unit is decimal rounding.
 TOLERANCE_UM = 0.001
 
-# scan_en and test_mode are held constant in func, the mode of the timing
-# models, so the models give them no arc.
-STATIC_PORTS = {"scan_en", "test_mode"}
+# Ports that a mode's constraints hold constant get no arc in its models:
+# scan_en and test_mode in func, test_mode and the resets in shift.
+STATIC_PORTS = {
+    "func": {"scan_en", "test_mode"},
+    "shift": {"test_mode", "rst_core_n", "rst_rx_n", "rst_tx_n"},
+}
 
 # Corner names as in the kit: process, temperature, voltage (ss_100C_1v60)
 CORNER = re.compile(r"(ss|tt|ff)_(n?\d+)C_(\d+)v(\d+)$")
+
+# Library names: DESIGN_CORNER for func, DESIGN_shift_CORNER for shift
+MODE = re.compile(r"_(shift)_(?:ss|tt|ff)_n?\d+C_\d+v\d+$")
+
+# Scan shift needs a setup and a hold check on scan_en against every clock
+# and on every scan_in bit against its chain's clock.
+SHIFT_CHECKS = ("setup_rising", "hold_rising")
 
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
@@ -510,6 +521,14 @@ def check_liberty(report, path, design, def_ports, clock_ports):
         report.check(view, "corner", f"library {library.name}, nominal {found[0]:g} C {found[1]:g} V",
                      [] if found == (temperature, voltage) else [f"name gives {temperature:g} C {voltage:g} V"])
 
+    # The mode is read from the library name, which must be the file's own.
+    stem = os.path.basename(path).removesuffix(".lib")
+    report.check(view, "name", f"library {library.name}, file {stem}.lib",
+                 [] if library.name == stem else ["library name differs from the file name"])
+    match = MODE.search(library.name)
+    mode = match[1] if match else "func"
+    static_ports = STATIC_PORTS[mode]
+
     cells = library.find("cell")
     report.check(view, "cell", ", ".join(cell.name for cell in cells),
                  [] if [cell.name for cell in cells] == [design] else [f"one cell {design} expected"])
@@ -577,11 +596,64 @@ def check_liberty(report, path, design, def_ports, clock_ports):
         own = [timing for timing in pins[name][0].find("timing") if timing.attributes.get("related_pin")]
         if own or name in related:
             timed += 1
-        elif name not in STATIC_PORTS:
+        elif name not in static_ports:
             misses.append(f"{name}: no timing arc")
-    static = sorted(STATIC_PORTS & set(common))
-    report.check(view, "arcs", f"{timed} data ports with an arc, no arc on {', '.join(static) or 'none'} (static in func)",
-                 misses)
+    static = sorted(static_ports & set(common))
+    report.check(view, "arcs", f"{timed} data ports with an arc, no arc on {', '.join(static) or 'none'} "
+                 f"(static in {mode})", misses)
+
+    if mode == "shift":
+        check_shift_arcs(report, view, pins, clock_ports)
+
+
+def constraint_limits(timing):
+    """Largest rise or fall value of a setup or hold arc's tables, in ns."""
+    values = []
+    for table in timing.find("rise_constraint") + timing.find("fall_constraint"):
+        rows = table.attributes.get("values")
+        if not rows:
+            raise ParseError(f"line {table.line}: constraint table without values")
+        values += [float(value) for row in rows for value in row.split(",")]
+    if not values:
+        raise ParseError(f"line {timing.line}: {timing.attributes.get('timing_type')} arc without a table")
+    return max(values)
+
+
+def check_shift_arcs(report, view, pins, clock_ports):
+    """Setup and hold arcs of scan_en on every clock and of each scan_in bit."""
+    arcs = {}
+    for name, (pin, _) in pins.items():
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type")
+            if kind in SHIFT_CHECKS:
+                key = (name, timing.attributes.get("related_pin", ""), kind)
+                arcs[key] = max(arcs.get(key, float("-inf")), constraint_limits(timing))
+
+    misses = []
+    figures = []
+    for clock in sorted(clock_ports):
+        found = [arcs.get(("scan_en", clock, kind)) for kind in SHIFT_CHECKS]
+        misses += [f"scan_en: no {kind} arc on {clock}" for kind, value in zip(SHIFT_CHECKS, found) if value is None]
+        if None not in found:
+            figures.append(f"{clock} setup {found[0]:.3f} hold {found[1]:.3f} ns")
+    report.check(view, "scan_en arcs", "; ".join(figures) or "none", misses)
+
+    misses = []
+    figures = []
+    scan_inputs = sorted((name for name in pins if name.startswith("scan_in[")), key=lambda name: int(name[8:-1]))
+    if not scan_inputs:
+        misses.append("no scan_in pin")
+    for name in scan_inputs:
+        clocks = {clock for (pin, clock, _) in arcs if pin == name}
+        if len(clocks) != 1:
+            misses.append(f"{name}: arcs on {sorted(clocks) or 'no clock'}, one chain clock expected")
+            continue
+        clock = clocks.pop()
+        found = [arcs.get((name, clock, kind)) for kind in SHIFT_CHECKS]
+        misses += [f"{name}: no {kind} arc on {clock}" for kind, value in zip(SHIFT_CHECKS, found) if value is None]
+        if None not in found:
+            figures.append(f"{name} {clock} {found[0]:.3f}/{found[1]:.3f}")
+    report.check(view, "scan_in arcs", "setup/hold ns " + ", ".join(figures) if figures else "none", misses)
 
 
 # ------------------------------------------------------------------------------
