@@ -11,7 +11,8 @@ SCRIPTS_BUILD ?= build/scripts
 FINAL_STAGE   ?= build/flow/6_final
 FINAL_NETLIST ?= $(FINAL_STAGE).v
 
-.PHONY: scan-flush reset-xcheck clock-report tree-report idle-power utilization repair-classes scripts-checks
+.PHONY: scan-flush reset-xcheck clock-report tree-report idle-power utilization repair-classes scan-enable-report \
+        scripts-checks
 
 scripts-checks: scan-flush reset-xcheck clock-report idle-power utilization
 
@@ -52,6 +53,23 @@ clock-report:
 	    grep -E "^(clock_report:|clock |clk_| {11}|Error|\[ERROR)" $$log || echo "clock_report: FAIL $$mode/$$corner, no report in $$log"; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; echo "clock_report: PASS"
+
+# The scan_en tree in shift at the slow and fast corners, for the integration
+# notes: loads, insertion, transition and slack. A report; sign-off judges
+# the slack.
+SCAN_ENABLE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+
+scan-enable-report:
+	@mkdir -p $(SCRIPTS_BUILD)/scan_enable_report
+	@status=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	    log=$(SCRIPTS_BUILD)/scan_enable_report/$$corner.log; \
+	    SCAN_ENABLE_DB=$(CLOCK_DB) CORNER=$$corner SPEF_DIR=$(SPEF_DIR) \
+	        $(SCRIPT_PNR) scripts/scan_enable_report.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(scan_enable_report:|Error|\[ERROR)" $$log; \
+	    grep -q "^scan_enable_report: PASS $$corner" $$log || { status=1; echo "scan_enable_report: FAIL $$corner, see $$log"; }; \
+	done; \
+	exit $$status
 
 # Size, insertion and wire of the trees that run at idle, for the power budget.
 TREE_SPEF ?= $(SPEF_DIR)/ss_100C_1v60.spef
