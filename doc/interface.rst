@@ -62,9 +62,12 @@ every port (shift)  each      0 to 10 ns           0 to 10 ns
 The resets are asynchronous. ``scan_en`` and ``test_mode`` are static in
 ``func``, where both must be held at 0. The scan_* row of ``func`` applies
 to ``scan_in`` and ``scan_out``. In test, ``scan_en`` must settle at least
-one shift period before the capture edge and before the first shift edge;
-no mode of the block's timing checks that change. The delay from ``pgm_y`` and ``pgm_c`` to ``tx_y`` and ``tx_c`` is
-a fixed number of clk_tx cycles, the same on every line.
+one shift period before the capture edge and before the first shift edge.
+The shift mode times that change from the port to every load within one
+shift period, with the shift row's budget on each of the three clocks, and
+each load against its own clock. The delay from ``pgm_y`` and ``pgm_c`` to
+``tx_y`` and ``tx_c`` is a fixed number of clk_tx cycles, the same on every
+line.
 
 2 Video
 =======

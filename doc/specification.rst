@@ -62,8 +62,11 @@ limits serves both revisions.
 
 Two modes are timed. In ``func`` the clocks run as above with ``scan_en``
 and ``test_mode`` at 0. In ``shift`` all three clocks run at 40 ns (25 MHz)
-with a setup uncertainty of 1.0 ns, ``scan_en`` and ``test_mode`` at 1 and
-the resets inactive. Capture is not a timed mode.
+with a setup uncertainty of 1.0 ns, ``test_mode`` at 1 and the resets
+inactive. ``scan_en`` is left free in ``shift``, so that its change is timed
+from the port to every load within one shift period (section 15). The shift
+mode therefore also times the capture paths into the scan flops, at the
+shift clock. Capture at the functional clocks is not a timed mode.
 
 2.3 Resets
 ----------
@@ -1415,10 +1418,13 @@ and 6 a branch, leaves of the test enable within 400 um. Left to the
 electrical repair, the core reset became a chain of 55 buffers and missed
 recovery by 2 ns.
 
-The layout leaves ``scan_en`` free, so that the shift paths get their hold
-repair, but does not time setup from it. Sign-off holds it at 0 in func
-and at 1 in shift, so no path that sign-off times starts there. Timed in
-func, it took 507 setup repair cells in release 1.2 (run trace-2).
+The layout times func with ``scan_en`` free and with a delay on each of the
+three clocks, as in shift, so that its paths to the scan flops of every
+domain get their hold repair against their own clock. Setup from
+``scan_en`` is not timed in the layout. The port switches only at the 40 ns
+shift clock, and sign-off times its setup in shift from the port to every
+load. Timed at the func periods in release 1.2, it took 507 setup repair
+cells (run trace-2) on paths that never switch at those periods.
 
 15 Test
 =======
@@ -1432,6 +1438,16 @@ north edge in every mode: chain 7 ended on a merge register clocked every
 cycle, whose 12 buffers to the pin took 0.035 mW at idle (trial
 route-25). ``scan_en`` gets a buffer tree. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
+
+``scan_en`` reaches the SCE pin of every scan flop in all three domains,
+and the chip select of every SRAM port through the wrapper's OR gate. In
+the shift mode it carries the shift row's budget (0 to 10 ns) on each of
+the three clocks, so that every load is timed for setup and hold against
+its own clock. Its change launched on one clock and captured on another is
+no real path, and the constraints set it false through the port, for these
+pairs only. The tree's loads, insertion and slack at the slow and fast
+corners are reported by ``make scan-enable-report`` and given in the
+integration notes, section 5.
 
 16 Unit interfaces
 ==================
