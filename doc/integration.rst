@@ -27,10 +27,11 @@ integration reads into ``build/handoff/base`` and ``build/handoff/eco``:
 - ``alioth_anc.lef``, an abstract whose occupied layers are blocked over
   the die (signal layers met1 to met4, supply straps on met5);
 - ``alioth_anc.v``, the final netlist;
-- ``alioth_anc_CORNER.spef`` and ``alioth_anc_CORNER.lib`` for
-  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session
-  that loads that corner alone, so that the fast view holds no slow delay;
-  the timing models hold the func mode only;
+- ``alioth_anc_CORNER.spef`` for ss_100C_1v60, tt_025C_1v80 and
+  ff_n40C_1v95, and for each corner the func mode's timing model
+  ``alioth_anc_CORNER.lib`` and the shift mode's
+  ``alioth_anc_shift_CORNER.lib``, each written in a session that loads
+  that corner alone, so that the fast view holds no slow delay;
 - the constraints ``alioth_anc_func.sdc``, ``alioth_anc_shift.sdc`` and
   ``alioth_anc_common.sdc``, which they source. The common file sources the
   sign-off command's SDC helper (``at_mean_arrival``) for its port budgets,
@@ -44,8 +45,9 @@ integration reads into ``build/handoff/base`` and ``build/handoff/eco``:
 - ``power.rpt``, standard-cell and SRAM power of the workload and idle runs
   at tt_025C_1v80, with the runs' windows and the budget by clock tree and
   unit;
-- ``check_views.rpt``, the check of the LEF and Liberty views against the
-  final DEF (``scripts/check_views.py``).
+- ``check_views.rpt``, the check of the LEF and all six Liberty views
+  against the final DEF, and of the test arcs of the shift models
+  (``scripts/check_views.py``).
 
 The timing models are written from the SDC without its ``buf_4`` driving
 cell, so that the chip's own drivers count once, and with the extracted
@@ -110,13 +112,75 @@ buffer each (0.009 and 0.010 pF).
 The port budgets of the specification are the limits of sign-off and are
 set in ``constraints/alioth_anc_common.sdc`` against the mean arrival of
 each clock at its registers. Inputs are driven by a ``buf_4`` and outputs
-load 20 fF. In function mode ``scan_en`` and ``test_mode`` are 0; in shift
-mode both are 1 and the three resets are held inactive.
+load 20 fF. In function mode ``scan_en`` and ``test_mode`` are 0. In shift
+mode ``test_mode`` is 1, the three resets are held inactive, and
+``scan_en`` is timed on each clock with the shift budget (section 5).
 
 The resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain (specification, section 2).
 
-5 Known limits
+5 Scan test
+===========
+
+5.1 Scan enable tree
+--------------------
+
+``scan_en`` enters on the north edge and is distributed by a buffer tree
+to the SCE pin of every scan flop and to the OR gate on each SRAM port's
+chip select. In shift it is timed from the port to every load, with the
+port budget of 0 to 10 ns on each clock. The tree's figures are given in
+the following table, from ``make scan-enable-report`` on the final
+database with sign-off's parasitics. Insertion counts from the port pin,
+and the settling margin is the shift period less the latest insertion.
+The figures are placeholders from release 1.3's layout (run shift-1),
+which has no OR gate on the chip selects, and are to be replaced by those
+of the signed-off layout of release 1.4.
+
+==========================  ==================  ==================
+Figure                      ss_100C_1v60        ff_n40C_1v95
+==========================  ==================  ==================
+SCE loads, clk_core         7,346               7,346
+SCE loads, clk_rx           302                 302
+SCE loads, clk_tx           486                 486
+chip select OR gates        none                none
+tree cells                  792                 792
+insertion                   3.558 to 9.108 ns   1.236 to 3.070 ns
+worst transition            0.497 ns            0.208 ns
+setup slack in shift        19.352 ns           25.782 ns
+hold slack in shift         3.449 ns            1.172 ns
+settling margin in 40 ns    30.892 ns           36.930 ns
+==========================  ==================  ==================
+
+5.2 Shift-mode timing models
+----------------------------
+
+The shift models carry a setup and a hold arc of ``scan_en`` on each clock
+and of each ``scan_in`` bit on its chain's clock (chains 0 to 5 on
+clk_core, 6 on clk_rx, 7 on clk_tx). Their required times, against the
+clock at the block's pin, are given in the following table. Each is the
+largest value of the arc's table over input and clock transitions, so a
+positive hold is a time after the edge and a negative hold a time before
+it. The figures are placeholders from release 1.3's base layout (run
+shift-1), to be replaced by those of the hand-off of release 1.4, which
+``check_views.rpt`` prints.
+
+=====================  ========  ===================  ===================  ===================
+Port                   Clock     ss_100C_1v60 (ns)    tt_025C_1v80 (ns)    ff_n40C_1v95 (ns)
+                                 setup, hold          setup, hold          setup, hold
+=====================  ========  ===================  ===================  ===================
+``scan_en``            clk_core  7.431, -1.038        4.010, -0.493        2.303, -0.352
+``scan_en``            clk_rx    6.897, -2.694        3.726, -1.383        2.171, -0.941
+``scan_en``            clk_tx    5.442, -2.360        2.949, -1.202        1.755, -0.818
+``scan_in[5:0]``       clk_core  0.926, 1.888         0.486, 1.058         0.324, 0.667
+``scan_in[6]``         clk_rx    0.888, 0.230         0.492, 0.152         0.328, 0.075
+``scan_in[7]``         clk_tx    2.498, -1.129        1.348, -0.563        0.868, -0.417
+=====================  ========  ===================  ===================  ===================
+
+The ``scan_in[5:0]`` row gives the largest of the six bits. The models
+hold ``test_mode`` and the resets constant, as the shift mode does, so
+these ports have no arc in them.
+
+6 Known limits
 ==============
 
 - SRAM timing and power come from typical-only views. The macros'
@@ -124,10 +188,8 @@ synchronizer in their own domain (specification, section 2).
   limit in place of their own 0.04 ns, which no sky130hd cell meets; their
   timing at those pins is extrapolated past the tables' index, and a flat
   chip check against the macros' own Liberty will list those pins.
-- ``scan_en`` must be 0 in function mode. In test it must settle at least
-  one shift period before the capture edge and the first shift edge; no
-  mode of the block's timing checks that change (design review, G4).
-- The timing models hold the func mode only; scan shift is not modelled.
+- ``scan_en`` must be 0 in function mode. The func models give it no arc,
+  and the shift models hold the settling that test needs (section 5).
 - A macro's write port clock stops low after the edge that samples a
   write; the macro model does nothing on a stopped clock, and the silicon
   behaviour is not characterized (design review, case C5).
