@@ -84,7 +84,26 @@ foreach clock [all_clocks] {
     foreach register [all_registers -clock $clock] { dict set domain [get_full_name $register] [get_name $clock] }
 }
 
-# Scan flop SCE pins by domain, OR gates whose output drives a macro chip
+# Whether the cell's output reaches a macro's csb0 or csb1 pin, directly or
+# through repair buffers
+proc drives_chip_select {inst} {
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set pending [lassign $pending cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach sink [[$output getNet] getITerms] {
+                if {![$sink isInputSignal]} continue
+                set master [[$sink getInst] getMaster]
+                if {[$master isBlock] && [regexp {^csb[01]$} [[$sink getMTerm] getName]]} { return 1 }
+                if {[regexp $::tree_cells [$master getName]]} { lappend pending [$sink getInst] }
+            }
+        }
+    }
+    return 0
+}
+
+# Scan flop SCE pins by domain, gates whose output reaches a macro chip
 # select, and anything else
 set groups {}
 set others {}
@@ -97,14 +116,7 @@ foreach name $loads {
         dict lappend groups "SCE [dict get $domain $register]" $name
         continue
     }
-    set chip_select 0
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach sink [[$output getNet] getITerms] {
-            if {[[[$sink getInst] getMaster] isBlock] && [regexp {^csb[01]$} [[$sink getMTerm] getName]]} { set chip_select 1 }
-        }
-    }
-    if {$chip_select} {
+    if {[drives_chip_select $inst]} {
         dict lappend groups "macro csb" $name
     } else {
         lappend others $name
