@@ -29,7 +29,7 @@ set_case_analysis $test_level [get_ports test_mode]
 set scan_enable [get_ports scan_en]
 set scan_enable_free [expr {$test_level || ([info exists ::scan_enable_free] && $::scan_enable_free)}]
 if {!$scan_enable_free} {
-    # Held at 0 by the tester in func, so no path starts at it.
+    # Held at 0 in func, so that no path starts at it.
     set_case_analysis 0 $scan_enable
 }
 
