@@ -142,15 +142,17 @@ foreach {launch capture} {clk_rx clk_core  clk_core clk_rx  clk_core clk_tx  clk
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# Scan enable carries a delay on each of the three clocks, but each load takes
-# it on its own clock only. Its change launched on one clock and captured on
-# another is no real path, so those pairs get neither setup nor hold check.
-foreach launch {clk_core clk_rx clk_tx} {
-    foreach capture {clk_core clk_rx clk_tx} {
-        if {$launch eq $capture} continue
-        # Scan enable's delay on another clock than the load's own
-        set_false_path -from [get_clocks $launch] -through $scan_enable -to [get_clocks $capture]
-    }
+# clk_rx and clk_tx meet only at scan_en, which carries a delay on each clock
+# while each load takes it on its own clock. Between the two its change is
+# bounded like a crossing and has no hold check, as it has with clk_core
+# above. The clocks are named rather than the port, because the timer's path
+# search finds no path through a start port once arrivals are computed.
+foreach {launch capture} {clk_rx clk_tx  clk_tx clk_rx} {
+    set scan_enable_bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
+    # Scan enable settles within the shorter period from either clock's edge.
+    set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $scan_enable_bound
+    # Each load takes scan enable on its own clock, so no hold check applies.
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
 # ------------------------------------------------------------------------------

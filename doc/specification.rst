@@ -1443,9 +1443,9 @@ stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
 and the chip select of every SRAM port through the wrapper's OR gate. In
 the shift mode it carries the shift row's budget (0 to 10 ns) on each of
 the three clocks, so that every load is timed for setup and hold against
-its own clock. Its change launched on one clock and captured on another is
-no real path, and the constraints set it false through the port, for these
-pairs only. The tree's loads, insertion and slack at the slow and fast
+its own clock. Launched on one clock and captured on another, its change
+is bounded to one period and has no hold check, as at the clock domain
+crossings. The tree's loads, insertion and slack at the slow and fast
 corners are reported by ``make scan-enable-report`` and given in the
 integration notes, section 5.
 
