@@ -132,7 +132,7 @@ port budget of 0 to 10 ns on each clock. The tree's figures are given in
 the following table, from ``make scan-enable-report`` on the final
 database with sign-off's parasitics. Insertion counts from the port pin,
 and the settling margin is the shift period less the latest insertion.
-The figures are placeholders from release 1.3's layout (run shift-1),
+The figures are placeholders from release 1.3's layout (run shift-3),
 which has no OR gate on the chip selects, and are to be replaced by those
 of the signed-off layout of release 1.4.
 
@@ -146,7 +146,7 @@ chip select OR gates        none                none
 tree cells                  792                 792
 insertion                   3.558 to 9.108 ns   1.236 to 3.070 ns
 worst transition            0.497 ns            0.208 ns
-setup slack in shift        19.352 ns           25.782 ns
+setup slack in shift        18.818 ns           25.782 ns
 hold slack in shift         3.449 ns            1.172 ns
 settling margin in 40 ns    30.892 ns           36.930 ns
 ==========================  ==================  ==================
@@ -161,7 +161,7 @@ clock at the block's pin, are given in the following table. Each is the
 largest value of the arc's table over input and clock transitions, so a
 positive hold is a time after the edge and a negative hold a time before
 it. The figures are placeholders from release 1.3's base layout (run
-shift-1), to be replaced by those of the hand-off of release 1.4, which
+shift-3), to be replaced by those of the hand-off of release 1.4, which
 ``check_views.rpt`` prints.
 
 =====================  ========  ===================  ===================  ===================
