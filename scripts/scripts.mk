@@ -57,6 +57,7 @@ clock-report:
 # The scan_en tree in shift at the slow and fast corners, for the integration
 # notes: loads, insertion, transition and slack. A report; sign-off judges
 # the slack.
+SCAN_ENABLE_DB      ?= $(FINAL_STAGE).odb
 SCAN_ENABLE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 
 scan-enable-report:
@@ -64,7 +65,7 @@ scan-enable-report:
 	@status=0; \
 	for corner in $(SCAN_ENABLE_CORNERS); do \
 	    log=$(SCRIPTS_BUILD)/scan_enable_report/$$corner.log; \
-	    SCAN_ENABLE_DB=$(CLOCK_DB) CORNER=$$corner SPEF_DIR=$(SPEF_DIR) \
+	    SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) CORNER=$$corner SPEF_DIR=$(SPEF_DIR) \
 	        $(SCRIPT_PNR) scripts/scan_enable_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(scan_enable_report:|Error|\[ERROR)" $$log; \
 	    grep -q "^scan_enable_report: PASS $$corner" $$log || { status=1; echo "scan_enable_report: FAIL $$corner, see $$log"; }; \
