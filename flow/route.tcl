@@ -126,7 +126,13 @@ foreach cell [get_cells -quiet hold*] {
     set from  [[$inst findITerm A] getNet]
     set to    [[$inst findITerm X] getNet]
     if {$from eq "NULL" || $to eq "NULL" || [llength [$to getBTerms]] || [llength [$from getBTerms]]} continue
-    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    # A cell on paths that are timed for hold alone (scan_en, whose setup the
+    # layout leaves untimed) has no late arrival, and keeps its loads.
+    set arrival_out [get_property [get_pins $name/X] arrival_max_rise]
+    set arrival_in  [get_property [get_pins $name/A] arrival_max_rise]
+    if {![string is double -strict $arrival_out] || ![string is double -strict $arrival_in] ||
+        abs($arrival_out) > 1e6 || abs($arrival_in) > 1e6} continue
+    set delay [expr {$arrival_out - $arrival_in}]
     set kept 0
     foreach iterm [$to getITerms] {
         if {![$iterm isInputSignal]} continue
