@@ -409,6 +409,8 @@ module alioth_anc_tb;
     return $sformatf("active+%0d", ptr - line.first_active());
   endfunction
 
+  bit monitor_paused;
+
   int mismatch_count[2];
   int mismatch_first[2];
   int mismatch_last[2];
@@ -614,6 +616,14 @@ module alioth_anc_tb;
   endfunction
 
   always @(negedge clk_tx) begin
+    // test_mode opens every register group gate, so the output means nothing
+    if (monitor_paused) begin
+      mon_aligned = 0;
+      mon_hist_y.delete();
+      mon_hist_c.delete();
+      region_buf[0].delete();
+      region_buf[1].delete();
+    end else
     if (!rst_tx_n) begin
       if (tx_y !== 10'd0 || tx_c !== 10'd0)
         bench_error($sformatf("tx_y/tx_c not 0 in transmit reset: %03h %03h", tx_y, tx_c));
@@ -1353,6 +1363,214 @@ module alioth_anc_tb;
       rst_tx_n = 1;
   endtask
 
+  // ==========================================================================
+  // RTL probes
+  // ==========================================================================
+  // The scan_hold and fifo_full runs look inside the design, so they are
+  // built only with RTL_PROBES defined (tb/run.sh). Without it both fail.
+`ifdef RTL_PROBES
+  localparam int MACROS = 9;
+
+  // macro ports while scan_en is 1: index 8 is the descriptor memory
+  bit   hold_watch;
+  int   hold_edges[MACROS][2];
+  int   hold_selected[MACROS][2];
+  int   hold_changed[MACROS];
+  int   hold_filled[MACROS];
+  event hold_snapshot;
+  event hold_compare;
+
+  function automatic void hold_edge(int macro, int port, logic csb);
+    if (!hold_watch)
+      return;
+    hold_edges[macro][port]++;
+    if (csb !== 1'b1) begin
+      hold_selected[macro][port]++;
+      if (hold_selected[macro][port] <= 2)
+        bench_error($sformatf("%s port %0d selected (csb%0d %b) while scan_en is 1",
+                              macro < 8 ? $sformatf("u_bank[%0d].u_ram", macro) : "u_desc.u_ram", port, port, csb));
+    end
+  endfunction
+
+  function automatic void hold_word(int macro, int address, logic [31:0] now, logic [31:0] saved);
+    if (now === saved)
+      return;
+    hold_changed[macro]++;
+    if (hold_changed[macro] <= 2)
+      bench_error($sformatf("%s word %0d changed while scan_en was 1: %08h, saved %08h",
+                            macro < 8 ? $sformatf("u_bank[%0d].u_ram", macro) : "u_desc.u_ram", address, now, saved));
+  endfunction
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_probe
+    logic [31:0] saved [512];
+
+    always @(hold_snapshot) begin
+      hold_filled[b] = 0;
+      foreach (saved[a]) begin
+        saved[a] = dut.u_bank[b].u_ram.mem[a];
+        if (saved[a] != 0)
+          hold_filled[b]++;
+      end
+    end
+
+    always @(hold_compare)
+      foreach (saved[a])
+        hold_word(b, a, dut.u_bank[b].u_ram.mem[a], saved[a]);
+
+    always @(posedge dut.u_bank[b].u_ram.clk0)
+      hold_edge(b, 0, dut.u_bank[b].u_ram.csb0);
+
+    always @(posedge dut.u_bank[b].u_ram.clk1)
+      hold_edge(b, 1, dut.u_bank[b].u_ram.csb1);
+  end
+
+  logic [31:0] desc_saved [256];
+
+  always @(hold_snapshot) begin
+    hold_filled[8] = 0;
+    foreach (desc_saved[a]) begin
+      desc_saved[a] = dut.u_desc.u_ram.mem[a];
+      if (desc_saved[a] != 0)
+        hold_filled[8]++;
+    end
+  end
+
+  always @(hold_compare)
+    foreach (desc_saved[a])
+      hold_word(8, a, dut.u_desc.u_ram.mem[a], desc_saved[a]);
+
+  always @(posedge dut.u_desc.u_ram.clk0)
+    hold_edge(8, 0, dut.u_desc.u_ram.csb0);
+
+  always @(posedge dut.u_desc.u_ram.clk1)
+    hold_edge(8, 1, dut.u_desc.u_ram.csb1);
+
+  // a write or read registered at the last edge, seen at the macro pins
+  function automatic bit write_registered();
+    for (int b = 0; b < 8; b++)
+      if (bank_csb0(b) == 1'b0)
+        return 1;
+    return dut.u_desc.u_ram.csb0 == 1'b0;
+  endfunction
+
+  function automatic bit read_registered();
+    for (int b = 0; b < 8; b++)
+      if (bank_csb1(b) == 1'b0)
+        return 1;
+    return dut.u_desc.u_ram.csb1 == 1'b0;
+  endfunction
+
+  function automatic logic bank_csb0(int b);
+    case (b)
+      0: return dut.u_bank[0].u_ram.csb0;
+      1: return dut.u_bank[1].u_ram.csb0;
+      2: return dut.u_bank[2].u_ram.csb0;
+      3: return dut.u_bank[3].u_ram.csb0;
+      4: return dut.u_bank[4].u_ram.csb0;
+      5: return dut.u_bank[5].u_ram.csb0;
+      6: return dut.u_bank[6].u_ram.csb0;
+      default: return dut.u_bank[7].u_ram.csb0;
+    endcase
+  endfunction
+
+  function automatic logic bank_csb1(int b);
+    case (b)
+      0: return dut.u_bank[0].u_ram.csb1;
+      1: return dut.u_bank[1].u_ram.csb1;
+      2: return dut.u_bank[2].u_ram.csb1;
+      3: return dut.u_bank[3].u_ram.csb1;
+      4: return dut.u_bank[4].u_ram.csb1;
+      5: return dut.u_bank[5].u_ram.csb1;
+      6: return dut.u_bank[6].u_ram.csb1;
+      default: return dut.u_bank[7].u_ram.csb1;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // rx FIFO
+  // --------------------------------------------------------------------------
+  // The bench keeps its own copy of the entries in flight, so an entry that
+  // is written over before it is read shows even where full is wrong.
+  bit          fifo_watch;
+  logic [25:0] fifo_copy[$];
+  int          fifo_writes;
+  int          fifo_pops;
+  int          fifo_full_edges;
+  int          fifo_most;
+  int          fifo_lost[2];
+  int          fifo_aborts[2];
+  int          fifo_words[2];
+  int          fifo_first_loss = 1000;
+  bit          fifo_abort_due[2];
+  anc_packet   fifo_hit[$];
+
+  always @(posedge clk_rx) begin
+    logic [12:0] lane[2];
+    bit          write;
+    bit          clear;
+    if (fifo_watch) begin
+      lane[0] = dut.u_rx_fifo.lane[0];
+      lane[1] = dut.u_rx_fifo.lane[1];
+      write   = dut.u_rx_fifo.write;
+      clear   = dut.u_rx_fifo.write_clear;
+      if (dut.u_rx_fifo.full)
+        fifo_full_edges++;
+      if (write) begin
+        fifo_writes++;
+        if (dut.u_rx_fifo.full)
+          bench_error("rx FIFO entry written while full");
+        if (fifo_copy.size() >= 8)
+          bench_error($sformatf("rx FIFO entry written over one of %0d unread entries", fifo_copy.size()));
+        fifo_copy.push_back({lane[0], lane[1]});
+        if (fifo_copy.size() > fifo_most)
+          fifo_most = fifo_copy.size();
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (lane[s][12:11] == 2'd0)
+          continue;
+        if (write) begin
+          fifo_words[s] = lane[s][12:11] == 2'd1 ? fifo_words[s] + 1 : 0;
+          if (lane[s][12:11] == 2'd3)
+            fifo_aborts[s]++;
+          if (fifo_abort_due[s] && lane[s][12:11] != 2'd3)
+            bench_error($sformatf("rx FIFO %s: code %0d written where the lost word's abort was due", s ? "C" : "Y",
+                                  lane[s][12:11]));
+          fifo_abort_due[s] = 0;
+        end else if (!clear) begin
+          // a word that the FIFO could not take
+          if (!dut.u_rx_fifo.full)
+            bench_error($sformatf("rx FIFO %s word lost while not full", s ? "C" : "Y"));
+          if (!fifo_abort_due[s]) begin
+            fifo_lost[s]++;
+            if (rx_open[s] != null)
+              fifo_hit.push_back(rx_open[s]);
+            if (fifo_words[s] < fifo_first_loss)
+              fifo_first_loss = fifo_words[s];
+            $display("NOTE: %0.1f ns rx FIFO full, %s word %0d after the ADF lost (%s)", $realtime, s ? "C" : "Y",
+                     fifo_words[s], rx_open[s] == null ? "no packet" : rx_open[s].describe());
+          end
+          fifo_abort_due[s] = 1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    logic [25:0] head;
+    if (fifo_watch && dut.u_rx_fifo.pop) begin
+      head = dut.u_rx_fifo.head;
+      fifo_pops++;
+      if (fifo_copy.size() == 0)
+        bench_error($sformatf("rx FIFO read an entry that was never written: %07h", head));
+      else if (fifo_copy[0] !== head) begin
+        bench_error($sformatf("rx FIFO read %07h, written in this place %07h", head, fifo_copy[0]));
+        void'(fifo_copy.pop_front());
+      end else
+        void'(fifo_copy.pop_front());
+    end
+  end
+`endif
+
   `include "alioth_anc_tests.svh"
 
   // ==========================================================================
@@ -1373,6 +1591,8 @@ module alioth_anc_tb;
       "rate":       test_rate();
       "queue":      test_queue();
       "vanc":       test_vanc();
+      "scan_hold":  test_scan_hold();
+      "fifo_full":  test_fifo_full();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -1192,3 +1192,235 @@
     print_counters();
     finish_test();
   endtask
+
+  // --------------------------------------------------------------------------
+  // scan_hold: scan_en in mid-traffic leaves every macro untouched
+  // --------------------------------------------------------------------------
+  localparam int HOLD_CYCLES = 500;
+
+`ifdef RTL_PROBES
+  task automatic scan_stretch(input bit mode);
+    int waited;
+    bit reading;
+    int edges;
+    int selected;
+    int changed;
+    int filled;
+
+    // a write registered at the last edge, and a read if one comes soon
+    waited  = 0;
+    reading = 0;
+    do begin
+      @(posedge clk_core);
+      #0.5;
+      waited++;
+    end while (!(write_registered() && (read_registered() || waited > 4000)) && waited < 20000);
+    if (!write_registered())
+      bench_error("no macro write in flight to start the scan_en stretch");
+    reading = read_registered();
+
+    // The write registered at the last edge is sampled by the macro at the
+    // next edge with csb forced high, so it is dropped. The snapshot is taken
+    // after the falling edge, where the write sampled at the last edge has
+    // landed.
+    loosen_pending();
+    loose = 1;
+    @(negedge clk_core);
+    #1.0;
+    monitor_paused = mode;
+    scan_en        = 1;
+    test_mode      = mode;
+    -> hold_snapshot;
+    #0.1;
+    foreach (hold_edges[m]) begin
+      hold_edges[m]    = '{0, 0};
+      hold_selected[m] = '{0, 0};
+      hold_changed[m]  = 0;
+    end
+    hold_watch = 1;
+
+    repeat (HOLD_CYCLES)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    #1.0;
+    -> hold_compare;
+    #0.1;
+    hold_watch = 0;
+
+    edges    = 0;
+    selected = 0;
+    changed  = 0;
+    filled   = 0;
+    foreach (hold_edges[m]) begin
+      edges    += hold_edges[m][0] + hold_edges[m][1];
+      selected += hold_selected[m][0] + hold_selected[m][1];
+      changed  += hold_changed[m];
+      filled   += hold_filled[m];
+    end
+    $display("NOTE: scan_en stretch with test_mode %0d at %0.1f ns: write%s in flight, %0d macro clock edges, %0d with a port selected, %0d of %0d nonzero words changed",
+             mode, $realtime, reading ? " and read" : "", edges, selected, changed, filled);
+    if (mode && edges < MACROS * 2 * HOLD_CYCLES)
+      bench_error($sformatf("only %0d macro clock edges in shift, expected every edge at every port", edges));
+    if (filled == 0)
+      bench_error("the macros held no data to compare");
+
+    // back to func, then every domain reset as in reset_all
+    scan_en   = 0;
+    test_mode = 0;
+    disturb(7, RESET_MIN_NS);
+    monitor_paused = 0;
+    recover(7);
+  endtask
+`endif
+
+  task automatic test_scan_hold();
+`ifndef RTL_PROBES
+    bench_error("scan_hold reads the macros inside the design: build with RTL_PROBES defined");
+    finish_test();
+`else
+    bring_up(480, 120);
+    configure(4'b0011, 4'b0000);
+    wait_lines(2);
+    traffic = TRAFFIC_MIX;
+    wait_lines(4);
+    scan_stretch(1);
+    traffic = TRAFFIC_MIX;
+    wait_lines(6);
+    scan_stretch(0);
+    traffic = TRAFFIC_MIX;
+    wait_lines(6);
+    drain(22);
+    print_counters();
+    finish_test();
+`endif
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fifo_full: a core clock slower than clk_rx fills the rx FIFO
+  // --------------------------------------------------------------------------
+  // Only this run changes the core period. At 15 ns the core side reads one
+  // entry while clk_rx writes 1.11, so a long packet fills the FIFO and a
+  // short one never does.
+  localparam real SLOW_CORE_NS = 15.0;
+  localparam int  LONG_DC      = 200;
+  localparam int  SHORT_DC     = 2;
+
+  // A long packet loses a word well inside its body, after its header has
+  // been kept, so it is dropped at its end and counted as an error. The
+  // model cannot say which word is lost, so it is told only that the packet
+  // is cut, once the packet has started on the port.
+  anc_packet fifo_longs[$];
+  anc_packet cut_due[$];
+
+  always @(posedge clk_rx) begin
+    int i;
+    i = 0;
+    while (i < cut_due.size()) begin
+      if (rx_open[cut_due[i].stream] == cut_due[i]) begin
+        cut_due[i].cut_after = cut_due[i].length() - 1;
+        cut_due.delete(i);
+      end else
+        i++;
+    end
+  end
+
+  task automatic send_long(input int stream, input int sdid, input real start_time = -1.0);
+    anc_packet packet;
+    rx_request request;
+    packet = make_packet(stream, SPACE_HANC, 8'h42, 8'(sdid), LONG_DC);
+    request = send(packet);
+    request.exact_time = start_time;
+    fifo_longs.push_back(packet);
+    cut_due.push_back(packet);
+    void'(send(make_packet(stream, SPACE_HANC, 8'h42, 8'(sdid ^ 1), SHORT_DC)));
+  endtask
+
+  // the first word of the next receive line at which a long packet's DID
+  // and CS are both clear of the line events
+  function automatic real long_start_time();
+    real start;
+    real at;
+    int  length;
+    length = LONG_DC + 7;
+    start  = rx_cur.start_time + rx_cur.total * rx_period_ns;
+    for (int k = 8; k + length <= rx_total - rx_active - 4; k++) begin
+      at = start + k * rx_period_ns;
+      if (time_safe(at + 3 * rx_period_ns) && time_safe(at + (length - 1) * rx_period_ns))
+        return at;
+    end
+    bench_error("no room for a long packet in the next receive line");
+    return -1.0;
+  endfunction
+
+  task automatic test_fifo_full();
+`ifndef RTL_PROBES
+    bench_error("fifo_full watches the rx FIFO inside the design: build with RTL_PROBES defined");
+    finish_test();
+`else
+    int        hits;
+    real       normal_ns;
+    real       start_time;
+    bring_up(480, 120);
+    configure(4'b0011, 4'b0000);
+    wait_lines(2);
+    fifo_watch = 1;
+    normal_ns  = period_ns;
+    period_ns  = SLOW_CORE_NS;
+    wait_lines(2);
+
+    // Y alone, C alone, then both in the same entries
+    for (int round = 0; round < 2; round++) begin
+      send_long(STREAM_Y, round);
+      wait_sent(8);
+      wait_lines(2);
+      send_long(STREAM_C, 2 + round);
+      wait_sent(8);
+      wait_lines(2);
+      start_time = long_start_time();
+      send_long(STREAM_Y, 2 + round, start_time);
+      send_long(STREAM_C, round, start_time);
+      wait_sent(8);
+      wait_lines(2);
+    end
+
+    // every long packet lost words once, and no other packet
+    wait_lines(2);
+    foreach (fifo_hit[i]) begin
+      bit expected;
+      expected = 0;
+      foreach (fifo_longs[k])
+        if (fifo_longs[k] == fifo_hit[i])
+          expected = 1;
+      if (!expected)
+        bench_error($sformatf("rx FIFO full cut %s, which should fit", fifo_hit[i].describe()));
+    end
+    foreach (fifo_longs[k]) begin
+      hits = 0;
+      foreach (fifo_hit[i])
+        if (fifo_hit[i] == fifo_longs[k])
+          hits++;
+      if (hits != 1)
+        bench_error($sformatf("%s lost words %0d times at full, expected once", fifo_longs[k].describe(), hits));
+    end
+    $display("NOTE: rx FIFO at %0.1f ns: %0d writes, %0d reads, full at %0d clk_rx edges, most entries %0d, words lost Y %0d C %0d, aborts Y %0d C %0d",
+             SLOW_CORE_NS, fifo_writes, fifo_pops, fifo_full_edges, fifo_most, fifo_lost[0], fifo_lost[1], fifo_aborts[0],
+             fifo_aborts[1]);
+    if (fifo_full_edges == 0 || fifo_lost[0] == 0 || fifo_lost[1] == 0)
+      bench_error("the rx FIFO was never full on both streams");
+
+    // The parser keeps the packet by the time its first UDW arrives, so a
+    // loss at word 8 or later (the DID is word 0) leaves the prediction as is.
+    if (fifo_first_loss < 8)
+      bench_error($sformatf("a long packet lost word %0d, before its header was surely kept", fifo_first_loss));
+
+    // recovery at the run's own core period
+    period_ns = normal_ns;
+    traffic = TRAFFIC_MIX;
+    wait_lines(8);
+    drain(22);
+    if (fifo_copy.size() != 0)
+      bench_error($sformatf("%0d rx FIFO entries never read", fifo_copy.size()));
+    print_counters();
+    finish_test();
+`endif
+  endtask

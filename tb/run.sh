@@ -17,6 +17,7 @@ jobs=${JOBS:-2}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload idle reset_core reset_rx reset_tx reset_all config errors formats rate queue vanc)
+  tests+=(scan_hold fifo_full)
 fi
 
 # ---- sources ----
@@ -32,6 +33,10 @@ kit=(
   "$pdk/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 )
 bench=(model/anc_model_pkg.sv tb/anc_bench_pkg.sv tb/alioth_anc_tb.sv)
+
+# The scan_hold and fifo_full runs read signals inside the design, which
+# sign-off's bench must not do, so only this script defines RTL_PROBES.
+bench+=(+define+RTL_PROBES)
 
 # ---- build ----
 mkdir -p "$build"
