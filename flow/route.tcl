@@ -111,33 +111,62 @@ trunk_dont_touch 1
 
 # The hold repair puts its delay cells on the driver's whole net, so a scan
 # input that needs one slowed every functional load beside it by up to
-# 1.2 ns at ss (run trace-1). A load whose hold slack exceeds the cell's
-# delay at ss by 0.15 ns goes back to the cell's input, and a cell left
-# without loads is removed; the changed nets are routed again. The slow
-# corner's delay is the largest, so hold keeps at least that margin. A cell
-# on a port's own net stays, so that no load moves onto a pin's net.
+# 1.2 ns at ss (run trace-1). The clock tree stage also repairs hold before
+# the branches are padded above, so some cells cover skew that the padding
+# has since taken away. A load goes back to the cell's input where, at every
+# corner, its hold slack exceeds the cell's delay on that corner's worst
+# hold path through it by 0.15 ns. A cell left without loads is removed,
+# and the changed nets are routed again. A cell on a port's own net stays,
+# so that no load moves onto a pin's net.
+# Each corner is judged on its own extraction and its own cell delay. The
+# slow corner's delay against the fast corner's slack kept a setup-critical
+# load behind a 0.9 ns cell that a scan input beside it no longer needed
+# (release 1.3, run eco-margin-1).
+foreach corner $corners {
+    extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+    set spef [file join $build_dir 5_route_hold_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+}
+
+# Hold slack at a load on its worst path at one corner, less the cell's delay
+# on that path. A load with no hold check there has no limit.
+proc hold_room {pin cell corner} {
+    set ends [sta::find_timing_paths -path_delay min -through [get_pins $pin] -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { return 1e9 }
+    set end [lindex $ends 0]
+    set input ""
+    set output ""
+    foreach point [get_property $end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {$name eq "$cell/A"} { set input [get_property $point arrival] }
+        if {$name eq "$cell/X"} { set output [get_property $point arrival] }
+    }
+    if {$input eq "" || $output eq ""} { error "route: worst hold path through $pin at $corner misses $cell" }
+    return [expr {[get_property $end slack] - ($output - $input)}]
+}
+
 global_route -start_incremental
 set moved 0
 set changed {}
 set emptied {}
+set held [dict create]
 foreach cell [get_cells -quiet hold*] {
     set name  [get_name $cell]
     set inst  [[ord::get_db_block] findInst $name]
     set from  [[$inst findITerm A] getNet]
     set to    [[$inst findITerm X] getNet]
     if {$from eq "NULL" || $to eq "NULL" || [llength [$to getBTerms]] || [llength [$from getBTerms]]} continue
-    # A cell on paths that are timed for hold alone (scan_en, whose setup the
-    # layout leaves untimed) has no late arrival, and keeps its loads.
-    set arrival_out [get_property [get_pins $name/X] arrival_max_rise]
-    set arrival_in  [get_property [get_pins $name/A] arrival_max_rise]
-    if {![string is double -strict $arrival_out] || ![string is double -strict $arrival_in] ||
-        abs($arrival_out) > 1e6 || abs($arrival_in) > 1e6} continue
-    set delay [expr {$arrival_out - $arrival_in}]
     set kept 0
     foreach iterm [$to getITerms] {
         if {![$iterm isInputSignal]} continue
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slack_min] - $delay > 0.15} {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set holding {}
+        foreach corner $corners {
+            if {[hold_room $pin $name $corner] <= 0.15} { lappend holding $corner }
+        }
+        if {![llength $holding]} {
             $iterm disconnect
             $iterm connect $from
             dict set changed [$from getName] $from
@@ -145,6 +174,7 @@ foreach cell [get_cells -quiet hold*] {
             incr moved
         } else {
             incr kept
+            foreach corner $holding { dict incr held $corner }
         }
     }
     if {!$kept} {
@@ -188,6 +218,7 @@ if {[llength $emptied]} { remove_buffers [get_cells $emptied] }
 global_route -end_incremental
 if {$moved || $port_buffers} { detailed_route }
 puts "route: $moved loads moved ahead of hold delay cells, [llength $emptied] cells left without loads removed"
+puts "route: loads kept behind hold delay cells, by corner: [lmap corner $corners { format "%s %d" $corner [expr {[dict exists $held $corner] ? [dict get $held $corner] : 0}] }]"
 puts "route: $port_buffers loads on input pins' nets moved behind a buffer"
 
 # The balanced clock networks are held through the last repair, which
