@@ -1111,17 +1111,34 @@ repair cells' power, full load and idle                         1.92 and 0.21 mW
 The hold repair puts each delay cell on its driver's whole net. Where only
 a scan input needed it, every functional load beside it paid the cell's
 delay too, up to 1.24 ns at ss on paths within 0.3 ns of the ECO
-revision's period (runs trace-1 and route-22). After the last repair on
-routed wires, each load of a hold delay cell whose hold slack exceeds the
-cell's delay at ss by 0.15 ns is therefore moved back ahead of the cell,
-cells left without loads are removed, and the changed nets are routed
-again (430 loads and 406 cells in run route-23). A cell on a port's own net stays.
-The repairs can also leave logic on an input pin's own net (the rx reset
-synchronizer on ``rst_rx_n`` in trial route-26), which the port buffer
-rule forbids, so in the same step such loads get a ``buf_2`` of their own
-beside the pin. Since the slow corner's
-delay is the largest, every moved load keeps at least that margin of
-hold.
+revision's period (runs trace-1 and route-22). The clock tree stage also
+repairs hold before the routed branches are padded (section 14.2), so some
+of its cells cover skew that the padding later takes away. After the
+padding, each load of a hold delay cell is therefore moved back ahead of
+the cell where, at every corner, its hold slack exceeds the cell's delay
+on that corner's worst hold path through it by 0.15 ns. Each corner is
+judged on wires extracted with its own rules. Cells left without loads are
+removed, and the changed nets are routed again. A cell on a port's own net
+stays. The repairs can also leave logic on an input pin's own net (the rx
+reset synchronizer on ``rst_rx_n`` in trial route-26), which the port
+buffer rule forbids, so in the same step such loads get a ``buf_2`` of
+their own beside the pin. The last repair on routed wires then restores
+hold where a moved load needs it.
+
+Up to release 1.3 the step compared the cell's delay at ss with the load's
+worst hold slack over the corners, which is the fast corner's, and moved
+430 loads in run route-23 and 112 in run signoff-13. A load kept that way
+set the ECO revision's setup margin (section 17): the Y parser's checksum
+path took a ``clkdlybuf4s50_1`` (0.905 ns at ss) that the hold repair had
+put on the filter's lookup result for the scan input of a filter table
+register 70 um away. At sign-off that scan hop keeps +0.21 ns of hold at
+ff and +0.81 ns at ss without the cell, because the padding delayed the
+filter's root branch by 0.43 ns at ff (1.24 ns at ss) and the table's
+branch by 0.10 ns (0.32 ns). Judged per corner on the same clock tree
+stage database, 609 loads move and 531 cells are removed, hold repair
+falls from 837 to 492 cells and the placed cells from 45,370 to 45,031
+(run eco-margin-1). The loads that stay fail the test at the fast corner
+(300 loads) and at the typical one (12 loads), and none at ss.
 
 The fixed outline gives the netlist 46.03% utilization at the floorplan
 and 47.51% on the final layout (run signoff-13; 48.30% in run
@@ -1627,3 +1644,13 @@ and sign-off of the ECO revision reads setup +0.083 ns and hold +0.086 ns,
 with no change under the ``[frozen]`` table, and passes (run eco-6). The
 worst path at 12.0 ns is the base's, from the filter's lookup result
 through a hold delay cell to the Y parser's checksum.
+
+That cell served a scan input that no longer needed it, and the move test
+of section 12.1 kept the checksum path behind it because it weighed the
+cell's delay at ss against the hold slack at ff. With each corner judged on
+its own, the trial layout of run eco-margin-1 (release 1.3's design, its
+route stage again) loses the cell. Its ECO round adds 17 cells and moves
+and resizes none, and sign-off reads setup +0.782 ns at 12.5 ns and
++0.298 ns in the ECO revision at 12.0 ns, with hold +0.087 ns. The
+filter-to-checksum path keeps +0.970 ns at 12.0 ns, and the worst path is
+the packer's fit loop (section 7.3).
