@@ -29,13 +29,12 @@ module anc_bank_ram (
   // The request itself enables the gate: the latch takes it while the clock
   // is low, so the gate passes exactly the edge that loads it. The edge after
   // a request returns csb to 1, and one more edge lets the macro sample csb
-  // at 1, so that its clock never stops with a write selected. The gate is
-  // also open through a core reset, which can cut that sequence short, so
-  // the macro samples csb at 1 before the clock stops.
+  // at 1, so that its clock never stops with a write selected.
   logic write_gate_en;
   logic write_gclk;
+  logic reset_q;
 
-  assign write_gate_en = wr_en | !write_csb_q | write_sampled_q | !rst_n;
+  assign write_gate_en = wr_en | !write_csb_q | write_sampled_q | reset_q;
 
   anc_clock_gate u_cg_write (
     .clk       (clk_wr),
@@ -46,6 +45,18 @@ module anc_bank_ram (
 
   // The mask pins share the address pins' slew limit, so a register beside
   // the macro drives them instead of a tie cell.
+  // A core reset can cut that sequence short, so both port gates stay open
+  // from its assertion to the first edge after its release, and each port
+  // samples csb at 1. The flag is a register beside the macro, because the
+  // reset tree is too slow to reach the gates at the clock entry directly.
+  always_ff @(posedge write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= 1'b1;
+    end else begin
+      reset_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge write_gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_csb_q     <= 1'b1;
@@ -77,7 +88,7 @@ module anc_bank_ram (
 
   // The port gate passes the request's edge, the edge that returns csb to 1
   // and the edge that clears the sampled flag, and every edge of a core
-  // reset. The capture gate passes only
+  // reset and the first after it. The capture gate passes only
   // the edge after the macro's sample, two edges after the request's. Both
   // take the free clock, so that each stands at the clock entry with a trunk
   // of its own (specification, section 14).
@@ -85,7 +96,7 @@ module anc_bank_ram (
   logic read_gclk;
   logic capture_gclk;
 
-  assign read_gate_en = rd_en | !read_csb_q | read_sampled_q | !rst_n;
+  assign read_gate_en = rd_en | !read_csb_q | read_sampled_q | reset_q;
 
   anc_clock_gate u_cg_read (
     .clk       (clk_rd),
