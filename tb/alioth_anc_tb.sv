@@ -1366,8 +1366,9 @@ module alioth_anc_tb;
   // ==========================================================================
   // RTL probes
   // ==========================================================================
-  // The scan_hold and fifo_full runs look inside the design, so they are
-  // built only with RTL_PROBES defined (tb/run.sh). Without it both fail.
+  // The scan_hold and fifo_full runs look inside the design, which only
+  // tb/run.sh builds (RTL_PROBES). Without it scan_hold fails and fifo_full
+  // checks the ports alone.
 `ifdef RTL_PROBES
   localparam int MACROS = 9;
 
