@@ -219,6 +219,18 @@ entry that can be written. The FIFO holds 8 entries of 2 x 13 bits. The core
 side reads one entry per cycle whenever one is present, so the parsers take
 one Y/C word pair per core cycle.
 
+The FIFO fills only when the core clock is slower than clk_rx. The write
+side judges it full against the read pointer as synchronized into clk_rx,
+so it can refuse a word with fewer than 8 entries unread. A word of either
+stream that finds the FIFO full is lost, and no later word of its packet is
+written. The stream's abort code goes into the next entry that the FIFO
+takes, beside the other stream's code of that cycle. The stream searches for
+an ADF only after that entry, so a packet whose ADF ends earlier is not
+found. A packet that loses its DID, SDID or DC is dropped, and is counted
+only for a parity error in a header word that arrived (section 4.3). A kept
+packet that loses a UDW or its CS is dropped at the abort and counted in the
+stream's error counter.
+
 The TRS is recognized at its third word, so its first two words (3FFh and
 000h) reach the parser as packet words ahead of the abort code. The packet
 is dropped at its end in any case. After an rx-side clear, no ADF is
