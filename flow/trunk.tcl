@@ -304,20 +304,8 @@ proc trunk_clusters {loads {count 16} {span 300.0}} {
 # clkbuf_16 at the centroid of each cluster, driven straight from the last
 # span of its trunk: one level where the tree builder made two or three.
 proc trunk_leaves {net} {
-    # A macro's clock pin takes a leaf of its own beside it. Clustered with
-    # the port registers, its leaf stood at their centroid, and the wire to
-    # the pin made it the latest sink of the core clock (trial route-43).
-    set registers {}
-    set macro_pins {}
-    foreach load [trunk_loads $net] {
-        set inst [[trunk_block] findInst [join [lrange [split [lindex $load 2] /] 0 end-1] /]]
-        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-            lappend macro_pins [list $load]
-        } else {
-            lappend registers $load
-        }
-    }
-    set clusters [concat [trunk_clusters $registers] $macro_pins]
+    set loads [trunk_loads $net]
+    set clusters [trunk_clusters $loads]
     if {[llength $clusters] < 2} { return {} }
     set leaves {}
     foreach group $clusters {
