@@ -259,15 +259,18 @@ F1     moderate  The worst setup path, ``u_filter.result_q[19]`` to  Traced: the
                                                                      at +0.367 ns, whose delay cell that path needs.
 F2     minor     Setup repair is the largest class of added cells    Broken down by the nets it buffers in section       run trace-1                 closed
                  (13,669 of 56,137).                                 12.1 (``scripts/repair_classes.py``).
-F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` cannot be reached at the specification's   run trace-1 (scratch        open
-                 read_bin_sync[2:0]`` term of ``u_rx_fifo.full``     clocks: the read side pops every cycle while an     simulation, not committed)
-                 stuck at 0) survives because no run fills the rx    entry is present and stops only under a reset that
-                 FIFO.                                               also stops the write side, so the write side sees
+F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` cannot be reached at the specification's   bench ``fifo_full``         open
+                 read_bin_sync[2:0]`` term of ``u_rx_fifo.full``     clocks: the read side pops every cycle while an     (``tb/run.sh``); run
+                 stuck at 0) survives because no run fills the rx    entry is present and stops only under a reset that  trace-1 (scratch
+                 FIFO.                                               also stops the write side, so the write side sees   simulation, not committed)
                                                                      at most six entries at 12.5 or 12.0 ns against
                                                                      clk_rx at 13.468 ns. A core period above 13.468
-                                                                     ns would fill it. The testbench is locked in
-                                                                     release 1.1, so the mutant stays a listed
-                                                                     survivor until a later bench change.
+                                                                     ns would fill it. Release 1.4 adds the run
+                                                                     ``fifo_full``, which fills it at 15 ns and fails
+                                                                     with the term held at 0. Sign-off's mutant check
+                                                                     runs only the twelve runs of ``design.json``,
+                                                                     which has no room for a thirteenth, so it still
+                                                                     lists the survivor.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 
 7 Review of the floorplan change of release 1.2
@@ -435,5 +438,97 @@ G11    low       The kept filter border must not upset equivalence,  The netlist
 G12    low       A core reset during a response cuts it, which the   Added to the interface specification, section 6:    document                    closed
                  interface specification did not cover.              the response is not completed and the host
                                                                      discards it.
+=====  ========  ==================================================  ==================================================  ==========================  ========
+
+9 Review of the SRAM test mode change of release 1.4
+=====================================================
+
+Release 1.4 changes the SRAM wrappers: ``scan_en`` deselects both macro
+ports, the write port's gate passes one more edge so that the macro
+samples csb high after each write, and a flag register keeps both port
+gates open through a core reset (specification, sections 11.1, 12.3 and
+15). The change was reviewed before the first layout by a reader who had
+only the requirements, the interface specification, the changed sections
+and the RTL with its diff. The reader worked the cases that the work named
+(a shift that starts after a registered request, the last shift edge and
+capture with a request in the chains, the two mixed states of
+``test_mode`` and ``scan_en``, a core reset in shift, the macro pins in
+func at both corners and periods, the scan flush, power and IR in shift)
+and reported twenty findings, none serious and five medium. H7 and H8 led
+to the reset flag, which the first version of the change did not have.
+Runs signoff-15 and eco-8 are the sign-off runs of release 1.4.
+
+=====  ========  ==================================================  ==================================================  ==========================  ========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ========
+H1     low       A shift that starts in the cycle after a write      The macro samples the request with csb forced to    bench scan_hold, scan       closed
+                 request was registered.                             1, so the write is not performed and the word       flush
+                                                                     keeps its old value (specification, section 15).
+                                                                     scan_en must settle with no port edge inside its
+                                                                     settling time, which the shift mode now times
+                                                                     (section 2.2).
+H2     low       The same start after a read request.                csb1 is held at 1 from that edge, so the macro      bench scan_hold             closed
+                                                                     does not read, and the capture register takes
+                                                                     chain data from then on.
+H3     low       The last shift edge leaves a write request in the   The capture edge performs the write at the chains'  specification 15            closed
+                 chains, then the capture edge.                      address; patterns that must keep the contents load  (patterns)
+                                                                     the csb registers with 1 (section 15). The write
+                                                                     stays selected from the capture edge to the next
+                                                                     shift edge.
+H4     low       Capture with two or more edges: the capture         Section 15 now limits the func-like behaviour to a  document                    closed
+                 register loads the macro output at every capture    single capture edge, and the capture registers are
+                 edge.                                               unknown to patterns after more.
+H5     low       scan_en 1 with test_mode 0: gates follow enables    Section 15 gives them: rst_core_n asserted before   bench scan_hold (test_mode  closed
+                 formed from the shifting chains, and the exit       scan_en falls, released only after it is 0. The     0 stretch)
+                 conditions were not given.                          macros stay deselected throughout.
+H6     low       A core reset during shift.                          Every csb register returns to 1 and every sampled   bench sram_ports, scan      closed
+                                                                     flag to 0 asynchronously; csb is already 1 through  flush
+                                                                     scan_en.
+H7     medium    A core reset in the cycle after the macro sampled   Fixed in the RTL: a flag register beside the        bench sram_ports            closed
+                 an access closes the port gate before the edge      macro, set by the core reset and cleared by the
+                 that samples csb high, so the port stays selected   first edge after its release, keeps both port
+                 with its clock stopped.                             gates open, so every reset gives each port edges
+                                                                     with csb at 1. The reset net itself reached the
+                                                                     gates at the clock entry with 0.19 ns of setup at
+                                                                     12.5 ns (trial route-43), so the flag takes its
+                                                                     place.
+H8     medium    At power-up a port's chip select state is unknown,  The flag of H7 gives every port an edge with csb    bench sram_ports, four-     closed
+                 and the first reset gave it no edge.                at 1 at each clock edge of every core reset and     state reset check
+                                                                     the first after it.
+H9     medium    Mutants of the new terms (sampled flag, scan_en in  Runs scan_hold and sram_ports check csb at the      bench scan_hold,            closed
+                 the OR) would survive the func runs.                macro pins in shift and the clock after every       sram_ports, mutants
+                                                                     sampled access; the mutant run is repeated.
+H10    medium    Synthesis or the scan step could drop scan_en's     The scan flush on the final netlist checks csb at   scan flush (signoff run)    closed
+                 connection to the OR gates; equivalence holds       1 at every macro port edge while scan_en is 1, and
+                 scan_en at 0 and cannot see it.                     the macros' contents after a full shift with
+                                                                     random data; it fails on release 1.3's netlist.
+H11    low       csb setup and hold at the macro pins in func with   Timed by sign-off at every corner in both           sign-off slack (base, ECO)  closed
+                 the OR gate, both revisions.                        revisions; the macro views are typical only, so
+                                                                     the figures are estimates.
+H12    low       The write gate's enable now has three terms and a   The gating check is timed by sign-off at every      sign-off slack (base, ECO)  closed
+                 register beside the macro.                          corner; no change needed unless it fails.
+H13    low       Slew and antennas at the csb pins, now driven by    Sign-off's electrical and antenna checks cover the  sign-off electrical,        closed
+                 the OR gate.                                        pins in both revisions.                             antenna
+H14    low       The nine new sampled flags join the chains.         Chains are stitched by location after placement;    scan flush                  closed
+                                                                     the scan flush passes every chain through its full
+                                                                     length.
+H15    low       Power and IR in shift.                              No macro access in shift. Sign-off's IR check runs  not analysed                open
+                                                                     with the func workload; shift power and IR are not
+                                                                     analysed, which the requirements do not ask for.
+H16    low       Back-to-back writes with the new edge.              The extra edge comes once per burst; the csb        bench sram_ports, workload  closed
+                                                                     assertions hold.
+H17    low       A read of a row that the write port had left        The write's selection now ends at edge k + 3, so    bench workload (assertion)  closed
+                 selected.                                           only same-cycle requests meet, which the same-
+                                                                     address assertion excludes.
+H18    low       Idle and full-load power.                           No write at idle, so idle is unchanged; full load   idle power check            closed
+                                                                     rises by one write edge per burst.
+H19    medium    The change comes after the outline freeze; it       The base revision is rebuilt and signed off again   release runs                closed
+                 cannot be an ECO round.                             and the ECO round redone on the new routed base,
+                                                                     as release 1.4's runs do.
+H20    low       Wording of the changed sections and the filter      Section 11.1 now says "up to release 1.3" and       document                    closed
+                 table's register count.                             gives the edges for a request after an idle cycle.
+                                                                     The table holds 32 entries of 32 register bits,
+                                                                     1,024 registers in the synthesized netlist, so
+                                                                     that count stands.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 

@@ -669,9 +669,10 @@ table.
 =============  =========================  =========  ========================================  =============================================
 Unit           Gate                       Clock      Registers                                 Enable
 =============  =========================  =========  ========================================  =============================================
-SRAM wrappers  ``u_cg_write``             clk_core   clk0 pin, write csb, mask, address,       write request, write csb low, or sampled flag
-                                                     data, sampled
-SRAM wrappers  ``u_cg_read``              clk_core   clk1 pin, read csb, address, sampled      read request, read csb low, or sampled flag
+SRAM wrappers  ``u_cg_write``             clk_core   clk0 pin, write csb, mask, address,       write request, write csb low, sampled flag,
+                                                     data, sampled, reset flag                 or reset flag
+SRAM wrappers  ``u_cg_read``              clk_core   clk1 pin, read csb, address, sampled      read request, read csb low, sampled flag, or
+                                                                                               reset flag
 SRAM wrappers  ``u_cg_capture``           clk_core   capture register                          sampled flag
 rx FIFO        ``g_entry[i].u_cg``        clk_rx     entry i                                   write to entry i
 rx FIFO        ``g_lane[s].u_cg_count``   clk_rx     word count of stream s                    inside a packet
@@ -698,20 +699,28 @@ filter table   ``u_cg_table``             clk_core   table entries              
 configuration  ``u_cg_capture``           clk_core   counter event registers                   event arriving or held
 =============  =========================  =========  ========================================  =============================================
 
-A wrapper request presented in cycle k loads the port registers at edge
-k + 1. The port gate passes that edge and the next two: the macro samples
-csb low at edge k + 2, which returns csb to 1 and sets the port's sampled
-flag, and samples csb high at edge k + 3. The capture gate passes edge
+A wrapper request presented in cycle k after an idle cycle loads the port
+registers at edge k + 1. The port gate passes that edge and the next two:
+the macro samples csb low at edge k + 2, which returns csb to 1 and sets
+the port's sampled flag, and samples csb high at edge k + 3. The capture gate passes edge
 k + 3 alone, so the read latency of section 16.2 is unchanged. The macro's
 clock pin takes the port gate's clock, so each port of the macro sees edge
 k + 1 with csb high, edge k + 2 with csb low and edge k + 3 with csb high,
 and neither sees an edge while its port is idle. Each port's clock
 therefore stops only after the macro has sampled csb high, and no access
-stays selected inside the macro while its clock is held low. Until release
+stays selected inside the macro while its clock is held low. Up to release
 1.3 the write port had no sampled flag, and its clock stopped low after the
-edge that sampled a write. In scan shift the wrappers deselect both ports
-(section 15). The
-filter table's gate takes the free clock beside the unit's root gate rather
+edge that sampled a write. A core reset can cut the sequence short after
+edge k + 2, so a reset flag beside the macro, set by the core reset and
+cleared by the first edge after its release, keeps both port gates open.
+The macro then samples csb high at every edge of the reset and the next,
+which also clears its select state from power-up. The reset net itself
+reaches the gates at the clock entry too late for their enable (0.19 ns of
+setup at 12.5 ns, trial route-43), so the flag, whose path is that of the
+sampled flags, stands in for it. In scan shift the wrappers deselect both
+ports (section 15).
+
+The filter table's gate takes the free clock beside the unit's root gate rather
 than below it: the root gate is open whenever a write is pending (an
 assertion in the filter checks it), so the table loads on the same edges,
 and its tree of 1,024 registers no longer follows two gates in series.
