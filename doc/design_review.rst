@@ -270,7 +270,8 @@ F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` ca
                                                                      with the term held at 0. Sign-off's mutant check
                                                                      runs only the twelve runs of ``design.json``,
                                                                      which has no room for a thirteenth, so it still
-                                                                     lists the survivor.
+                                                                     lists the survivor, drawn as 109 on the RTL of
+                                                                     release 1.4.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 
 7 Review of the floorplan change of release 1.2
