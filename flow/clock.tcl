@@ -451,8 +451,11 @@ proc pad_routed_clock_trees {rules spef rounds windows} {
         }
         detailed_placement
         global_route -end_incremental
-        if {!$added} break
+        # A round can change heads without adding a cell (a group buffer's
+        # input moved), and their wires are gone: route them before stopping.
+        if {!$added && ![llength $::padded_heads]} break
         detailed_route
+        if {!$added} break
     }
 }
 
