@@ -51,6 +51,17 @@ name = "shift"
 sdc  = ["constraints/alioth_anc_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Extra bench runs
+# ------------------------------------------------------------------------------
+
+# The run that fills the rx FIFO, as in the base revision's configuration.
+[[extra_bench]]
+top      = "alioth_anc_tb"
+files    = ["model/anc_model_pkg.sv", "tb/anc_bench_pkg.sv", "tb/alioth_anc_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=fifo_full +seed=1"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
