@@ -21,7 +21,7 @@ SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constra
 # A stage whose checks fail after it wrote its database must run again.
 .DELETE_ON_ERROR:
 
-.PHONY: ci bench synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
+.PHONY: ci bench tb synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
         picture signoff signoff-timing eco eco-signoff handoff handoff-eco FORCE
 
 # ------------------------------------------------------------------------------
@@ -144,11 +144,16 @@ layout:    gds picture
 # Checks
 # ------------------------------------------------------------------------------
 
-ci: bench ci-flow equivalence check-floorplan early
+ci: bench tb ci-flow equivalence check-floorplan early
 
 # Lock, design, testbench and mutants through the sign-off command
 bench:
 	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_bench
+
+# Every testbench run in Verilator, with the probes inside the design that
+# sign-off's bench may not have
+tb:
+	BUILD=build/tb JOBS=$(THREADS) tb/run.sh
 
 # Through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
