@@ -153,13 +153,23 @@ proc trunk_point_at {points distance} {
 # root gates and the SRAM port gates, whose outputs reach the macros' clk0 and
 # clk1 pins. Gates below them (register groups, capture) stay with their loads.
 proc trunk_entry_gates {} {
-    set net [[[trunk_block] findBTerm clk_core] getNet]
+    set net [trunk_clock_net]
     set gates {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match *dlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { lappend gates $inst }
     }
     return $gates
+}
+
+# The net that the entry's gates take: the pin buffer's output once it
+# stands, the pin's own net before.
+proc trunk_clock_net {} {
+    set net [[[trunk_block] findBTerm clk_core] getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match clkroot_pin* [[$iterm getInst] getName]]} { return [trunk_gate_output [$iterm getInst]] }
+    }
+    return $net
 }
 
 proc trunk_gate_output {gate} {
@@ -377,7 +387,16 @@ proc build_core_trunks {} {
     set block [trunk_block]
     lassign [trunk_entry_point] entry_x entry_y
     set root_y [expr {$entry_y + 15 * 2.72}]
-    set clk_net [[$block findBTerm clk_core] getNet]
+    # The port's driver (the port model's buf_4) drives one clkbuf_16 beside
+    # the pin, which drives the gates, roots and free branch. On the pin's
+    # own net, 17 loads and 0.13 pF, it gave every gate and root buffer
+    # 0.56 ns of transition at ss, and the root buffers took 0.55 ns (trial
+    # route-45).
+    set pin_net [[$block findBTerm clk_core] getNet]
+    insert_buffer -buffer_cell $::trunk_cell -net [get_nets [$pin_net getName]] -buffer_name clkroot_pin -net_name clkroot_pin \
+        -location [list $entry_x [expr {$entry_y + 5 * 2.72}]]
+    set clk_net [trunk_clock_net]
+    if {$clk_net eq $pin_net} { error "trunk: no buffer beside the clk_core pin" }
     set entry_gates [trunk_entry_gates]
     set all_repeaters {}
     set taps {}
@@ -554,7 +573,7 @@ proc trunk_tree_nets {} {
 proc trunk_entry_gates_now {} {
     set gates {}
     set nets [lmap root $::trunk_roots { trunk_gate_output $root }]
-    lappend nets [[[trunk_block] findBTerm clk_core] getNet]
+    lappend nets [trunk_clock_net]
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
