@@ -1573,6 +1573,7 @@ module alioth_anc_tb;
 `endif
 
   `include "alioth_anc_tests.svh"
+  `include "anc_port_checks.svh"
 
   // ==========================================================================
   // Run
@@ -1594,6 +1595,7 @@ module alioth_anc_tb;
       "vanc":       test_vanc();
       "scan_hold":  test_scan_hold();
       "fifo_full":  test_fifo_full();
+      "sram_ports": test_sram_ports();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -18,6 +18,7 @@ tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload idle reset_core reset_rx reset_tx reset_all config errors formats rate queue vanc)
   tests+=(scan_hold fifo_full)
+  tests+=(sram_ports)
 fi
 
 # ---- sources ----
@@ -36,6 +37,7 @@ bench=(model/anc_model_pkg.sv tb/anc_bench_pkg.sv tb/alioth_anc_tb.sv)
 
 # The scan_hold and fifo_full runs read signals inside the design, which
 # sign-off's bench must not do, so only this script defines RTL_PROBES.
+# sram_ports watches the macro pins in the same way.
 bench+=(+define+RTL_PROBES)
 
 # ---- build ----
