@@ -97,11 +97,15 @@ split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route
 # serves any room over 0.1 ns: each branch then ends within about 0.5 ns of
 # the latest at ss. Without the rounding, branches up to 0.35 ns short of
 # their aim took no cell, and clk_tx spread 0.62 ns (run route-26).
-# The core's least room for a group buffer is 0.25 ns: at 0.37 ns, gated
-# registers up to 0.37 ns short of the aim took none and spread the core
-# clock over 0.47 ns at sign-off (trial route-43).
+# The core is aimed 0.15 ns short of its latest sink, and rounded to the
+# nearest half of the smallest delay cell, with group buffers from 0.15 ns
+# of room: at an aim of 0.10 ns with whole cells only and groups from 0.25
+# or 0.37 ns, gated registers up to 0.30 ns short of the aim took nothing,
+# and sign-off, which reads the long SRAM branches up to 0.06 ns later than
+# the flow's extraction, spread the core clock over 0.448 to 0.480 ns
+# (trials route-43 to route-46).
 set windows {
-    clk_core {0.10 0.12 0.25 1.0}
+    clk_core {0.15 0.12 0.15 0.5}
     clk_rx   {0.30 0.10 0.10 0.5}
     clk_tx   {0.30 0.10 0.10 0.5}
 }
