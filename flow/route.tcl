@@ -322,9 +322,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_route -start_incremental
 set sized 0
+set largest {}
 foreach driver [lsort -unique $slow_drivers] {
     set master [[$driver getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} continue
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { lappend largest $driver; continue }
+    set done 0
     foreach larger {2 4 6 8 12 16} {
         if {$larger <= $size} continue
         set bigger [[ord::get_db] findMaster "$stem$larger"]
@@ -335,13 +337,29 @@ foreach driver [lsort -unique $slow_drivers] {
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         incr sized
+        set done 1
         break
     }
+    if {!$done} { lappend largest $driver }
 }
-if {$sized} { detailed_placement }
+
+# A driver that has no larger size drives a buf_8 beside it instead: such a
+# net read 0.80 ns at sign-off (trial route-46).
+set buffered 0
+foreach driver $largest {
+    foreach iterm [$driver getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] -buffer_name slew_buffer \
+            -net_name slew_buffer -location [um_location $driver]
+        incr buffered
+    }
+}
+if {$sized || $buffered} { detailed_placement }
 global_route -end_incremental
-if {$sized} { detailed_route }
-puts "route: [llength [lsort -unique $slow_drivers]] drivers over 0.68 ns of slew, $sized sized up"
+if {$sized || $buffered} { detailed_route }
+puts "route: [llength [lsort -unique $slow_drivers]] drivers over 0.68 ns of slew, $sized sized up, $buffered buffered"
 report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
