@@ -262,6 +262,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_timing -recover_power 100 -setup_margin 0.65
 
+# The recovery takes back its whole pass when its finishing step leaves an
+# end under the margin (0.646 ns against 0.65 ns in trial route-47, where
+# its sizing step alone had kept 0.705 ns). It then runs once more without
+# that step.
+proc recovery_kept {masters} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { return 1 }
+    }
+    return 0
+}
+if {![recovery_kept $masters]} {
+    puts "route: size recovery taken back, run again without its finishing step"
+    repair_timing -recover_power 100 -setup_margin 0.65 -skip_last_gasp
+}
+
 # Recovery can also take out or replace buffers, so new cells and the nets of
 # removed ones are routed again too.
 global_route -start_incremental
