@@ -359,16 +359,30 @@ foreach driver [lsort -unique $slow_drivers] {
     if {!$done} { lappend largest $driver }
 }
 
-# A driver that has no larger size drives a buf_8 beside it instead: such a
-# net read 0.80 ns at sign-off (trial route-46).
+# Where the driver has no larger size, its loads more than 200 um away take
+# a buf_8 halfway to the farthest of them: a capture register's read bit that
+# runs 1.8 mm to the band read 0.80 ns at sign-off with the largest driver,
+# and 0.94 ns with a buffer beside it (trials route-46 and route-47).
 set buffered 0
 foreach driver $largest {
+    lassign [um_location $driver] driver_x driver_y
     foreach iterm [$driver getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set far {}
+        set reach 0.0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [um_location [$load getInst]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= 200.0} continue
+            lappend far [pin_name $load]
+            if {$distance > $reach} { set reach $distance; set far_x $x; set far_y $y }
+        }
+        if {![llength $far]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] -buffer_name slew_buffer \
-            -net_name slew_buffer -location [um_location $driver]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $far] -buffer_name slew_buffer \
+            -net_name slew_buffer -location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
         incr buffered
     }
 }
