@@ -126,7 +126,7 @@ eco: $(ECO)/6_final.gds
 eco-signoff: $(ECO)/6_final.gds $(ECO)/ir_sources.toml
 	status=0; \
 	signoff run signoff/alioth_anc_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes FINAL_STAGE=$(ECO)/6_final \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report FINAL_STAGE=$(ECO)/6_final \
 	    STAGE_DIR=$(BUILD)/ SCRIPTS_BUILD=build/scripts_eco SPEF_DIR=build/signoff/alioth_anc_eco/parasitics CORE_PERIOD=12.0 || status=1; \
 	exit $$status
 
@@ -196,7 +196,7 @@ signoff-timing: $(BUILD)/6_final.gds
 signoff: $(BUILD)/6_final.gds $(BUILD)/ir_sources.toml
 	status=0; \
 	signoff run signoff/alioth_anc.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes || status=1; \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report || status=1; \
 	exit $$status
 
 # Supply feed points at the met5 strap ends, compared with the committed list
