@@ -138,16 +138,20 @@ C3     medium    The macro drives dout after its falling edge; the   The capture
 C4     medium    A read one cycle after a write to the same          Write and read sample a full cycle apart; the two   clock report, sign-off      closed
                  address now has its two ports on separate           branches end within the 0.6 ns skew limit, far      slack
                  branches.                                           inside the cycle.
-C5     medium    The write port's clock stops low after the edge     Not changed: an extra edge per write burst would    none                        open
-                 that samples a write, with csb held low inside the  need a register more in each wrapper. The model
-                 macro.                                              does nothing on a stopped clock; silicon behaviour
-                                                                     is not characterized.
+C5     medium    The write port's clock stops low after the edge     Fixed in release 1.4: a sampled flag gives the      bench sram_ports, run       closed
+                 that samples a write, with csb held low inside the  write port one more edge, at which the macro        signoff-15
+                 macro.                                              samples csb high, and a reset flag keeps both port
+                                                                     gates open through a core reset (specification,
+                                                                     section 11.1).
 C6     serious   Port registers that reset synchronously would stay  csb, mask and the sampled flag reset                four-state reset check,     closed
                  unknown behind a closed gate, and a csb low at      asynchronously; the gates stay closed through       bench ``reset_*``
                  power-up could write the macro.                     reset, so the macros see no edge.
-C7     medium    In shift every gate is open; the macros take        Macro contents are undefined after scan. The        scan flush run              open
-                 random writes, and the same-address assertion can   assertions are in the RTL only, and the scan flush
-                 fire in a scan simulation.                          runs on the netlist; no test-mode hold on csb.
+C7     medium    In shift every gate is open; the macros take        Fixed in release 1.4: scan_en deselects both ports  bench scan_hold, scan       closed
+                 random writes, and the same-address assertion can   of every macro (specification, section 15). The     flush (run signoff-15)
+                 fire in a scan simulation.                          scan flush loads every macro, shifts every chain
+                                                                     through its full length with random data and finds
+                                                                     the contents unchanged; it fails on release 1.3's
+                                                                     netlist (9 of 9 macros changed).
 C8     medium    A macro pin and its port registers sit on           Setup and hold at the macro pins are timed at       sign-off slack              closed
                  different leaves of one branch.                     every corner; the macro hold figures are
                                                                      typical-only estimates.
@@ -402,16 +406,14 @@ G3     serious   Size recovery runs after the last repair; it can    The step or
                                                                      no clock or hold cell. Sign-off's slew,
                                                                      capacitance, fanout, hold and antenna checks pass;
                                                                      reset recovery keeps 1.55 ns at ss.
-G4     medium    With setup from scan_en untimed in the layout and   The layout's exception removes no path that sign-   interface specification     open
-                 scan_en constant in both sign-off modes, its        off times: scan_en is held at 0 in func and at 1    1.2
-                 settling between the last shift and capture edges   in shift, and the interface specification requires
-                 is timed nowhere.                                   it at 0 in func, so no transition starts there in
-                                                                     either mode. The settling at the mode change was
-                                                                     untimed before this release too. The interface
-                                                                     specification (section 1.2) now requires scan_en
-                                                                     to settle one shift period before the capture and
-                                                                     first shift edges. The testbench is locked, so no
-                                                                     assertion was added.
+G4     medium    With setup from scan_en untimed in the layout and   Fixed in release 1.4: the shift mode leaves         run signoff-15 (slack,      closed
+                 scan_en constant in both sign-off modes, its        scan_en free with the shift row's budget on each    shift), scan_en report
+                 settling between the last shift and capture edges   clock, so its paths to every scan flop, the chip
+                 is timed nowhere.                                   select gates and through the scan muxes are timed
+                                                                     at 40 ns at every corner, hold included
+                                                                     (specification, section 2.2); the layout repairs
+                                                                     its hold on all three clocks and leaves its setup
+                                                                     to sign-off (section 14.3).
 G5     medium    The macro pins' 0.1 ns copy limit lies past the     Sign-off holds those pins to the SDC's design-wide  run signoff-13              closed
                  tables' 0.04 ns index, the SDC's own limit is not   0.75 ns; the ECO round reads the base's copy of     (electrical), eco-6
                  stated, and the ECO round may read another copy.    the views; the timing at these pins is
