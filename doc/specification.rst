@@ -1322,9 +1322,15 @@ The core clock enters at the south middle. Every clock gate that takes the
 free clock, 41 in all, stands beside the clk_core pin: the twelve units'
 root gates, the filter table's gate and the configuration counters' gate in
 one row next to the pin, and the 27 SRAM port and capture gates in two rows
-above it, each row ordered by the x of the gates' taps. The units' gates and
-the free branch take the pin's net directly, since their own trees are the
-deepest; the SRAM gates sit behind two ``clkbuf_16`` root buffers. From each
+above it, each row ordered by the x of the gates' taps. A ``clkbuf_16``
+beside the pin takes the pin's net alone and drives the units' gates, the
+free branch and two ``clkbuf_16`` root buffers, behind which the SRAM gates
+sit; the units' trees are the deepest, so their gates skip the root
+buffers' stage. Up to release 1.3 the pin's own net carried those 17 loads
+(0.13 pF), and the port model's ``buf_4`` gave them 0.56 ns of transition at
+ss, so that each root buffer took 0.55 ns. The pin buffer took the core
+clock's latest sink from 3.397 to 3.211 ns at sign-off (trials route-45 and
+route-46). From each
 gate a chain of ``clkbuf_16`` repeaters runs along the band and the channels
 between the macros to a tap beside the branch's loads, and the tree builder
 builds only below the taps. ``flow/trunk.tcl`` finds the gates, the macros'
@@ -1424,14 +1430,21 @@ where their room exceeds the least room for a group.
 Clock       Aim    Threshold  Least room for a  Share of the
             (ns)   (ns)       group (ns)        smallest cell
 ==========  =====  =========  ================  ==============
-clk_core    0.10   0.12       0.37              1.0
+clk_core    0.15   0.12       0.15              0.5
 clk_rx      0.30   0.10       0.10              0.5
 clk_tx      0.30   0.10       0.10              0.5
 ==========  =====  =========  ================  ==============
 
-The core clock keeps the narrow window of release 1.1, since its gated
-and free branches must stay within the port budgets of the SRAMs and the
-configuration ports. The video trees are local (section 12.2), and the
+The core clock keeps a narrow window, since its gated and free branches
+must stay within the port budgets of the SRAMs and the configuration
+ports. Release 1.4 aims it 0.15 ns short of the latest sink in half cells,
+with group buffers from 0.15 ns of room, where release 1.1 to 1.3 aimed
+0.10 ns short in whole cells with groups from 0.37 ns. Gated registers up
+to 0.30 ns short of the old aim then took no cell, and sign-off, which
+reads the long SRAM branches up to 0.06 ns later than the flow's
+extraction, spread the core clock over 0.448 to 0.480 ns (trials route-43
+to route-46, against 0.428 ns in release 1.3); with the new window it read
+0.358 ns (trial route-47). The video trees are local (section 12.2), and the
 tree builder hangs their clock gates on the same leaves as the ungated
 registers, so the gated branches ended up to 1.3 ns after the port
 registers, and the registers beside later gates could only be delayed
