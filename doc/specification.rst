@@ -1161,6 +1161,18 @@ falls from 837 to 492 cells and the placed cells from 45,370 to 45,031
 (run eco-margin-1). The loads that stay fail the test at the fast corner
 (300 loads) and at the typical one (12 loads), and none at ss.
 
+Two steps after the last repair were made robust in release 1.4. The size
+recovery takes back its whole pass when its finishing step leaves any end
+under its 0.65 ns margin: in trial route-47 one end stayed 0.004 ns short
+and 7,430 resized cells were undone. When that happens it runs once more
+without the finishing step, which kept 6,332 cells sized down in trials
+route-48 and route-49. The step that sizes up slow drivers found drivers
+that have no larger size, such as a capture register whose read bit runs
+1.8 mm to the band (0.80 ns at sign-off in trial route-46). Their loads
+more than 200 um away now take a ``buf_8`` halfway to the farthest of
+them; beside the driver, the buffer left that bit at 0.94 ns (trial
+route-47).
+
 The fixed outline gives the netlist 46.03% utilization at the floorplan
 and 47.51% on the final layout (run signoff-13; 48.30% in run
 signoff-12).
