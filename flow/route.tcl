@@ -260,13 +260,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
     }]
 }
+repair_timing -recover_power 100 -setup_margin 0.65
 
 # The recovery takes back its whole pass when its finishing step leaves an
 # end under the margin (0.646 ns against 0.65 ns in trial route-47, where
-# its sizing step alone had kept 0.705 ns), so ends from 0.60 ns on count
-# as kept. If it is taken back all the same, it runs once more without
+# its sizing step alone had kept 0.705 ns). It then runs once more without
 # that step.
-repair_timing -recover_power 100 -setup_margin 0.65 -setup_target 0.60
 proc recovery_kept {masters} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
