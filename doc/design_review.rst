@@ -143,9 +143,13 @@ C5     medium    The write port's clock stops low after the edge     Fixed in re
                  macro.                                              samples csb high, and a reset flag keeps both port
                                                                      gates open through a core reset (specification,
                                                                      section 11.1).
-C6     serious   Port registers that reset synchronously would stay  csb, mask and the sampled flag reset                four-state reset check,     closed
-                 unknown behind a closed gate, and a csb low at      asynchronously; the gates stay closed through       bench ``reset_*``
-                 power-up could write the macro.                     reset, so the macros see no edge.
+C6     serious   Port registers that reset synchronously would stay  csb, mask and the sampled flags reset               four-state reset check,     closed
+                 unknown behind a closed gate, and a csb low at      asynchronously. Up to release 1.3 the gates stayed  bench reset_* and
+                 power-up could write the macro.                     closed through reset, so the macros saw no edge;    sram_ports
+                                                                     from release 1.4 a reset flag keeps both port
+                                                                     gates open through the reset and the first edge
+                                                                     after it, so each macro samples csb high (case
+                                                                     C5).
 C7     medium    In shift every gate is open; the macros take        Fixed in release 1.4: scan_en deselects both ports  bench scan_hold, scan       closed
                  random writes, and the same-address assertion can   of every macro (specification, section 15). The     flush (run signoff-15)
                  fire in a scan simulation.                          scan flush loads every macro, shifts every chain
