@@ -267,19 +267,17 @@ F1     moderate  The worst setup path, ``u_filter.result_q[19]`` to  Traced: the
                                                                      at +0.367 ns, whose delay cell that path needs.
 F2     minor     Setup repair is the largest class of added cells    Broken down by the nets it buffers in section       run trace-1                 closed
                  (13,669 of 56,137).                                 12.1 (``scripts/repair_classes.py``).
-F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` cannot be reached at the specification's   bench ``fifo_full``         open
-                 read_bin_sync[2:0]`` term of ``u_rx_fifo.full``     clocks: the read side pops every cycle while an     (``tb/run.sh``); run
-                 stuck at 0) survives because no run fills the rx    entry is present and stops only under a reset that  trace-1 (scratch
-                 FIFO.                                               also stops the write side, so the write side sees   simulation, not committed)
-                                                                     at most six entries at 12.5 or 12.0 ns against
-                                                                     clk_rx at 13.468 ns. A core period above 13.468
-                                                                     ns would fill it. Release 1.4 adds the run
-                                                                     ``fifo_full``, which fills it at 15 ns and fails
-                                                                     with the term held at 0. Sign-off's mutant check
-                                                                     runs only the twelve runs of ``design.json``,
-                                                                     which has no room for a thirteenth, so it still
-                                                                     lists the survivor, drawn as 109 on the RTL of
-                                                                     release 1.4.
+F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` cannot be reached at the specification's   bench ``fifo_full``, run    closed
+                 read_bin_sync[2:0]`` term of ``u_rx_fifo.full``     clocks, since the read side pops every cycle. Run   signoff-15 (mutants)
+                 stuck at 0) survives because no run fills the rx    ``fifo_full`` fills it with a 15 ns core clock and
+                 FIFO.                                               checks the FIFO's behaviour at full
+                                                                     (specification, section 4.2); it fails with the
+                                                                     term held at 0. Sign-off's bench may list twelve
+                                                                     runs, so the sign-off configurations run it as an
+                                                                     extra bench run, and the mutant check caught every
+                                                                     mutant of both draws (run signoff-15). At
+                                                                     ``--release`` only the design's twelve runs count,
+                                                                     and there the term stays a survivor.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 
 7 Review of the floorplan change of release 1.2
