@@ -84,27 +84,28 @@ block.
 
 The three clocks are mutually asynchronous. Their latency from the port to
 the register clock pins, macro clock pins included, was read on the
-signed-off base layout of release 1.3 with sign-off's parasitics (run
-signoff-13, clock report). The ECO revision has the same trees.
+signed-off base layout of the release 1.4 candidate with sign-off's
+parasitics (run signoff-15, clock report). The ECO revision has the same
+trees. Release 1.3's figures are in its commit, 0b61962.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    2.888 to 3.317      1.555 to 1.828      1.014 to 1.199
-clk_rx      1.059 to 1.499      0.587 to 0.814      0.390 to 0.540
-clk_tx      1.361 to 1.833      0.740 to 0.999      0.486 to 0.655
+clk_core    2.847 to 3.206      1.548 to 1.786      1.025 to 1.181
+clk_rx      1.127 to 1.545      0.616 to 0.845      0.405 to 0.562
+clk_tx      1.325 to 1.786      0.733 to 0.967      0.479 to 0.636
 ==========  ==================  ==================  ==================
 
 The figures count from the port, with the ``buf_4`` of the port model
 driving it. A chip that balances its own tree against the block should take
 these figures, or the timing models, which carry the clock tree delays.
 
-The clk_core pin drives 17 cells directly (the units' 14 clock gates, the
-free branch's first repeater and two root buffers at the south middle),
-0.124 pF with its wire at tt_025C_1v80 in release 1.2 (0.111 pF in release 1.0, when
-delay cells stood ahead of 11 of the gates), so the chip's clock driver
-sees more load there than at the video clock pins, which drive one root
-buffer each (0.009 and 0.010 pF).
+The clk_core pin drives one ``clkbuf_16`` beside it, 0.010 pF with its wire
+at tt_025C_1v80, like the video clock pins, which drive one root buffer
+each (0.019 and 0.032 pF). Up to release 1.3 the pin drove the entry's 17
+cells directly, 0.124 pF, and the chip's clock driver switched that load;
+the block's own buffer now does, for 0.047 mW at tt that the block's power
+figures include.
 
 4 Port timing
 =============
@@ -130,26 +131,28 @@ to the SCE pin of every scan flop and to the OR gate on each SRAM port's
 chip select. In shift it is timed from the port to every load, with the
 port budget of 0 to 10 ns on each clock. The tree's figures are given in
 the following table, from ``make scan-enable-report`` on the final
-database with sign-off's parasitics. Insertion counts from the port pin,
-and the settling margin is the shift period less the latest insertion.
-The figures are placeholders from release 1.3's layout (run shift-3),
-which has no OR gate on the chip selects, and are to be replaced by those
-of the signed-off layout of release 1.4.
+database of the base revision with sign-off's parasitics (run
+signoff-15). Insertion counts from the port pin, and the settling margin
+is the shift period less the latest insertion.
 
 ==========================  ==================  ==================
 Figure                      ss_100C_1v60        ff_n40C_1v95
 ==========================  ==================  ==================
-SCE loads, clk_core         7,346               7,346
+SCE loads, clk_core         7,364               7,364
 SCE loads, clk_rx           302                 302
 SCE loads, clk_tx           486                 486
-chip select OR gates        none                none
-tree cells                  792                 792
-insertion                   3.558 to 9.108 ns   1.236 to 3.070 ns
-worst transition            0.497 ns            0.208 ns
-setup slack in shift        18.818 ns           25.782 ns
-hold slack in shift         3.449 ns            1.172 ns
-settling margin in 40 ns    30.892 ns           36.930 ns
+chip select OR gates        18                  18
+tree cells, levels          799, 22             799, 22
+insertion                   3.523 to 11.426 ns  1.203 to 3.861 ns
+worst transition            0.550 ns            0.235 ns
+setup slack in shift        16.519 ns           24.850 ns
+hold slack in shift         3.450 ns            1.151 ns
+settling margin in 40 ns    28.574 ns           36.139 ns
 ==========================  ==================  ==================
+
+The latest loads are the chip select gates of the SRAM ports, whose
+``scan_en`` branch runs to the macro edges; the scan flops settle by
+8.461 ns at ss.
 
 5.2 Shift-mode timing models
 ----------------------------
@@ -160,23 +163,26 @@ clk_core, 6 on clk_rx, 7 on clk_tx). Their required times, against the
 clock at the block's pin, are given in the following table. Each is the
 largest value of the arc's table over input and clock transitions, so a
 positive hold is a time after the edge and a negative hold a time before
-it. The figures are placeholders from release 1.3's base layout (run
-shift-3), to be replaced by those of the hand-off of release 1.4, which
-``check_views.rpt`` prints.
+it. The figures are those of the base revision's hand-off of the release
+1.4 candidate (clean checkout of commit a85ed24, ``check_views.rpt``).
 
 =====================  ========  ===================  ===================  ===================
 Port                   Clock     ss_100C_1v60 (ns)    tt_025C_1v80 (ns)    ff_n40C_1v95 (ns)
                                  setup, hold          setup, hold          setup, hold
 =====================  ========  ===================  ===================  ===================
-``scan_en``            clk_core  7.431, -1.038        4.010, -0.493        2.303, -0.352
-``scan_en``            clk_rx    6.897, -2.694        3.726, -1.383        2.171, -0.941
-``scan_en``            clk_tx    5.442, -2.360        2.949, -1.202        1.755, -0.818
-``scan_in[5:0]``       clk_core  0.926, 1.888         0.486, 1.058         0.324, 0.667
-``scan_in[6]``         clk_rx    0.888, 0.230         0.492, 0.152         0.328, 0.075
-``scan_in[7]``         clk_tx    2.498, -1.129        1.348, -0.563        0.868, -0.417
+``scan_en``            clk_core  9.429, -0.555        4.985, -0.189        3.104, -0.142
+``scan_en``            clk_rx    6.746, -3.404        3.668, -1.765        2.256, -1.191
+``scan_en``            clk_tx    6.237, -2.046        3.390, -1.045        2.050, -0.728
+``scan_in[5:0]``       clk_core  -0.368, 2.388        -0.243, 1.308        -0.161, 0.843
+``scan_in[6]``         clk_rx    1.361, -0.198        0.722, -0.060        0.476, -0.093
+``scan_in[7]``         clk_tx    1.817, -0.495        0.934, -0.235        0.618, -0.208
 =====================  ========  ===================  ===================  ===================
 
-The ``scan_in[5:0]`` row gives the largest of the six bits. The models
+The ``scan_in[5:0]`` row gives the largest of the six bits. The core
+chains' first flops are clocked about 2.9 ns after the pin at ss, so their
+inputs must be held up to 2.4 ns after the edge at the pin. The port
+budgets of section 4 count from the mean clock arrival at the registers,
+so the shift row's earliest change (0 ns) already lies after that time. The models
 hold ``test_mode`` and the resets constant, as the shift mode does, so
 these ports have no arc in them.
 
@@ -190,7 +196,8 @@ these ports have no arc in them.
   chip check against the macros' own Liberty will list those pins.
 - ``scan_en`` must be 0 in function mode. The func models give it no arc,
   and the shift models hold the settling that test needs (section 5).
-- A macro's write port clock stops low after the edge that samples a
-  write; the macro model does nothing on a stopped clock, and the silicon
-  behaviour is not characterized (design review, case C5).
-- Macro contents are undefined after a scan shift (design review, C7).
+- The SRAM macros keep their contents through a scan shift, since
+  ``scan_en`` deselects both ports. A write or read request that is in the
+  chains at the last shift edge is performed at the capture edge, so
+  patterns that must keep the contents load the csb registers with 1
+  (specification, section 15).

@@ -1700,3 +1700,9 @@ and resizes none, and sign-off reads setup +0.782 ns at 12.5 ns and
 +0.298 ns in the ECO revision at 12.0 ns, with hold +0.087 ns. The
 filter-to-checksum path keeps +0.970 ns at 12.0 ns, and the worst path is
 the packer's fit loop (section 7.3).
+
+On the base layout of the release 1.4 candidate (run signoff-15), with the
+same move and the clock changes of section 14, the round adds 26 cells and
+moves and resizes none, and sign-off of the ECO revision reads setup
++0.346 ns and hold +0.115 ns at 12.0 ns, with no change under the
+``[frozen]`` table (run eco-8).

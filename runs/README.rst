@@ -64,6 +64,10 @@ eco-6       a7f0296  signoff       0.0832              0.0864               0   
 signoff-14  5193b80  signoff       0.6963              0.0762               0      553815      54492
 eco-7       5193b80  signoff       0.3742              0.0762               0      553865      54500
 release-4   0b61962  signoff       0.5257              0.0864               0      503455      45370
+eco-marg-1  69c4774  route         0.7821              0.0872               0                  45031
+scan-1      a85ed24  route         0.8459              0.1154               0                  45015
+signoff-15  a85ed24  signoff       0.8459              0.1154               0      505814      45015
+eco-8       a85ed24  signoff       0.3459              0.1154               0      506025      45041
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -72,7 +76,13 @@ read by sign-off's timing checks on a copy of the configuration. Row
 power-2 stands in the same way for the seven trial layouts of release 1.2
 (route-25 to route-31), with the figures of route-29, and row repair-1
 for the seven trial layouts of release 1.3 (route-32 to route-38), with
-the figures of route-38. Row floorp-1 is run
+the figures of route-38, and row scan-1 for the thirteen trial layouts of
+the release 1.4 candidate (route-39 to route-51) with the figures of
+route-49, which also records the shift constraint runs shift-1 to
+shift-3 on release 1.3's layout. Row eco-marg-1 is run eco-margin-1, a
+trial of the per-corner hold cell move on release 1.3's design. Runs
+signoff-15 and eco-8 are the clean-checkout sign-off of the release 1.4
+candidate, which was not released, and are recorded together. Row floorp-1 is run
 floorplan-1, the two floorplan ways to the clock tree stage, with the
 figures of way a on global routes before repair. Runs signoff-10 and
 signoff-11 are clean builds of release 1.2 that failed sign-off; their

@@ -45,3 +45,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-eco-6,a7f0296,signoff,0.0832,,0.0864,,0,503544,45390,make eco eco-signoff --record from the same clean checkout; round 20 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31 passed); frozen 0 changes; idle 13.7% at 12.0 ns
 2026-12-26-signoff-14,5193b80,signoff,0.6963,,0.0762,,0,553815,54492,make signoff and make eco-signoff on a fresh clone of 5193b80 with signoff-12's layouts (no stage rebuilt); SIGNOFF PASS alioth_anc (31) and alioth_anc_eco (32 as eco-7) with the record compared
 2026-12-26-release-4,0b61962,signoff,0.5257,,0.0864,,0,503455,45370,fresh clone of release 1.3's commit: make signoff (31) and eco-signoff (32) with the record compared; --release on both revisions; hand-off and check-views PASS 31 each; CI 7 min 35 s
+2026-12-26-eco-margin-1,69c4774,route,0.7821,,0.0872,,0,,45031,trial on release 1.3's design: hold delay cells' loads judged per corner; ECO round 17 cells; ECO revision +0.298 ns at 12.0 ns; hold repair 837 -> 492
+2026-12-26-scan-1,a85ed24,route,0.8459,,0.1154,,0,,45015,trial layouts route-39 to route-51 of the release 1.4 candidate; figures of route-49; core insertion 3.206 ns and skew 0.359 ns at ss; idle 14.2%
+2026-12-26-signoff-15,a85ed24,signoff,0.8459,,0.1154,,0,505814,45015,make signoff --record from a clean checkout of the release 1.4 candidate; SIGNOFF PASS (30 passed); every own check passes; idle 14.2% (2.94 of 20.67 mW) against release 1.3's 14.0%: not released
+2026-12-26-eco-8,a85ed24,signoff,0.3459,,0.1154,,0,506025,45041,make eco eco-signoff --record from the same clean checkout; round 26 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31 passed); idle 13.9% at 12.0 ns
