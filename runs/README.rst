@@ -68,6 +68,7 @@ eco-marg-1  69c4774  route         0.7821              0.0872               0   
 scan-1      a85ed24  route         0.8459              0.1154               0                  45015
 signoff-15  a85ed24  signoff       0.8459              0.1154               0      505814      45015
 eco-8       a85ed24  signoff       0.3459              0.1154               0      506025      45041
+verify-1    e1739b7  signoff       0.8459              0.1154               0      505814      45015
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -82,7 +83,8 @@ route-49, which also records the shift constraint runs shift-1 to
 shift-3 on release 1.3's layout. Row eco-marg-1 is run eco-margin-1, a
 trial of the per-corner hold cell move on release 1.3's design. Runs
 signoff-15 and eco-8 are the clean-checkout sign-off of the release 1.4
-candidate, which was not released, and are recorded together. Row floorp-1 is run
+candidate, which was not released, and are recorded together with run
+verify-1, a fresh clone of e1739b7, which holds their record. Row floorp-1 is run
 floorplan-1, the two floorplan ways to the clock tree stage, with the
 figures of way a on global routes before repair. Runs signoff-10 and
 signoff-11 are clean builds of release 1.2 that failed sign-off; their

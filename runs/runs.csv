@@ -49,3 +49,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-scan-1,a85ed24,route,0.8459,,0.1154,,0,,45015,trial layouts route-39 to route-51 of the release 1.4 candidate; figures of route-49; core insertion 3.206 ns and skew 0.359 ns at ss; idle 14.2%
 2026-12-26-signoff-15,a85ed24,signoff,0.8459,,0.1154,,0,505814,45015,make signoff --record from a clean checkout of the release 1.4 candidate; SIGNOFF PASS (30 passed); every own check passes; idle 14.2% (2.94 of 20.67 mW) against release 1.3's 14.0%: not released
 2026-12-26-eco-8,a85ed24,signoff,0.3459,,0.1154,,0,506025,45041,make eco eco-signoff --record from the same clean checkout; round 26 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31 passed); idle 13.9% at 12.0 ns
+2026-12-26-verify-1,e1739b7,signoff,0.8459,,0.1154,,0,505814,45015,fresh clone of the candidate's record commit: make signoff (31) and eco-signoff (32) with the record compared; --release PASS on both (control mutants 95%, survivor 109); DEFs equal to signoff-15's and eco-8's

@@ -129,3 +129,28 @@ placed cells (45,370 to 45,015) are better, and the idle share is worse
 The hand-off views of both revisions were written on this checkout, and
 ``make check-views`` passed 67 checks on each, the shift models included.
 ``signoff run ... --release`` was not run on this checkout.
+
+5 Fresh clone (run verify-1)
+----------------------------
+
+A fresh clone of commit e1739b7, which holds this record, ran ``make
+gds``, ``make eco``, then ``make signoff`` and ``make eco-signoff`` side
+by side from an empty build folder, and ``signoff run ... --release`` on
+both configurations.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS alioth_anc: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS alioth_anc_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS alioth_anc: 31 passed; not applicable: frozen, levels, faults     (--release)
+   SIGNOFF PASS alioth_anc_eco: 32 passed; not applicable: levels, faults         (--release)
+   mutants control: 95 % (at least 70), 19 of 20 caught; survivor 109 (control):
+       rtl/anc_rx_fifo.sv:322 'write_bin_q[2:0] == read_bin_sync[2:0]' stuck at 0
+
+Every project check passed on both revisions, with the same figures, and
+the final DEFs of both revisions equal those of the first checkout byte
+for byte. At ``--release`` the mutant check counts only the design's
+twelve bench runs, so the rx FIFO's ``full`` term survives there (design
+review F3); the bar of 70% is met with 95%.
