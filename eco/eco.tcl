@@ -97,8 +97,11 @@ foreach corner $corners {
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
+# Setup is repaired to 0.25 ns at 12.0 ns, so that sign-off, which can read
+# single paths up to 0.05 ns worse, keeps the revision's 0.2 ns goal. The
+# base's size recovery leaves about 0.15 ns there.
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.1 -hold_margin 0.05 \
+repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.25 -hold_margin 0.05 \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 10 -cap_margin 10}
 

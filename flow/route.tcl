@@ -91,12 +91,14 @@ trunk_dont_touch 0
 unset_dont_touch [get_cells [lmap leaf [concat [clock_leaves clk_rx 0] [clock_leaves clk_tx 0] [clock_leaves clk_core 1]] { $leaf getName }]]
 split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 0.68
 # The video trees are local and their gated branches end up to 1.3 ns after
-# their port registers, so they are aimed only as far as the 0.6 ns skew
-# limit needs. A branch is padded to 0.3 ns short of the latest, rounded to
-# the nearest half of the smallest delay cell, and a group buffer (0.25 ns)
-# serves any room over 0.1 ns: each branch then ends within about 0.5 ns of
-# the latest at ss. Without the rounding, branches up to 0.35 ns short of
-# their aim took no cell, and clk_tx spread 0.62 ns (run route-26).
+# their port registers, so they are aimed short of the latest sink, rounded
+# to the nearest half of the smallest delay cell, and a group buffer
+# (0.25 ns) serves any room over 0.1 ns. Without the rounding, branches up
+# to 0.35 ns short of their aim took no cell, and clk_tx spread 0.62 ns (run
+# route-26). A branch then ends within 0.15 ns of its aim or within the aim
+# and 0.1 ns of the latest: at an aim of 0.30 ns clk_rx spread 0.416 to
+# 0.451 ns from one layout to the next (trials idle-1 and idle-2), so
+# clk_rx is aimed 0.25 ns short and clk_tx 0.28 ns.
 # The core is aimed 0.15 ns short of its latest sink, and rounded to the
 # nearest half of the smallest delay cell, with group buffers from 0.15 ns
 # of room: at an aim of 0.10 ns with whole cells only and groups from 0.25
@@ -106,8 +108,8 @@ split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route
 # (trials route-43 to route-46).
 set windows {
     clk_core {0.15 0.12 0.15 0.5}
-    clk_rx   {0.30 0.10 0.10 0.5}
-    clk_tx   {0.30 0.10 0.10 0.5}
+    clk_rx   {0.25 0.10 0.10 0.5}
+    clk_tx   {0.28 0.10 0.10 0.5}
 }
 pad_routed_clock_trees [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef] 3 $windows
 trunk_dont_touch 1
@@ -249,8 +251,8 @@ repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.08
 # ------------------------------------------------------------------------------
 
 # Cells on paths with room are sized down, and their nets routed again. The
-# recovery keeps 0.65 ns of setup at ss, so that the ECO revision's 12.0 ns
-# keeps its round's margin there without a change.
+# recovery keeps 0.65 ns of setup at ss, about 0.15 ns at the ECO
+# revision's 12.0 ns, which the ECO round raises to its own margin.
 extract_parasitics -ext_model_file [dict get $rc_rules ss_100C_1v60]
 set masters {}
 set inst_nets {}
@@ -260,12 +262,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
     }]
 }
-repair_timing -recover_power 100 -setup_margin 0.65
-
-# The recovery takes back its whole pass when its finishing step leaves an
-# end under the margin (0.646 ns against 0.65 ns in trial route-47, where
-# its sizing step alone had kept 0.705 ns). It then runs once more without
-# that step.
+# The recovery takes back its whole pass when it ends with an end under its
+# margin: its finishing step left 0.646 ns against 0.65 ns in trial
+# route-47, where its sizing step alone had kept 0.705 ns, and in trial
+# idle-3 the sizing step itself ended at 0.641 ns, so that nothing was
+# recovered and the cells kept the sizes that setup repair gave them. Each
+# pass that is taken back is run again without its finishing step, then at
+# a margin 0.05 ns higher, until one is kept.
 proc recovery_kept {masters} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -273,10 +276,23 @@ proc recovery_kept {masters} {
     }
     return 0
 }
-if {![recovery_kept $masters]} {
-    puts "route: size recovery taken back, run again without its finishing step"
-    repair_timing -recover_power 100 -setup_margin 0.65 -skip_last_gasp
+set recovery_margin ""
+foreach margin {0.65 0.70 0.75 0.80} {
+    foreach finish {1 0} {
+        if {$finish} {
+            repair_timing -recover_power 100 -setup_margin $margin
+        } else {
+            repair_timing -recover_power 100 -setup_margin $margin -skip_last_gasp
+        }
+        if {[recovery_kept $masters]} {
+            set recovery_margin [format "%.2f ns%s" $margin [expr {$finish ? "" : ", without its finishing step"}]]
+            break
+        }
+        puts [format "route: size recovery at %.2f ns%s taken back" $margin [expr {$finish ? "" : " without its finishing step"}]]
+    }
+    if {$recovery_margin ne ""} break
 }
+if {$recovery_margin eq ""} { puts "route: size recovery taken back at every margin" }
 
 # Recovery can also take out or replace buffers, so new cells and the nets of
 # removed ones are routed again too.
@@ -311,7 +327,7 @@ foreach net_name [dict keys $stale] {
 detailed_placement
 global_route -end_incremental
 detailed_route
-puts "route: $resized cells sized down on paths with room, $added added and $removed removed by the recovery"
+puts "route: $resized cells sized down on paths with room, $added added and $removed removed by the recovery (kept at $recovery_margin)"
 
 # The repair's later rounds can be undone as a whole when they cost more than
 # they win, and a net they meant to mend stays: a nand2_2 on 0.09 pF read

@@ -4,13 +4,18 @@
 
 # Sourced by detail.tcl (gates at the entry) and cts.tcl (trunks). The plan is
 # the specification's section 14: every clock gate whose branch leaves the
-# entry stands in two rows beside the clk_core pin; a clkbuf_16 after the pin
-# drives them; each gate's branch runs as a chain of clkbuf_16 repeaters along
+# entry stands in rows beside the clk_core pin; root buffers there, driven
+# by the pin alone, drive them; each gate's branch runs as a chain of clkbuf_16 repeaters along
 # the band and the channels to a tap beside its loads; the tree builder builds
 # only below the taps. Gates, sinks, macros and channels are found by query,
 # so the script follows the floorplan and the netlist as they stand.
 
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
+# The SRAM gates' roots are clkbuf_8, since the SRAM branches end no later
+# than the units'. The free branch runs at idle and is padded about 1.5 ns
+# late at its head, so its one repeater, beside the roots, is a clkbuf_4.
+set sram_root_cell  sky130_fd_sc_hd__clkbuf_8
+set free_cell       sky130_fd_sc_hd__clkbuf_4
 set trunk_span     [expr {[info exists ::env(TRUNK_SPAN)] ? $::env(TRUNK_SPAN) : 1700.0}]
 set trunk_min      300.0
 set macro_margin   4.0
@@ -162,14 +167,9 @@ proc trunk_entry_gates {} {
     return $gates
 }
 
-# The net that the entry's gates take: the pin buffer's output once it
-# stands, the pin's own net before.
+# The net that the entry's gates take before the roots stand: the pin's own.
 proc trunk_clock_net {} {
-    set net [[[trunk_block] findBTerm clk_core] getNet]
-    foreach iterm [$net getITerms] {
-        if {[string match clkroot_pin* [[$iterm getInst] getName]]} { return [trunk_gate_output [$iterm getInst]] }
-    }
-    return $net
+    return [[[trunk_block] findBTerm clk_core] getNet]
 }
 
 proc trunk_gate_output {gate} {
@@ -226,9 +226,8 @@ proc trunk_entry_point {} {
 }
 
 # The units' gates stand in one row next to the clk_core pin, 12 um apart,
-# and take the pin's net directly: their trees are the deepest, so their
-# branches skip the root buffer's stage. The SRAM gates stand in two rows
-# above, 20 um apart, behind root buffers. Each row is ordered by the x of
+# behind one clkbuf_16 root. The SRAM gates stand in two rows above, 20 um
+# apart, behind clkbuf_8 roots. Each row is ordered by the x of
 # the gates' taps, so that the branches leave it without crossing.
 proc place_entry_gates {} {
     lassign [trunk_entry_point] entry_x entry_y
@@ -272,8 +271,9 @@ proc place_entry_gates {} {
 # Trunks
 # ------------------------------------------------------------------------------
 
-proc trunk_insert {pins location} {
-    set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $pins -buffer_name clktrunk -net_name clktrunk \
+proc trunk_insert {pins location {cell ""}} {
+    if {$cell eq ""} { set cell $::trunk_cell }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clktrunk -net_name clktrunk \
         -location $location]
     set name [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]
     return [[trunk_block] findInst $name]
@@ -329,16 +329,16 @@ proc trunk_leaves {net} {
 
 # A chain of repeaters from a start point to the tap along the path, the last
 # of them at the tap unless leaves stand there, then one beside the start.
-proc trunk_chain {loads points length stages start leaves} {
+proc trunk_chain {loads points length stages start leaves {cell ""}} {
     set repeaters {}
     set pins [get_pins $loads]
     set last [expr {[llength $leaves] ? $stages - 1 : $stages}]
     for {set stage $last} {$stage >= 1} {incr stage -1} {
-        set repeater [trunk_insert $pins [trunk_point_at $points [expr {$length * $stage / double($stages)}]]]
+        set repeater [trunk_insert $pins [trunk_point_at $points [expr {$length * $stage / double($stages)}]] $cell]
         lappend repeaters $repeater
         set pins [get_pins "[$repeater getName]/A"]
     }
-    lappend repeaters [trunk_insert $pins $start]
+    lappend repeaters [trunk_insert $pins $start $cell]
     return $repeaters
 }
 
@@ -387,16 +387,16 @@ proc build_core_trunks {} {
     set block [trunk_block]
     lassign [trunk_entry_point] entry_x entry_y
     set root_y [expr {$entry_y + 15 * 2.72}]
-    # The port's driver (the port model's buf_4) drives one clkbuf_16 beside
-    # the pin, which drives the gates, roots and free branch. On the pin's
-    # own net, 17 loads and 0.13 pF, it gave every gate and root buffer
-    # 0.56 ns of transition at ss, and the root buffers took 0.55 ns (trial
-    # route-45).
+    # The port's driver (the port model's buf_4) drives the roots and the
+    # free branch's first repeater alone: a clkbuf_16 root for the units'
+    # gates, clkbuf_8 roots for the SRAM gates (below), so that its net
+    # carries four inputs and their short wires. On the pin's own net with
+    # the gates on it, 17 loads and 0.13 pF, the port model gave every gate
+    # and root 0.56 ns of transition at ss and the root buffers took 0.55 ns
+    # (trial route-45); a clkbuf_16 beside the pin that drove them drew
+    # 0.047 mW at idle (run signoff-15).
     set pin_net [[$block findBTerm clk_core] getNet]
-    insert_buffer -buffer_cell $::trunk_cell -net [get_nets [$pin_net getName]] -buffer_name clkroot_pin -net_name clkroot_pin \
-        -location [list $entry_x [expr {$entry_y + 5 * 2.72}]]
     set clk_net [trunk_clock_net]
-    if {$clk_net eq $pin_net} { error "trunk: no buffer beside the clk_core pin" }
     set entry_gates [trunk_entry_gates]
     set all_repeaters {}
     set taps {}
@@ -421,38 +421,54 @@ proc build_core_trunks {} {
         set tx [expr {$sx / [llength $far]}]
         set ty [expr {$sy / [llength $far]}]
         lassign [trunk_path $entry_x $root_y $tx $ty] points length
-        set stages [expr {max(1, int(ceil($length / $::trunk_span)))}]
         # The free registers lie in a few groups across the band; the tree
-        # builder builds below the free tap, as below the units' taps.
-        set loads $far
-        set free_repeaters [trunk_chain $loads $points $length $stages [list $entry_x [expr {$root_y + 2.72}]] {}]
+        # builder builds below one clkbuf_4 beside the roots, which then
+        # drives the builder's leaves itself (merge_tree_roots). The branch
+        # is padded about 1.5 ns late at its head, so the clkbuf_16 span to
+        # a tap at the registers' centroid bought nothing but 27 uW at idle
+        # (trial idle-1, run power-3).
+        set free_repeaters [trunk_chain $far $points $length 0 [list $entry_x [expr {$root_y + 2.72}]] {} $::free_cell]
         lappend taps [lindex $free_repeaters 0]
         lappend all_repeaters {*}$free_repeaters
         lappend ::trunk_table [list free [llength $free_repeaters] $length]
     }
 
-    # Root buffers after the clk_core pin for all but the units' gates and
-    # the free branch's first repeater, each driving at most 24 of the loads
-    # along the SRAM rows, so that the pin's driver sees the unit row, the
-    # free branch and two or three roots.
+    # Root buffers after the clk_core pin: one clkbuf_16 for the units'
+    # gates, whose branches are the deepest and end latest, and clkbuf_8
+    # roots for the SRAM gates, each driving at most 24 of them along the
+    # SRAM rows. Without the pin buffer of trial route-46 the SRAM branches
+    # lose a stage and end no later than the units', so the smaller roots
+    # cost no insertion delay and save 7 uW each at idle (trials idle-2 and
+    # idle-4).
     set loads {}
+    set unit_loads {}
     foreach iterm [$clk_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match *dlclkp* [[$inst getMaster] getName]] && [trunk_class [trunk_gate_output $inst]] eq "unit"} continue
         if {[lsearch -exact $all_repeaters $inst] >= 0} continue
         lassign [$inst getLocation] x y
+        if {[string match *dlclkp* [[$inst getMaster] getName]] && [trunk_class [trunk_gate_output $inst]] eq "unit"} {
+            lappend unit_loads [list [trunk_um $x] "[$inst getName]/[[$iterm getMTerm] getName]"]
+            continue
+        }
         lappend loads [list [trunk_um $x] "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    set roots {}
+    if {[llength $unit_loads]} {
+        set sum 0.0
+        foreach load $unit_loads { set sum [expr {$sum + [lindex $load 0]}] }
+        set root [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins [lmap load $unit_loads { lindex $load 1 }]] \
+            -buffer_name clkroot -net_name clkroot -location [list [expr {$sum / [llength $unit_loads]}] [expr {$root_y + 4 * 2.72}]]]
+        lappend roots [$block findInst [expr {[catch {get_full_name $root} full] ? [$root getName] : $full}]]
     }
     set loads [lsort -real -index 0 $loads]
     set groups [expr {([llength $loads] + 23) / 24}]
     set size [expr {$groups ? int(ceil([llength $loads] / double($groups))) : 1}]
-    set roots {}
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
         set group [lrange $loads $first [expr {$first + $size - 1}]]
         set sum 0.0
         foreach load $group { set sum [expr {$sum + [lindex $load 0]}] }
-        set root [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins [lmap load $group { lindex $load 1 }]] \
+        set root [insert_buffer -buffer_cell $::sram_root_cell -load_pins [get_pins [lmap load $group { lindex $load 1 }]] \
             -buffer_name clkroot -net_name clkroot -location [list [expr {$sum / [llength $group]}] $root_y]]
         lappend roots [$block findInst [expr {[catch {get_full_name $root} full] ? [$root getName] : $full}]]
     }
