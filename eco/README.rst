@@ -31,10 +31,13 @@ macros         an SRAM macro moved, turned or given another master            ``
 block pins     any change to the shapes of a block pin, supply pins included  ``eco: FAIL N block pins moved, first ...``
 clock gates    a ``*dlclkp*`` cell moved, turned or resized                   ``eco: FAIL N clock gates moved or resized, ...``
 clock trunk    a ``clkroot*`` or ``clktrunk*`` cell moved, turned or resized  ``eco: FAIL N clock trunk cells moved or resized, ...``
+no change      no cell added or resized, so that the database is the base's   ``eco: FAIL no cell added or resized, the database ...``
 =============  =============================================================  =======================================================
 
-The last four guards hold their objects exactly in place, so a move of one
-site trips them. The clock-gate guard covers the root gates and the
+The last guard stops a round that finds nothing to repair: its database
+would be the base's own file, which sign-off's frozen check does not take
+as a revision of the base. The four before it hold their objects exactly
+in place, so a move of one site trips them. The clock-gate guard covers the root gates and the
 register group gates alike (66 cells in the base database of section 3).
 
 2 Guard test
@@ -63,11 +66,14 @@ Case              Fault                                                         
 ``pin``           the first shape of the first block pin moved 5 um along its edge            block pins
 ``gate``          the first clock gate moved one site (0.46 um)                               clock gates
 ``trunk``         the first clock trunk cell moved one site                                   clock trunk
-``trunk_resize``  the first clock trunk cell changed from ``clkbuf_16`` to ``clkbuf_8``        clock trunk
+``trunk_resize``  the first clock trunk cell given another size                               clock trunk
+``unchanged``     none; the round runs on the ECO revision's own database, which keeps its    no change
+                  margins
 ================  ==========================================================================  ================
 
 A fault case passes only if the round exits with an error, the case's own
-``eco: fault`` line shows that the fault was applied, and the log holds
+``eco: fault`` line shows that the fault was applied (the ``unchanged``
+case injects nothing), and the log holds
 exactly one verdict line, the FAIL line of the expected guard. The clean
 case must exit 0 with the PASS line and no FAIL line. The script prints one
 line for each case and exits 1 if any case misses, times out (20 minutes)
@@ -77,9 +83,10 @@ or cannot start. The variables below select the inputs.
 Variable           Default                      Use
 =================  ===========================  ==========================================
 ``GUARD_BASE``     ``build/flow/6_final.odb``   base database, copied to ``base.odb``
+``GUARD_SETTLED``  ``build/eco/6_final.odb``    database of the ``unchanged`` case
 ``GUARD_VIEWS``    ``build/flow/views``         run-time views, copied into each case
 ``GUARD_DIR``      ``build/eco_guards``         build folder
-``GUARD_CASES``    all ten cases                cases to run
+``GUARD_CASES``    all eleven cases             cases to run
 ``GUARD_TIMEOUT``  1200                         seconds allowed to one case
 =================  ===========================  ==========================================
 
@@ -121,6 +128,25 @@ The faults that the cases applied were logged by the round as follows.
 
 Each case took 29 to 60 s with the repair, which kept no change on this
 base, so the repair stays in every case. The whole test took 7 min 20 s.
+
+Run eco-guards-2 ran the test with the no-change guard on release 1.4's
+base database (clean checkout of commit 8b00d53, file hash beginning
+``ae6d430c7858``) and its ECO revision's database for the ``unchanged``
+case. Every case was caught by its own guard and by no other.
+
+.. code-block:: text
+
+   guard_test: PASS clean: exit 0, eco: PASS, 54 of 1500 changes, no cell moved over 15.0 um (32 s)
+   guard_test: PASS budget: exit 1, eco: FAIL 1555 cells added or resized, over 1500 (28 s)
+   guard_test: PASS trunk_resize: exit 1, eco: FAIL 1 clock trunk cells moved or resized, first clktrunk147079 (resized sky130_fd_sc_hd__clkbuf_4 to sky130_fd_sc_hd__clkbuf_16) (20 s)
+   guard_test: PASS unchanged: exit 1, eco: FAIL no cell added or resized, the database would be the base's own (7 s)
+   guard_test: PASS every case caught by its own guard
+
+The other seven cases passed with the same lines as in eco-guards-1, the
+cell names apart. The ``unchanged`` case first missed because its first
+form undid the round's changes with ``remove_buffers``, which cannot take
+out the inverter pairs that the repair had added; it now runs the round on
+the settled database instead.
 
 The test itself was seen to fail once. In a copy of ``eco/``, ``flow/``
 and ``constraints/`` whose ``eco.tcl`` had the block pin guard switched

@@ -5,6 +5,7 @@
 GUARD_DIR   ?= build/eco_guards
 GUARD_BASE  ?= $(BUILD)/6_final.odb
 GUARD_VIEWS ?= $(BUILD)/views
+GUARD_SETTLED ?= build/eco/6_final.odb
 
 .PHONY: eco-guards
 
@@ -13,5 +14,5 @@ GUARD_VIEWS ?= $(BUILD)/views
 eco-guards: ECO = $${ECO_DIR}
 eco-guards: THREADS = 2
 eco-guards:
-	ECO_RUN='$(ECO_PNR)' GUARD_DIR=$(GUARD_DIR) GUARD_BASE=$(GUARD_BASE) GUARD_VIEWS=$(GUARD_VIEWS) \
+	ECO_RUN='$(ECO_PNR)' GUARD_DIR=$(GUARD_DIR) GUARD_BASE=$(GUARD_BASE) GUARD_VIEWS=$(GUARD_VIEWS) GUARD_SETTLED=$(GUARD_SETTLED) \
 	    bash eco/guard_test.sh

@@ -168,6 +168,11 @@ proc guard_fail {message} {
     incr ::failures
 }
 
+# A round that changes nothing would write the base's own database, which
+# sign-off's frozen check does not take as a revision of it (trial idle-5).
+if {$added + $resized == 0} {
+    guard_fail "no cell added or resized, the database would be the base's own"
+}
 if {$added + $resized > $max_change} {
     guard_fail "[expr {$added + $resized}] cells added or resized, over $max_change"
 }

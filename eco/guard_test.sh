@@ -12,9 +12,12 @@ fi
 
 guard_dir=${GUARD_DIR:-build/eco_guards}
 base_source=${GUARD_BASE:-build/flow/6_final.odb}
+# The unchanged case runs the round on a database that already keeps its
+# margins, the ECO revision's own, and injects nothing.
+settled_source=${GUARD_SETTLED:-build/eco/6_final.odb}
 views_source=${GUARD_VIEWS:-build/flow/views}
 case_limit=${GUARD_TIMEOUT:-1200}
-cases=${GUARD_CASES:-clean budget move remove macro macro_turn pin gate trunk trunk_resize}
+cases=${GUARD_CASES:-clean budget move remove macro macro_turn pin gate trunk trunk_resize unchanged}
 
 # ------------------------------------------------------------------------------
 # Expected result of each case
@@ -33,6 +36,7 @@ declare -A expected=(
     [gate]='^eco: FAIL [0-9]+ clock gates moved or resized, first .*moved '
     [trunk]='^eco: FAIL [0-9]+ clock trunk cells moved or resized, first .*moved '
     [trunk_resize]='^eco: FAIL [0-9]+ clock trunk cells moved or resized, first .*resized '
+    [unchanged]='^eco: FAIL no cell added or resized, the database would be the base'
 )
 
 # ------------------------------------------------------------------------------
@@ -49,6 +53,14 @@ if [[ "$(realpath "$base_source")" != "$(realpath -m "$base")" ]]; then
     cp "$base_source" "$base"
 fi
 echo "guard_test: base $base_source ($(sha256sum "$base" | cut -c1-12)), cases: $cases"
+settled="$guard_dir/settled.odb"
+if [[ " $cases " == *" unchanged "* ]]; then
+    if [[ ! -f "$settled_source" ]]; then
+        echo "guard_test: FAIL settled database $settled_source missing"
+        exit 1
+    fi
+    cp "$settled_source" "$settled"
+fi
 
 # ------------------------------------------------------------------------------
 # Cases
@@ -68,10 +80,12 @@ for case_name in $cases; do
     mkdir -p "$dir"
     cp -r "$views_source" "$dir/views"
     fault=$case_name
-    [[ $case_name == clean ]] && fault=
+    case_base=$base
+    [[ $case_name == clean || $case_name == unchanged ]] && fault=
+    [[ $case_name == unchanged ]] && case_base=$settled
 
     start=$SECONDS
-    ECO_DIR="$dir" ECO_BASE="$base" ECO_FAULT="$fault" \
+    ECO_DIR="$dir" ECO_BASE="$case_base" ECO_FAULT="$fault" \
         timeout "$case_limit" bash -c "$ECO_RUN eco/eco.tcl" > "$dir/eco.log" 2>&1
     status=$?
     seconds=$((SECONDS - start))
@@ -88,7 +102,7 @@ for case_name in $cases; do
         result="FAIL $case_name: the fault was not applied (exit $status)"
     elif [[ $verdicts -ne 1 ]] || ! grep -Eq "$pattern" "$dir/verdicts.txt"; then
         result="FAIL $case_name: exit $status, $verdicts verdict lines, first: ${line:-none}"
-    elif [[ -z "$fault" && $status -ne 0 ]] || [[ -n "$fault" && $status -eq 0 ]]; then
+    elif [[ $case_name == clean && $status -ne 0 ]] || [[ $case_name != clean && $status -eq 0 ]]; then
         result="FAIL $case_name: exit $status with $line"
     else
         result="PASS $case_name: exit $status, $line"

@@ -95,10 +95,9 @@ split_slow_spans [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route
 # to the nearest half of the smallest delay cell, and a group buffer
 # (0.25 ns) serves any room over 0.1 ns. Without the rounding, branches up
 # to 0.35 ns short of their aim took no cell, and clk_tx spread 0.62 ns (run
-# route-26). A branch then ends within 0.15 ns of its aim or within the aim
-# and 0.1 ns of the latest: at an aim of 0.30 ns clk_rx spread 0.416 to
-# 0.451 ns from one layout to the next (trials idle-1 and idle-2), so
-# clk_rx is aimed 0.25 ns short and clk_tx 0.28 ns.
+# route-26). At an aim of 0.30 ns clk_rx spread 0.416 to 0.451 ns from one
+# layout to the next (trials idle-1 and idle-2), so clk_rx is aimed 0.25 ns
+# short and clk_tx 0.28 ns.
 # The core is aimed 0.15 ns short of its latest sink, and rounded to the
 # nearest half of the smallest delay cell, with group buffers from 0.15 ns
 # of room: at an aim of 0.10 ns with whole cells only and groups from 0.25
@@ -268,7 +267,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # idle-3 the sizing step itself ended at 0.641 ns, so that nothing was
 # recovered and the cells kept the sizes that setup repair gave them. Each
 # pass that is taken back is run again without its finishing step, then at
-# a margin 0.05 ns higher, until one is kept.
+# 0.70 ns. A margin over 0.70 ns leaves the ECO revision more than its
+# round's 0.25 ns at 12.0 ns, so that the round changes nothing (0.343 ns
+# at 0.80 ns in trial idle-5), and no pass kept leaves 0.9 ns: the stage
+# stops there.
 proc recovery_kept {masters} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -277,7 +279,7 @@ proc recovery_kept {masters} {
     return 0
 }
 set recovery_margin ""
-foreach margin {0.65 0.70 0.75 0.80} {
+foreach margin {0.65 0.70} {
     foreach finish {1 0} {
         if {$finish} {
             repair_timing -recover_power 100 -setup_margin $margin
@@ -292,7 +294,7 @@ foreach margin {0.65 0.70 0.75 0.80} {
     }
     if {$recovery_margin ne ""} break
 }
-if {$recovery_margin eq ""} { puts "route: size recovery taken back at every margin" }
+if {$recovery_margin eq ""} { error "route: size recovery taken back at 0.65 and 0.70 ns" }
 
 # Recovery can also take out or replace buffers, so new cells and the nets of
 # removed ones are routed again too.
