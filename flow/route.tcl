@@ -235,12 +235,14 @@ puts "route: $port_buffers loads on input pins' nets moved behind a buffer"
 # reached 0.83 ns of slew at sign-off after them (trial route-30). Two
 # rounds ended short of the limits with a net at 0.77 ns (first build of
 # release 1.2), so it takes the rounds that it needs. Its hold margin is
-# 0.08 ns: sign-off read 0.075 ns at a port register that the flow's
-# extraction had left at its 0.05 ns margin (trial route-43).
+# 0.13 ns: sign-off read 0.075 ns at a port register that the flow's
+# extraction had left at a 0.05 ns margin (trial route-43), and 0.083 ns
+# at the pgm_c port registers that the flow read at 0.107 ns after a
+# 0.08 ns margin (run eco-9).
 lassign [clock_network] clock_cells clock_nets
 set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_nets $clock_nets]
-repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.08 \
+repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.13 \
     -repair_args {-sequence {size swap remap}} \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 20 -cap_margin 10 -spare_tight_limits}
