@@ -235,17 +235,57 @@ puts "route: $port_buffers loads on input pins' nets moved behind a buffer"
 # reached 0.83 ns of slew at sign-off after them (trial route-30). Two
 # rounds ended short of the limits with a net at 0.77 ns (first build of
 # release 1.2), so it takes the rounds that it needs. Its hold margin is
-# 0.13 ns: sign-off read 0.075 ns at a port register that the flow's
-# extraction had left at a 0.05 ns margin (trial route-43), and 0.083 ns
-# at the pgm_c port registers that the flow read at 0.107 ns after a
-# 0.08 ns margin (run eco-9).
+# 0.08 ns: sign-off read 0.075 ns at a port register that the flow's
+# extraction had left at its 0.05 ns margin (trial route-43).
 lassign [clock_network] clock_cells clock_nets
 set_dont_touch [get_cells $clock_cells]
 set_dont_touch [get_nets $clock_nets]
-repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.13 \
+repair_routed_timing -rounds 4 -more_rounds -setup_margin 0.05 -hold_margin 0.08 \
     -repair_args {-sequence {size swap remap}} \
     -extract_args [list -ext_model_file [dict get $rc_rules ss_100C_1v60]] \
     -design_args {-slew_margin 20 -cap_margin 10 -spare_tight_limits}
+
+# ------------------------------------------------------------------------------
+# Hold at the input ports
+# ------------------------------------------------------------------------------
+
+# An input's delay counts from a register's clock, and sign-off read the
+# pgm_c port registers' hold at +0.083 ns at ff where the flow read
+# +0.107 ns (run eco-9). A margin of 0.13 ns for the whole last repair took
+# 1,146 hold cells, mostly on scan inputs (commit 3eb04b2), so only input
+# paths that a corner's own extraction reads under 0.13 ns get a delay cell
+# beside their register, where setup keeps 1 ns at ss.
+foreach corner $corners {
+    extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+    set spef [file join $build_dir 5_route_ports_$corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+}
+set short_inputs [dict create]
+foreach corner $corners {
+    foreach end [sta::find_timing_paths -path_delay min -from [all_inputs] -corner $corner -slack_max 0.13 \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $end endpoint]]
+        set setup [sta::find_timing_paths -path_delay max -to [get_pins $pin] -corner ss_100C_1v60 \
+            -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < 1.0} continue
+        dict set short_inputs $pin 1
+    }
+}
+global_route -start_incremental
+foreach pin [dict keys $short_inputs] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDefUnits]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [get_pins $pin] -buffer_name hold_port \
+        -net_name hold_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+if {[dict size $short_inputs]} { detailed_placement }
+global_route -end_incremental
+if {[dict size $short_inputs]} { detailed_route }
+puts "route: [dict size $short_inputs] input paths under 0.13 ns of hold given a delay cell"
 
 # ------------------------------------------------------------------------------
 # Size recovery
