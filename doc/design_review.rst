@@ -461,7 +461,7 @@ capture with a request in the chains, the two mixed states of
 func at both corners and periods, the scan flush, power and IR in shift)
 and reported twenty findings, none serious and five medium. H7 and H8 led
 to the reset flag, which the first version of the change did not have.
-Runs signoff-15 and eco-8 are the sign-off runs of release 1.4.
+Runs signoff-17 and eco-10 are the sign-off runs of release 1.4.
 
 =====  ========  ==================================================  ==================================================  ==========================  ========
 Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
@@ -536,4 +536,60 @@ H20    low       Wording of the changed sections and the filter      Section 11.
                                                                      1,024 registers in the synthesized netlist, so
                                                                      that count stands.
 =====  ========  ==================================================  ==================================================  ==========================  ========
+
+10 Review of the clock entry change of release 1.4
+==================================================
+
+The first release 1.4 candidate missed release 1.3's idle share, and the
+core clock's entry was changed to win it back: no buffer beside the
+clk_core pin, a root for the units' gates and ``clkbuf_8`` roots for the
+SRAM gates, a single ``clkbuf_4`` for the free branch, narrower windows
+for the video clocks, a size recovery that is retried, and an ECO round
+that repairs setup to 0.25 ns (specification, sections 12.1, 14 and 17).
+The change was reviewed after its first clean-checkout layout by a reader
+who had only the requirements, the changed sections and the flow's diff,
+and who computed the entry's delays and transitions from the Liberty
+tables on the routed wires. The reader worked the port model's transition
+on the new pin net, the SRAM branches against the units', the clock
+gates' enables, the free branch's slow stage across corners, the pin's
+load seen by the chip, the video windows, the recovery's retries and the
+ECO round against its budget, and reported six findings, one serious.
+J1 led to the ECO round's no-change guard and to the recovery's two
+margins; runs signoff-17 and eco-10 are the sign-off runs of release 1.4.
+
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+J1     serious   The recovery can keep a margin at which the base    The recovery is retried at 0.65 and 0.70 ns only,   guard test eco-guards-2,    closed
+                 already meets the ECO round's 0.25 ns at 12.0 ns    and the route stage stops if neither is kept. The   run eco-10
+                 (0.343 ns at 0.80 ns, trial idle-5), or keep no     round fails with its own guard when it adds and
+                 pass (0.9 ns left); the round then changes          resizes nothing; the guard test's unchanged case
+                 nothing, its database is the base's own file, and   runs the round on the ECO revision's own database.
+                 sign-off's frozen check stops.
+J2     medium    The integration notes gave the candidate's pin      Integration notes section 3 rewritten from the      run signoff-17, clock       closed
+                 load (0.010 pF), its clock latencies and the pin    sign-off run's clock report and parasitics.         report
+                 buffer's power. On the new entry the pin drives     Specification section 14.1 corrected: the pin's
+                 about 0.05 pF, which the chip's driver switches     net carries the free branch's first delay cell,
+                 (about 13 uW at tt), and every core latency moves   not its clkbuf_4.
+                 with that driver's strength.
+J3     medium    The idle saving of trial idle-4 over release 1.3    Read at sign-off on both revisions with sign-off's  runs signoff-17 and         closed
+                 (0.031 mW on the power check's own extraction) is   parasitics: 13.9% base and 13.6% ECO, against       eco-10, idle power check
+                 within the layout-to-layout scatter of about 0.03   14.0% and 13.7%. Against release 1.3 the chip's
+                 mW, and no idle share of the ECO revision had been  driver also switches less (0.05 against 0.124 pF);
+                 read.                                               against the candidate more (0.010 pF).
+J4     low       The SRAM branches do not end before the units':     Wording corrected in section 14.1. clkbuf_16 roots  run signoff-17, clock       closed
+                 bank 7's write branch and the filter table's        would load the pin's net more and delay the units'  report
+                 branch end within 0.02 ns at ss on the flow's       branches, so clkbuf_8 roots cost no insertion.
+                 extraction, and sign-off can read the long SRAM     Sign-off reads 3.164 ns at ss (release 1.3: 3.317
+                 branches up to 0.06 ns later.                       ns).
+J5     low       The window arithmetic does not bound the video      Section 14.2 and the route stage's comment state    run signoff-17, clock       closed
+                 spread: delay cells differ from their table delay   the measured spread only; sign-off's skew check     check
+                 with their load, and the padding's last round is    binds (0.351, 0.389, 0.436 ns). The windows' own
+                 not measured again. The idle cost of the narrower   idle cost stays unread.
+                 windows was not read on its own.
+J6     low       No flow check watches the free branch's clkbuf_4    Sign-off's electrical check reads every net         sign-off electrical         open (flow)
+                 output: about 0.47 ns of transition at ss into the  against the SDC's 0.75 ns; the flow adds no check
+                 builder's leaves, against 0.75 ns, on a net that    of its own.
+                 the repairs do not touch.
+=====  ========  ==================================================  ==================================================  ==========================  ===========
 

@@ -74,8 +74,8 @@ north      ``scan_*``, ``test_mode``                                       over 
 The supplies are VPWR and VGND. The block's supply pins are its met5
 straps, which the chip grid feeds at their west and east ends; the static
 IR drop was judged with those ends as the sources and 3 mW in each SRAM
-macro (``signoff/alioth_anc.sources.toml``): 1.19 mV on VGND and 1.16 mV
-on VPWR, 0.066% of 1.8 V, against the specification's 3% (run signoff-13).
+macro (``signoff/alioth_anc.sources.toml``): 1.20 mV on VGND and 1.17 mV
+on VPWR, 0.066% of 1.8 V, against the specification's 3% (run signoff-17).
 The SRAM macros connect through their vccd1 and vssd1 pins inside the
 block.
 
@@ -84,28 +84,32 @@ block.
 
 The three clocks are mutually asynchronous. Their latency from the port to
 the register clock pins, macro clock pins included, was read on the
-signed-off base layout of the release 1.4 candidate with sign-off's
-parasitics (run signoff-15, clock report). The ECO revision has the same
-trees. Release 1.3's figures are in its commit, 0b61962.
+signed-off base layout of release 1.4 with sign-off's parasitics (run
+signoff-17, clock report). The ECO revision has the same trees. Release
+1.3's figures are in its commit, 0b61962.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    2.847 to 3.206      1.548 to 1.786      1.025 to 1.181
-clk_rx      1.127 to 1.545      0.616 to 0.845      0.405 to 0.562
-clk_tx      1.325 to 1.786      0.733 to 0.967      0.479 to 0.636
+clk_core    2.813 to 3.164      1.531 to 1.762      1.010 to 1.167
+clk_rx      1.154 to 1.543      0.622 to 0.843      0.412 to 0.562
+clk_tx      1.351 to 1.787      0.735 to 0.970      0.480 to 0.638
 ==========  ==================  ==================  ==================
 
 The figures count from the port, with the ``buf_4`` of the port model
 driving it. A chip that balances its own tree against the block should take
 these figures, or the timing models, which carry the clock tree delays.
 
-The clk_core pin drives one ``clkbuf_16`` beside it, 0.010 pF with its wire
-at tt_025C_1v80, like the video clock pins, which drive one root buffer
-each (0.019 and 0.032 pF). Up to release 1.3 the pin drove the entry's 17
-cells directly, 0.124 pF, and the chip's clock driver switched that load;
-the block's own buffer now does, for 0.047 mW at tt that the block's power
-figures include.
+The clk_core pin drives three root buffers and the free branch's first
+delay cell beside it, 0.054 pF with their wire at tt_025C_1v80 (the
+wire 0.039, 0.036 and 0.033 pF at ss, tt and ff). The video
+clock pins drive one root buffer each (0.019 and 0.032 pF). The
+chip's clock driver switches that load, about 14 uW at tt and 80 MHz,
+outside the block's power figures; up to release 1.3 the pin drove the
+entry's 17 cells directly, 0.124 pF, and the release 1.4 candidate drove
+one buffer, 0.010 pF. The figures above assume the port model's ``buf_4``;
+a weaker driver lengthens every core latency, since its own stage is about
+0.3 ns at ss into this load.
 
 4 Port timing
 =============
@@ -132,7 +136,7 @@ chip select. In shift it is timed from the port to every load, with the
 port budget of 0 to 10 ns on each clock. The tree's figures are given in
 the following table, from ``make scan-enable-report`` on the final
 database of the base revision with sign-off's parasitics (run
-signoff-15). Insertion counts from the port pin, and the settling margin
+signoff-17). Insertion counts from the port pin, and the settling margin
 is the shift period less the latest insertion.
 
 ==========================  ==================  ==================
@@ -142,17 +146,17 @@ SCE loads, clk_core         7,364               7,364
 SCE loads, clk_rx           302                 302
 SCE loads, clk_tx           486                 486
 chip select OR gates        18                  18
-tree cells, levels          799, 22             799, 22
-insertion                   3.523 to 11.426 ns  1.203 to 3.861 ns
-worst transition            0.550 ns            0.235 ns
-setup slack in shift        16.519 ns           24.850 ns
-hold slack in shift         3.450 ns            1.151 ns
-settling margin in 40 ns    28.574 ns           36.139 ns
+tree cells, levels          808, 21             808, 21
+insertion                   3.612 to 10.648 ns  1.278 to 3.603 ns
+worst transition            0.538 ns            0.230 ns
+setup slack in shift        17.301 ns           25.096 ns
+hold slack in shift         3.623 ns            1.255 ns
+settling margin in 40 ns    29.352 ns           36.397 ns
 ==========================  ==================  ==================
 
 The latest loads are the chip select gates of the SRAM ports, whose
 ``scan_en`` branch runs to the macro edges; the scan flops settle by
-8.461 ns at ss.
+8.339 ns at ss.
 
 5.2 Shift-mode timing models
 ----------------------------
@@ -163,24 +167,24 @@ clk_core, 6 on clk_rx, 7 on clk_tx). Their required times, against the
 clock at the block's pin, are given in the following table. Each is the
 largest value of the arc's table over input and clock transitions, so a
 positive hold is a time after the edge and a negative hold a time before
-it. The figures are those of the base revision's hand-off of the release
-1.4 candidate (clean checkout of commit a85ed24, ``check_views.rpt``).
+it. The figures are those of the base revision's hand-off of release 1.4
+(clean checkout of commit 329c29e, run release-5, ``check_views.rpt``).
 
 =====================  ========  ===================  ===================  ===================
 Port                   Clock     ss_100C_1v60 (ns)    tt_025C_1v80 (ns)    ff_n40C_1v95 (ns)
                                  setup, hold          setup, hold          setup, hold
 =====================  ========  ===================  ===================  ===================
-``scan_en``            clk_core  9.429, -0.555        4.985, -0.189        3.104, -0.142
-``scan_en``            clk_rx    6.746, -3.404        3.668, -1.765        2.256, -1.191
-``scan_en``            clk_tx    6.237, -2.046        3.390, -1.045        2.050, -0.728
-``scan_in[5:0]``       clk_core  -0.368, 2.388        -0.243, 1.308        -0.161, 0.843
-``scan_in[6]``         clk_rx    1.361, -0.198        0.722, -0.060        0.476, -0.093
-``scan_in[7]``         clk_tx    1.817, -0.495        0.934, -0.235        0.618, -0.208
+``scan_en``            clk_core  8.912, -0.958        4.739, -0.460        2.967, -0.335
+``scan_en``            clk_rx    6.733, -3.264        3.660, -1.699        2.238, -1.143
+``scan_en``            clk_tx    6.085, -2.375        3.284, -1.237        1.994, -0.860
+``scan_in[5:0]``       clk_core  -0.635, 2.149        -0.287, 1.153        -0.177, 0.731
+``scan_in[6]``         clk_rx    1.371, -0.245        0.731, -0.087        0.483, -0.108
+``scan_in[7]``         clk_tx    1.850, -0.573        0.973, -0.269        0.647, -0.232
 =====================  ========  ===================  ===================  ===================
 
 The ``scan_in[5:0]`` row gives the largest of the six bits. The core
 chains' first flops are clocked about 2.9 ns after the pin at ss, so their
-inputs must be held up to 2.4 ns after the edge at the pin. The port
+inputs must be held up to 2.1 ns after the edge at the pin. The port
 budgets of section 4 count from the mean clock arrival at the registers,
 so the shift row's earliest change (0 ns) already lies after that time. The models
 hold ``test_mode`` and the resets constant, as the shift mode does, so

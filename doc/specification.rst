@@ -879,6 +879,10 @@ RTL: rx FIFO's write side drops a deleted packet's body          13.9%        ru
 slow clock leaves split, slow drivers sized up                   13.8%        run signoff-12
 release 1.3: repair cells recovered (section 12.1), full load    14.0%        run signoff-13
 21.06 to 20.66 mW, idle 2.91 to 2.90 mW
+release 1.4 candidate: SRAM test mode, a ``clkbuf_16`` beside     14.2%        run signoff-15
+the clk_core pin
+release 1.4: roots at the clk_core pin, the free branch on one    13.9%        run signoff-17
+``clkbuf_4``, video windows narrowed (section 14)
 ===============================================================  ===========  =====================
 
 Release 1.2 aims at the rest. The limit asks 0.58 mW of a saving that
@@ -1162,11 +1166,28 @@ falls from 837 to 492 cells and the placed cells from 45,370 to 45,031
 (300 loads) and at the typical one (12 loads), and none at ss.
 
 Two steps after the last repair were made robust in release 1.4. The size
-recovery takes back its whole pass when its finishing step leaves any end
-under its 0.65 ns margin: in trial route-47 one end stayed 0.004 ns short
-and 7,430 resized cells were undone. When that happens it runs once more
-without the finishing step, which kept 6,332 cells sized down in trials
-route-48 and route-49. The step that sizes up slow drivers found drivers
+recovery takes back its whole pass when it leaves any end under its margin:
+in trial route-47 its finishing step left one end 0.004 ns short and
+7,430 resized cells were undone, and in trial idle-3 its sizing step
+itself ended at 0.641 ns against 0.65 ns, so that nothing was recovered.
+A pass that is taken back now runs again without its finishing step, then
+at a margin 0.05 ns higher, until one is kept. On the layout of trial
+idle-4 the first pass, at 0.65 ns, was kept with 0.654 ns left and 7,163
+cells sized down. Only 0.65 and 0.70 ns are tried: a higher margin leaves
+the ECO revision more than its round's margin at 12.0 ns, so that the round
+changes nothing (section 17), and the stage stops when neither pass is
+kept.
+
+An input's delay counts from a register's clock, which the flow's
+extraction and sign-off's place slightly apart. On the layout of run
+signoff-16 sign-off read the hold of the ``pgm_c`` port registers at
++0.083 ns at ff, under release 1.3's +0.086 ns, where the flow read
++0.107 ns. After the last repair, each input path that a corner's own
+extraction reads under 0.13 ns of hold therefore takes a
+``dlygate4sd1_1`` beside its register, where its setup keeps 1 ns at ss
+(7 paths in release 1.4). A hold margin of 0.13 ns for the whole last
+repair instead took 1,146 hold cells, most of them on scan inputs (commit
+3eb04b2). The step that sizes up slow drivers found drivers
 that have no larger size, such as a capture register whose read bit runs
 1.8 mm to the band (0.80 ns at sign-off in trial route-46). Their loads
 more than 200 um away now take a ``buf_8`` halfway to the farthest of
@@ -1334,15 +1355,25 @@ The core clock enters at the south middle. Every clock gate that takes the
 free clock, 41 in all, stands beside the clk_core pin: the twelve units'
 root gates, the filter table's gate and the configuration counters' gate in
 one row next to the pin, and the 27 SRAM port and capture gates in two rows
-above it, each row ordered by the x of the gates' taps. A ``clkbuf_16``
-beside the pin takes the pin's net alone and drives the units' gates, the
-free branch and two ``clkbuf_16`` root buffers, behind which the SRAM gates
-sit; the units' trees are the deepest, so their gates skip the root
-buffers' stage. Up to release 1.3 the pin's own net carried those 17 loads
-(0.13 pF), and the port model's ``buf_4`` gave them 0.56 ns of transition at
-ss, so that each root buffer took 0.55 ns. The pin buffer took the core
-clock's latest sink from 3.397 to 3.211 ns at sign-off (trials route-45 and
-route-46). From each
+above it, each row ordered by the x of the gates' taps. The pin's net
+carries four cells and their short wires: a ``clkbuf_16`` root that drives
+the units' gates, two ``clkbuf_8`` roots behind which the SRAM gates sit,
+and the first of the delay cells that pad the free branch, ahead of its
+``clkbuf_4``.
+Up to release 1.3 the pin's own net carried the units' gates, the free
+branch and two ``clkbuf_16`` roots, 17 loads and 0.13 pF, and the port
+model's ``buf_4`` gave them 0.56 ns of transition at ss, so that each root
+buffer took 0.55 ns. A ``clkbuf_16`` beside the pin that drove those loads
+took the core clock's latest sink from 3.397 to 3.211 ns at sign-off
+(trials route-45 and route-46), but drew 0.047 mW at idle that the chip's
+driver had drawn before (run signoff-15). With the units' gates behind a
+root of their own, the units' branches keep that stage and the SRAM
+branches lose it. The SRAM branches then end about as late as the units'
+(bank 7's write branch within 0.02 ns of the filter table's at ss), and
+their roots are ``clkbuf_8``: ``clkbuf_16`` roots would load the pin's net
+more and delay the units' branches. The free part of the core clock draws
+at idle about what it drew in release 1.3 (run power-3), and the chip's
+driver switches about 0.05 pF in place of 0.13 pF. From each
 gate a chain of ``clkbuf_16`` repeaters runs along the band and the channels
 between the macros to a tap beside the branch's loads, and the tree builder
 builds only below the taps. ``flow/trunk.tcl`` finds the gates, the macros'
@@ -1360,7 +1391,7 @@ Branch              Length        Stages after the gate
 SRAM write port     1.4-3.3 mm    repeater beside the gate, two spans, leaf buffers along the edge
 SRAM read, capture  1.1-2.6 mm    repeater beside the gate, two spans, leaf buffers along the edge
 unit                0.8-1.6 mm    repeater beside the gate, one span to a tap, the builder's tree
-free                under 0.3 mm  repeater at the pin, a tap beside the entry, the builder's tree
+free                under 0.3 mm  ``clkbuf_4`` beside the roots, the builder's tree
 configuration       under 0.3 mm  the builder's tree
 ==================  ============  =================================================================
 
@@ -1380,9 +1411,15 @@ stages, since the repeater costs about 0.3 ns on the far write branches
 buffers, one for each group of at most 16 loads within 300 um along the
 macro edge, driven by the last span. The loads of a unit are spread over
 its region, so the tree builder builds below their taps, and its own root
-buffer beside a tap is taken out. The free branch's registers stand beside
-the entry (section 12.2), so its tap is there too, and the tree builder
-builds its short tree below it.
+buffer beside a tap is taken out. The free branch's 41 registers stand in
+the band above the entry (section 12.2), and the branch runs at idle and is
+padded about 1.5 ns late at its head, so it has no span of its own: one
+``clkbuf_4`` beside the roots drives the tree builder's leaves, where a
+``clkbuf_16`` repeater and a ``clkbuf_16`` tap at the registers' centroid
+drew 27 uW at idle for delay that the padding gives anyway (trial idle-1,
+run power-3). Smaller leaves of its own for those registers, at most 10
+within 200 um, saved nothing: eight ``clkbuf_8`` draw as much as the
+builder's three ``clkbuf_16`` (trial idle-1).
 
 The following table gives the delay of each stage on the two slowest
 branches at ss_100C_1v60, with sign-off's parasitics of the layout of
@@ -1443,8 +1480,8 @@ Clock       Aim    Threshold  Least room for a  Share of the
             (ns)   (ns)       group (ns)        smallest cell
 ==========  =====  =========  ================  ==============
 clk_core    0.15   0.12       0.15              0.5
-clk_rx      0.30   0.10       0.10              0.5
-clk_tx      0.30   0.10       0.10              0.5
+clk_rx      0.25   0.10       0.10              0.5
+clk_tx      0.28   0.10       0.10              0.5
 ==========  =====  =========  ================  ==============
 
 The core clock keeps a narrow window, since its gated and free branches
@@ -1470,7 +1507,14 @@ placement estimates, and the video trees are padded only as far as the
 group buffer (trial route-30). A wide window without the rounding left
 branches up to 0.35 ns short of their aim with no cell and spread clk_tx
 over 0.62 ns (trial route-26); with the rounding but the gates on the
-leaves, it saved nothing (trial route-27).
+leaves, it saved nothing (trial route-27). At an aim of 0.30 ns, layouts
+that differed only in the core clock's trunk spread clk_rx over 0.416 to
+0.451 ns on the flow's extraction (run signoff-15, trials idle-1 and
+idle-2), against release 1.3's skew of 0.440 ns. Release 1.4 aims clk_rx
+0.25 ns and clk_tx 0.28 ns short of their latest sinks, which spread them
+over 0.379 and 0.428 ns (trial idle-3). The padding is not measured again
+after its last round, and a delay cell's delay depends on its load, so
+these windows do not bound the spread: sign-off's skew check does.
 
 A branch below a clock gate is padded at the gate's output, so that its
 delay cells stop with the gate; a buffer above gates, such as a root
@@ -1651,7 +1695,7 @@ The ECO revision reaches 12.0 ns through timing ECO rounds on the routed
 base database, with no functional change (``eco/eco.tcl``, ``make eco``).
 A round reads the base revision's final database with the core period at
 12.0 ns, takes the fill and decap cells out, locks every other base cell
-where it stands, repairs setup (0.1 ns margin), hold and limits on wires
+where it stands, repairs setup (0.25 ns margin), hold and limits on wires
 extracted with the slow corner's rules, routes the changed nets again, and
 lays the fill back. The round fails, and saves no database, if it adds and
 resizes more than 1,500 instances in all, moves a base cell by more than
@@ -1706,3 +1750,19 @@ same move and the clock changes of section 14, the round adds 26 cells and
 moves and resizes none, and sign-off of the ECO revision reads setup
 +0.346 ns and hold +0.115 ns at 12.0 ns, with no change under the
 ``[frozen]`` table (run eco-8).
+
+Up to that candidate the round repaired setup to 0.1 ns. Release 1.4's
+base keeps 0.65 ns at 12.5 ns after its size recovery (section 12.1),
+about 0.15 ns at 12.0 ns on the flow's extraction, so the round repairs
+setup to 0.25 ns, which leaves the 0.2 ns goal of the ECO revision at
+sign-off. On the base of trial idle-4 the routed slack at 12.0 ns was
++0.107 ns before the round, which added 54 cells, moved and resized none,
+and ended at +0.260 ns (run power-3). With the recovery started at
+0.70 ns instead (trial idle-5), the base kept +0.343 ns at 12.0 ns, the
+round changed nothing, and the ECO database was the base's own file byte
+for byte, which sign-off's ``[frozen]`` check does not take as a start
+(``frozen.start is the final layout itself``). The round now fails in
+that case (Alioth-ANC ECO round, section 1). On release 1.4's base the
+round adds 41 cells, moves and resizes none, and sign-off of the ECO
+revision reads setup +0.397 ns and hold +0.129 ns at 12.0 ns, with no
+change under the ``[frozen]`` table (run eco-10).

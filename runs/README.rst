@@ -69,6 +69,12 @@ scan-1      a85ed24  route         0.8459              0.1154               0   
 signoff-15  a85ed24  signoff       0.8459              0.1154               0      505814      45015
 eco-8       a85ed24  signoff       0.3459              0.1154               0      506025      45041
 verify-1    e1739b7  signoff       0.8459              0.1154               0      505814      45015
+power-3     8b00d53  route         0.654                                    0                  44728
+signoff-16  8b00d53  signoff       0.6201              0.0835               0      501238      44728
+eco-9       8b00d53  signoff       0.3934              0.0835               0      501522      44782
+signoff-17  329c29e  signoff       0.6469              0.1286               0      502138      44878
+eco-10      329c29e  signoff       0.3970              0.1286               0      502346      44919
+release-5   329c29e  signoff       0.6469              0.1286               0      502138      44878
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -84,7 +90,14 @@ shift-3 on release 1.3's layout. Row eco-marg-1 is run eco-margin-1, a
 trial of the per-corner hold cell move on release 1.3's design. Runs
 signoff-15 and eco-8 are the clean-checkout sign-off of the release 1.4
 candidate, which was not released, and are recorded together with run
-verify-1, a fresh clone of e1739b7, which holds their record. Row floorp-1 is run
+verify-1, a fresh clone of e1739b7, which holds their record. Row power-3
+stands for the five trial layouts of the clock entry and free branch
+(idle-1 to idle-5), with the figures of idle-4 on the flow's extraction.
+Runs signoff-16 and eco-9 are the clean-checkout sign-off of idle-4's
+flow, whose hold missed release 1.3's. Runs signoff-17 and eco-10 are the
+clean-checkout sign-off of release 1.4 and are recorded together with the
+release bars, hand-off and view check of the same checkout (run
+release-5). Row floorp-1 is run
 floorplan-1, the two floorplan ways to the clock tree stage, with the
 figures of way a on global routes before repair. Runs signoff-10 and
 signoff-11 are clean builds of release 1.2 that failed sign-off; their
@@ -94,8 +107,9 @@ and have no figures of their own. Runs signoff-14 and eco-7 compared
 release 1.2's record on commit 5193b80 with signoff-12's layouts, and are
 recorded together.
 
-The ECO round's guard test (eco-guards-1, commit fc0621d) is recorded in
-the ECO round's README. The bench and verification runs are recorded in
+The ECO round's guard tests (eco-guards-1, commit fc0621d, and
+eco-guards-2, on release 1.4's base) are recorded in the ECO round's
+README. The bench and verification runs are recorded in
 ``tb/README.rst``. The
 sign-off figures that the record check compares stand in ``signoff.csv``,
 written by ``signoff run --record``.

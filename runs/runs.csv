@@ -50,3 +50,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-26-signoff-15,a85ed24,signoff,0.8459,,0.1154,,0,505814,45015,make signoff --record from a clean checkout of the release 1.4 candidate; SIGNOFF PASS (30 passed); every own check passes; idle 14.2% (2.94 of 20.67 mW) against release 1.3's 14.0%: not released
 2026-12-26-eco-8,a85ed24,signoff,0.3459,,0.1154,,0,506025,45041,make eco eco-signoff --record from the same clean checkout; round 26 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31 passed); idle 13.9% at 12.0 ns
 2026-12-26-verify-1,e1739b7,signoff,0.8459,,0.1154,,0,505814,45015,fresh clone of the candidate's record commit: make signoff (31) and eco-signoff (32) with the record compared; --release PASS on both (control mutants 95%, survivor 109); DEFs equal to signoff-15's and eco-8's
+2026-12-27-power-3,8b00d53,route,0.654,,,,0,,44728,trials idle-1 to idle-5 of the clock entry and free branch for idle power; figures of idle-4 on the flow's extraction; idle 13.93% against 14.03% (release 1.3) on the power check's own extraction
+2026-12-27-signoff-16,8b00d53,signoff,0.6201,,0.0835,,0,501238,44728,make signoff --record from a clean checkout of idle-4's flow; SIGNOFF PASS (30); idle 13.9%; hold +0.083 ns at the pgm_c port registers under release 1.3's +0.086 ns: not released
+2026-12-27-eco-9,8b00d53,signoff,0.3934,,0.0835,,0,501522,44782,make eco eco-signoff from the same checkout; round 54 added; SIGNOFF PASS alioth_anc_eco (31); idle 13.6%; same hold path
+2026-12-27-signoff-17,329c29e,signoff,0.6469,,0.1286,,0,502138,44878,make signoff --record from a clean checkout of release 1.4's design; SIGNOFF PASS (30); every own check passes; idle 13.9% (2.874 of 20.606 mW); 7 input paths given a hold delay cell
+2026-12-27-eco-10,329c29e,signoff,0.3970,,0.1286,,0,502346,44919,make eco eco-signoff --record from the same checkout; round 41 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31); idle 13.6%
+2026-12-27-release-5,329c29e,signoff,0.6469,,0.1286,,0,502138,44878,signoff run --release on both configurations of signoff-17's clean checkout: SIGNOFF PASS (31) and alioth_anc_eco (32); make handoff handoff-eco and check-views pass (67 checks each)
