@@ -75,6 +75,7 @@ eco-9       8b00d53  signoff       0.3934              0.0835               0   
 signoff-17  329c29e  signoff       0.6469              0.1286               0      502138      44878
 eco-10      329c29e  signoff       0.3970              0.1286               0      502346      44919
 release-5   329c29e  signoff       0.6469              0.1286               0      502138      44878
+verify-2    09f86f7  signoff       0.6469              0.1286               0      502138      44878
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -97,7 +98,8 @@ Runs signoff-16 and eco-9 are the clean-checkout sign-off of idle-4's
 flow, whose hold missed release 1.3's. Runs signoff-17 and eco-10 are the
 clean-checkout sign-off of release 1.4 and are recorded together with the
 release bars, hand-off and view check of the same checkout (run
-release-5). Row floorp-1 is run
+release-5) and with run verify-2, a fresh clone of 09f86f7, which holds
+their record. Row floorp-1 is run
 floorplan-1, the two floorplan ways to the clock tree stage, with the
 figures of way a on global routes before repair. Runs signoff-10 and
 signoff-11 are clean builds of release 1.2 that failed sign-off; their

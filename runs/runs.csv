@@ -56,3 +56,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-27-signoff-17,329c29e,signoff,0.6469,,0.1286,,0,502138,44878,make signoff --record from a clean checkout of release 1.4's design; SIGNOFF PASS (30); every own check passes; idle 13.9% (2.874 of 20.606 mW); 7 input paths given a hold delay cell
 2026-12-27-eco-10,329c29e,signoff,0.3970,,0.1286,,0,502346,44919,make eco eco-signoff --record from the same checkout; round 41 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31); idle 13.6%
 2026-12-27-release-5,329c29e,signoff,0.6469,,0.1286,,0,502138,44878,signoff run --release on both configurations of signoff-17's clean checkout: SIGNOFF PASS (31) and alioth_anc_eco (32); make handoff handoff-eco and check-views pass (67 checks each)
+2026-12-27-verify-2,09f86f7,signoff,0.6469,,0.1286,,0,502138,44878,fresh clone of release 1.4's record commit: make signoff (31) and make eco-signoff (32) with the record compared, every own check passes; DEFs equal to signoff-17's and eco-10's; .ci/run passes in 19 min 34 s

@@ -91,3 +91,22 @@ its limit); ``make signoff`` runs ``fifo_full`` as an extra bench run and
 caught every mutant of both draws. ``make handoff handoff-eco`` and ``make
 check-views`` passed, 67 checks on each revision, the shift models
 included.
+
+4 Fresh clone of the record commit
+----------------------------------
+
+A fresh clone of commit 09f86f7, which holds the record, ran ``make
+signoff`` and ``make eco`` ``make eco-signoff`` with the record compared
+(run verify-2). Its final DEFs equal those of signoff-17 and eco-10 (md5
+dbedb5a5 and 8acf0a8c).
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS alioth_anc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS alioth_anc_eco: 32 passed; not applicable: levels, faults
+
+Both make targets exited 0: every project check passed on both revisions,
+with the idle share at 13.9% and 13.6% as in signoff-17 and eco-10.
+``.ci/run`` passed from a fresh clone of the same commit with an empty HOME
+in 19 min 34 s, beside this run.
