@@ -22,6 +22,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # root gates back from the entry into their units' regions (up to 1,100 um)
 # and took the clock tree's cells after their loads, so they are removed
 # before any cell is added.
+source $flow_dir/spares.tcl
+set spare_areas [spare_areas]
+
 set guides 0
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
@@ -44,6 +47,12 @@ puts "place: $guides placement guides removed"
 source $flow_dir/trunk.tcl
 set entry_gates [place_entry_gates]
 if {[llength $entry_gates] != 41} { error "place: [llength $entry_gates] clock gates on clk_core, 41 expected (12 units, 27 SRAM port and capture gates, the filter table, the configuration counters)" }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+set spares [place_spare_groups $spare_areas]
 
 # ------------------------------------------------------------------------------
 # Repair and detailed placement

@@ -25,6 +25,7 @@ MACROS = [(f"u_bank[{bank}].u_ram", BANK_MACRO, 512) for bank in range(8)] + [("
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
 SCAN_CELL = re.compile(r"__sdf\w+_\d+$")
+TIED_SPARES = []
 
 
 def fail(text):
@@ -139,7 +140,18 @@ def trace_chains(cells, aliases):
             if net is None:
                 fail(f"chain {chain}: {name} has no Q connection")
         chains.append((len(members), inversions % 2))
-    unchained = [name for name, (master, _) in cells.items() if SCAN_CELL.search(master) and name not in chained]
+    # A spare scan flop whose scan enable is held by a tie cell is on no chain
+    # until a metal change joins it to one.
+    tie_nets = {resolve(net) for master, pins in cells.values() if "__conb_" in master
+                for pin, net in pins.items() if pin in ("HI", "LO")}
+    unchained = []
+    for name, (master, pins) in cells.items():
+        if not SCAN_CELL.search(master) or name in chained:
+            continue
+        if resolve(pins.get("SCE", "")) in tie_nets:
+            TIED_SPARES.append(name)
+        else:
+            unchained.append(name)
     return chains, unchained
 
 
@@ -399,6 +411,7 @@ def main():
         print(f"scan_flush: chain {chain} traced, {size} cells{', inverting' if inverted else ''}")
     if unchained:
         fail(f"{len(unchained)} scan cells on no chain, first {unchained[0]}")
+    print(f"scan_flush: {len(TIED_SPARES)} spare scan flops held off the chains by tie cells")
 
     find_macros(cells)
     for _, master, words in MACROS:
