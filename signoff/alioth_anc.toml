@@ -6,10 +6,15 @@ include = ["signoff/alioth_anc.limits.toml", "signoff/alioth_anc.sources.toml"]
 design  = "design.json"
 patience = 3
 
+# The base revision's build folder; another layout of the same design can be
+# judged with -D flow_dir=FOLDER.
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/synth/alioth_anc.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$flow_dir/synth/alioth_anc.v"
+def   = "$flow_dir/6_final.def"
+gds   = "$flow_dir/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -44,11 +49,11 @@ plusargs = ["+test=fifo_full +seed=1"]
 # area, so that the antenna check sees the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$flow_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "$flow_dir/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -107,4 +112,4 @@ reason = "line event fields, held by the merge until the acknowledge and taken a
 # list must equal the one written from the final layout.
 [[rebuilt]]
 committed = "signoff/alioth_anc.sources.toml"
-built     = "build/flow/ir_sources.toml"
+built     = "$flow_dir/ir_sources.toml"

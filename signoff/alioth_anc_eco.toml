@@ -13,10 +13,11 @@ design  = "design.json"
 patience = 3
 
 [vars]
-eco_dir = "build/eco"
+eco_dir  = "build/eco"
+flow_dir = "build/flow"
 
 [files]
-synth = "build/flow/synth/alioth_anc.v"
+synth = "$flow_dir/synth/alioth_anc.v"
 def   = "$eco_dir/6_final.def"
 gds   = "$eco_dir/6_final.gds"
 
@@ -33,7 +34,7 @@ max    = 12.0
 workload = "test=workload,seed=1 +period_ns=12.0"
 
 [frozen]
-start  = "build/flow/6_final.def"
+start  = "$flow_dir/6_final.def"
 keep   = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a timing ECO on the routed base database: sizes and buffers only, macros, pins, grid and clock tree unchanged, no base cell moved; the fill and decap cells, taken out for room, are laid again in the same places"
 
@@ -69,11 +70,11 @@ plusargs = ["+test=fifo_full +seed=1"]
 # area, so that the antenna check sees the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$flow_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "$flow_dir/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ------------------------------------------------------------------------------
 # Scan
