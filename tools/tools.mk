@@ -23,6 +23,10 @@ PNR       = BUILD_DIR=$(BUILD) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 # The ECO revision's rounds run on a copy of the base database in its own folder.
 ECO_PNR   = CORE_PERIOD=12.0 BUILD_DIR=$(ECO) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# The metal revision rewires the ECO revision's database in a folder of its own.
+METAL_PNR = CORE_PERIOD=12.0 BUILD_DIR=$(METAL) METAL_START=$(ECO)/6_final.odb METAL_PLAN=$(METAL)/plan.tcl \
+            $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
 # Pictures come from OpenROAD itself, which reads the stage DEF.
 PICTURE   = BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
