@@ -4,6 +4,7 @@
 
 BUILD       ?= build/flow
 ECO         ?= build/eco
+METAL       ?= build/metal
 CORE_PERIOD ?= 12.5
 PLACED_DEF  := $(BUILD)/2_place.def
 PYTHON_EXE  ?= python3
@@ -22,7 +23,7 @@ SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constra
 .DELETE_ON_ERROR:
 
 .PHONY: ci bench tb synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
-        picture signoff signoff-timing eco eco-signoff handoff handoff-eco FORCE
+        picture signoff signoff-timing eco eco-signoff metal metal-signoff handoff handoff-eco FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -47,6 +48,7 @@ $(eval $(call content_stamp,route,flow/route.tcl flow/clock.tcl flow/trunk.tcl f
 $(eval $(call content_stamp,final,flow/final.tcl flow/setup.tcl))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,eco,eco/eco.tcl flow/setup.tcl flow/cells.tcl $(SDC)))
+$(eval $(call content_stamp,metal,eco/metal/metal.tcl eco/metal/plan.py flow/setup.tcl flow/cells.tcl $(SDC)))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -128,6 +130,37 @@ eco-signoff: $(ECO)/6_final.gds $(ECO)/ir_sources.toml
 	signoff run signoff/alioth_anc_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report FINAL_STAGE=$(ECO)/6_final \
 	    STAGE_DIR=$(BUILD)/ SCRIPTS_BUILD=build/scripts_eco SPEF_DIR=build/signoff/alioth_anc_eco/parasitics CORE_PERIOD=12.0 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Metal revision (12.0 ns): the functional change in spare cells and metal
+# ------------------------------------------------------------------------------
+
+# The plan names the spare cells and nets of the change from the ECO
+# revision's netlist and placement; the stage only rewires and reroutes.
+$(METAL)/plan.tcl: $(BUILD)/stamps/metal $(ECO)/6_final.odb
+	mkdir -p $(METAL)
+	python3 eco/metal/plan.py $(ECO)/6_final.v $(ECO)/6_final.def $@
+
+$(METAL)/6_final.odb: $(METAL)/plan.tcl
+	rm -rf $(METAL)/views && cp -r $(BUILD)/views $(METAL)/views
+	$(METAL_PNR) eco/metal/metal.tcl > $(METAL)/metal.log 2>&1 || (tail -20 $(METAL)/metal.log; exit 1)
+	grep "^metal:" $(METAL)/metal.log
+
+$(METAL)/6_final.gds: $(METAL)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(METAL)/6_final.def $@
+
+$(METAL)/ir_sources.toml: $(METAL)/6_final.gds scripts/ir_sources.py
+	python3 scripts/ir_sources.py $(METAL)/6_final.def $@
+
+metal: $(METAL)/6_final.gds
+
+# The metal revision's sign-off and the check scripts on its database
+metal-signoff: $(METAL)/6_final.gds $(METAL)/ir_sources.toml metal-src metal-synth
+	status=0; \
+	signoff run signoff/alioth_anc_metal.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report FINAL_STAGE=$(METAL)/6_final \
+	    STAGE_DIR=$(BUILD)/ SCRIPTS_BUILD=build/scripts_metal SPEF_DIR=build/signoff/alioth_anc_metal/parasitics CORE_PERIOD=12.0 || status=1; \
 	exit $$status
 
 synth:     $(BUILD)/synth/alioth_anc.v
