@@ -13,6 +13,7 @@ SCRIPT_THREADS ?= 4
 GATE_SIM   = poppy sim -nospecify --timescale 1ns/1ps --threads $(SCRIPT_THREADS)
 SCAN_SIM   = $(GATE_SIM) --top scan_flush_tb -f
 RESET_SIM  = $(GATE_SIM) --top reset_xcheck_tb -f
+SHIFT_SIM  = $(GATE_SIM) --top shift_power_tb -f
 
 # ------------------------------------------------------------------------------
 # Layout reads
