@@ -12,7 +12,7 @@ FINAL_STAGE   ?= build/flow/6_final
 FINAL_NETLIST ?= $(FINAL_STAGE).v
 
 .PHONY: scan-flush reset-xcheck clock-report tree-report idle-power utilization repair-classes scan-enable-report \
-        scripts-checks
+        shift-power scripts-checks
 
 scripts-checks: scan-flush reset-xcheck clock-report idle-power utilization
 
@@ -95,6 +95,19 @@ idle-power:
 	POWER_TOOL="$(SCRIPT_PNR)" POWER_BUILD=$(SCRIPTS_BUILD)/idle_power POWER_JOBS=$(SCRIPT_THREADS) BENCH_ROOT=$(BENCH_ROOT) \
 	    CORE_PERIOD=$(CORE_PERIOD) POWER_SPEF=$(POWER_SPEF) \
 	    python3 scripts/idle_power.py $(FINAL_NETLIST) $(POWER_DB)
+
+# Cell power and static IR drop in scan shift, from a shift simulation of the
+# netlist; SHIFT_ACTIVITY judges a given dump in its place.
+SHIFT_SPEF     ?= $(POWER_SPEF)
+SHIFT_ACTIVITY ?=
+
+shift-power:
+	@mkdir -p $(SCRIPTS_BUILD)/shift_power
+	@test -f $(LAYOUT_DEF) || { echo "shift_power: FAIL no file $(LAYOUT_DEF)"; exit 1; }
+	python3 scripts/ir_sources.py $(LAYOUT_DEF) $(SCRIPTS_BUILD)/shift_power/ir_sources.toml
+	SHIFT_SIM="$(SHIFT_SIM)" SHIFT_TOOL="$(SCRIPT_PNR)" SHIFT_BUILD=$(SCRIPTS_BUILD)/shift_power \
+	    SHIFT_SPEF=$(SHIFT_SPEF) SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) IR_SOURCES=$(SCRIPTS_BUILD)/shift_power/ir_sources.toml \
+	    python3 scripts/shift_power.py $(FINAL_NETLIST) $(POWER_DB)
 
 # Repair cells by the nets they serve, the stage that added them and their
 # power, from the idle power check's instance files. A report, not a check.
