@@ -146,6 +146,7 @@ $(METAL)/6_final.odb: $(METAL)/plan.tcl
 	rm -rf $(METAL)/views && cp -r $(BUILD)/views $(METAL)/views
 	$(METAL_PNR) eco/metal/metal.tcl > $(METAL)/metal.log 2>&1 || (tail -20 $(METAL)/metal.log; exit 1)
 	grep "^metal:" $(METAL)/metal.log
+	python3 eco/metal/masks.py $(ECO)/6_final.def $(METAL)/6_final.def | tee $(METAL)/masks.rpt
 
 $(METAL)/6_final.gds: $(METAL)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(METAL)/6_final.def $@
