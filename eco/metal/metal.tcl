@@ -109,6 +109,17 @@ if {$antennas} {
 puts "metal: $antennas antenna violations"
 
 # ------------------------------------------------------------------------------
+# Fault injection
+# ------------------------------------------------------------------------------
+
+# METAL_FAULT names a case of metal_faults.tcl, which spoils the database on
+# purpose so that the guard test (eco/metal/guard_test.sh) sees each guard
+# fail. A normal run leaves it unset.
+if {[info exists ::env(METAL_FAULT)] && $::env(METAL_FAULT) ne ""} {
+    source [file join $metal_dir metal_faults.tcl]
+}
+
+# ------------------------------------------------------------------------------
 # Guards
 # ------------------------------------------------------------------------------
 
