@@ -378,78 +378,105 @@ puts "route: $resized cells sized down on paths with room, $added added and $rem
 # 0.734 ns here and 0.77 ns at sign-off (first build of release 1.2). A
 # driver whose loads see more than 0.68 ns at ss takes the next larger size
 # of its cell, and its nets are routed again.
-extract_parasitics -ext_model_file [dict get $rc_rules ss_100C_1v60]
-set spef [file join $build_dir 5_route_clock.spef]
-write_spef $spef
-read_spef $spef
-set slow_drivers {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set driver ""
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq ""} continue
-        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$driver ne "" && $slew > 0.68 && ![[$driver getMaster] isBlock]} { lappend slow_drivers $driver }
-}
-global_route -start_incremental
-set sized 0
-set largest {}
-foreach driver [lsort -unique $slow_drivers] {
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { lappend largest $driver; continue }
-    set done 0
-    foreach larger {2 4 6 8 12 16} {
-        if {$larger <= $size} continue
-        set bigger [[ord::get_db] findMaster "$stem$larger"]
-        if {$bigger eq "NULL"} continue
-        $driver swapMaster $bigger
-        foreach iterm [$driver getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# The routing after a pass can move the wires of nets nearby, so the check
+# is repeated on the new routes, up to three passes: in a trial with spare
+# cells a net of 66 um between an a221oi_4 and its load, routed again round a
+# group, read 0.854 ns at sign-off after the one pass had passed it (trial
+# spare-1). A driver that has no larger size and no load beyond 200 um takes
+# a buf_4 beside it for all its loads.
+proc slow_drivers {} {
+    extract_parasitics -ext_model_file [dict get $::rc_rules ss_100C_1v60]
+    set spef [file join $::build_dir 5_route_clock.spef]
+    write_spef $spef
+    read_spef $spef
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set driver ""
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         }
-        incr sized
-        set done 1
-        break
+        if {$driver ne "" && $slew > 0.68 && ![[$driver getMaster] isBlock]} { lappend found $driver }
     }
-    if {!$done} { lappend largest $driver }
+    return [lsort -unique $found]
 }
 
-# Where the driver has no larger size, its loads more than 200 um away take
-# a buf_8 halfway to the farthest of them: a capture register's read bit that
-# runs 1.8 mm to the band read 0.80 ns at sign-off with the largest driver,
-# and 0.94 ns with a buffer beside it (trials route-46 and route-47).
-set buffered 0
-foreach driver $largest {
-    lassign [um_location $driver] driver_x driver_y
-    foreach iterm [$driver getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set far {}
-        set reach 0.0
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} continue
-            lassign [um_location [$load getInst]] x y
-            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            if {$distance <= 200.0} continue
-            lappend far [pin_name $load]
-            if {$distance > $reach} { set reach $distance; set far_x $x; set far_y $y }
-        }
-        if {![llength $far]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $far] -buffer_name slew_buffer \
-            -net_name slew_buffer -location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
-        incr buffered
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow [slow_drivers]
+    if {![llength $slow]} {
+        puts "route: slew pass $pass, no driver over 0.68 ns"
+        break
     }
+    global_route -start_incremental
+    set sized 0
+    set largest {}
+    foreach driver $slow {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { lappend largest $driver; continue }
+        set done 0
+        foreach larger {2 4 6 8 12 16} {
+            if {$larger <= $size} continue
+            set bigger [[ord::get_db] findMaster "$stem$larger"]
+            if {$bigger eq "NULL"} continue
+            $driver swapMaster $bigger
+            foreach iterm [$driver getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            incr sized
+            set done 1
+            break
+        }
+        if {!$done} { lappend largest $driver }
+    }
+
+    # Where the driver has no larger size, its loads more than 200 um away
+    # take a buf_8 halfway to the farthest of them: a capture register's read
+    # bit that runs 1.8 mm to the band read 0.80 ns at sign-off with the
+    # largest driver, and 0.94 ns with a buffer beside it (trials route-46 and
+    # route-47). With every load nearer, the wire has gone round, and a buf_4
+    # beside the driver takes it.
+    set buffered 0
+    foreach driver $largest {
+        lassign [um_location $driver] driver_x driver_y
+        foreach iterm [$driver getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set far {}
+            set near {}
+            set reach 0.0
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                lassign [um_location [$load getInst]] x y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                lappend near [pin_name $load]
+                if {$distance <= 200.0} continue
+                lappend far [pin_name $load]
+                if {$distance > $reach} { set reach $distance; set far_x $x; set far_y $y }
+            }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {[llength $far]} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $far] -buffer_name slew_buffer \
+                    -net_name slew_buffer -location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
+            } elseif {[llength $near]} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $near] -buffer_name slew_buffer \
+                    -net_name slew_buffer -location [list $driver_x $driver_y]
+            } else {
+                continue
+            }
+            incr buffered
+        }
+    }
+    if {$sized || $buffered} { detailed_placement }
+    global_route -end_incremental
+    if {$sized || $buffered} { detailed_route }
+    puts "route: slew pass $pass, [llength $slow] drivers over 0.68 ns of slew, $sized sized up, $buffered buffered"
 }
-if {$sized || $buffered} { detailed_placement }
-global_route -end_incremental
-if {$sized || $buffered} { detailed_route }
-puts "route: [llength [lsort -unique $slow_drivers]] drivers over 0.68 ns of slew, $sized sized up, $buffered buffered"
 report_routed_spread [dict get $rc_rules ss_100C_1v60] [file join $build_dir 5_route_clock.spef]
 
 # ------------------------------------------------------------------------------
