@@ -48,11 +48,6 @@ source $flow_dir/trunk.tcl
 set entry_gates [place_entry_gates]
 if {[llength $entry_gates] != 41} { error "place: [llength $entry_gates] clock gates on clk_core, 41 expected (12 units, 27 SRAM port and capture gates, the filter table, the configuration counters)" }
 
-# ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-set spares [place_spare_groups $spare_areas]
 
 # ------------------------------------------------------------------------------
 # Repair and detailed placement
@@ -96,6 +91,15 @@ check_placement -verbose
 # Later repairs may size the tree buffers again.
 unset_dont_touch $fanout_nets
 unset_dont_touch [get_cells $fanout_buffers]
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares take free sites once the design is placed and repaired, so that
+# they move none of its cells (specification, section 18.3).
+set spares [place_spare_groups $spare_areas]
+check_placement -verbose
 
 save_stage 2_place
 write_verilog [file join $build_dir 2_place.v]

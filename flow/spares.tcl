@@ -2,11 +2,11 @@
 # spares.tcl: spare cell groups for metal-only changes
 # ==============================================================================
 
-# Sourced by detail.tcl after global placement, while the unit guides still
-# stand. The plan is the specification's section 15: groups of the mix below
-# on a regular pattern over the areas that hold logic, each area found from
-# the guides and macros, tiled so that no point of it is farther than the
-# reach from a group's centre.
+# Sourced by detail.tcl, which reads the areas from the guides of global
+# placement and places the groups at the end of its stage. The plan is the
+# specification's section 18: groups of the mix below on a regular pattern
+# over the areas that hold logic, each area tiled so that no point of it is
+# farther than the reach from a group's centre.
 
 set spare_reach 230.0
 set spare_prefix spare
@@ -38,34 +38,39 @@ proc spare_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDe
 # Areas
 # ------------------------------------------------------------------------------
 
-# The band is the box around the unit guides between the bank columns; the
-# configuration and video guides are areas of their own. The channels are the
-# gaps between vertically neighbouring macros of each bank column, where the
-# capture, write port and video port registers stand.
+# Logic stands in the band between the bank columns, north of the
+# configuration guide; in the configuration guide at the south middle; in the
+# edge strips between the core's west and east edges and the columns, where
+# the video logic and the macros' outer pin drivers stand; and in the
+# channels of each column, between neighbouring banks and between the end
+# banks and the core's edges, where the capture, write port and video port
+# registers stand. The areas follow from the guides and macros.
 proc spare_areas {} {
     set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set core_box [list [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$core xMax]] [spare_um [$core yMax]]]
+    lassign $core_box core_x0 core_y0 core_x1 core_y1
     set areas {}
-    set band {}
+    set config {}
+    set units {}
     foreach region [$block getRegions] {
         set name [$region getName]
+        if {$name in {rx_video tx_video}} continue
         foreach box [$region getBoundaries] {
             set edges [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
-            if {$name in {config rx_video tx_video}} {
-                lappend areas $name $edges
-            } elseif {$band eq ""} {
-                set band $edges
-            } else {
-                lassign $band x0 y0 x1 y1
-                lassign $edges u0 v0 u1 v1
-                set band [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
-            }
+            if {$name eq "config"} { set config $edges; continue }
+            if {$units eq ""} { set units $edges; continue }
+            lassign $units x0 y0 x1 y1
+            lassign $edges u0 v0 u1 v1
+            set units [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
         }
     }
-    if {$band eq "" || [llength $areas] != 6} { error "spares: unit, configuration and video guides not found" }
-    lappend areas band $band
+    if {$config eq "" || $units eq ""} { error "spares: unit and configuration guides not found" }
+    lappend areas config $config
+    lassign $units x0 y0 x1 y1
+    lappend areas band [list $x0 $y0 $x1 $core_y1]
 
-    set core [$block getCoreArea]
-    set middle [expr {([spare_um [$core xMin]] + [spare_um [$core xMax]]) / 2}]
+    set middle [expr {($core_x0 + $core_x1) / 2}]
     set columns [dict create west {} east {}]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || ![string match u_bank* [$inst getName]]} continue
@@ -75,13 +80,36 @@ proc spare_areas {} {
     }
     foreach side {west east} {
         set boxes [lsort -real -index 1 [dict get $columns $side]]
-        foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
-            lassign $lower x0 - x1 y0
-            lassign $upper - y1
-            lappend areas "${side}_channel" [list $x0 $y0 $x1 $y1]
+        lassign [lindex $boxes 0] column_x0 - column_x1
+        if {$side eq "west"} {
+            lappend areas west_edge [list $core_x0 $core_y0 $column_x0 $core_y1]
+        } else {
+            lappend areas east_edge [list $column_x1 $core_y0 $core_x1 $core_y1]
         }
+        set floor $core_y0
+        foreach box $boxes {
+            lassign $box - y0 - y1
+            lappend areas "${side}_channel" [list $column_x0 $floor $column_x1 $y0]
+            set floor $y1
+        }
+        lappend areas "${side}_channel" [list $column_x0 $floor $column_x1 $core_y1]
     }
     return $areas
+}
+
+# A tile centre that falls on a macro moves to the nearest point 15 um
+# outside the macro's edge.
+proc spare_clear_of_macros {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]] x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] [expr {$x0 - 15}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 15}] $y] \
+                        [list [expr {$y - $y0}] $x [expr {$y0 - 15}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 15}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    return [list $x $y]
 }
 
 # Tiles of an area: the fewest whose centre reaches every point of its tile,
@@ -125,7 +153,7 @@ proc place_spare_groups {areas} {
     set numbers [dict create]
     foreach {area box} $areas {
         foreach centre [spare_tiles $box $::spare_reach] {
-            lassign $centre cx cy
+            lassign [spare_clear_of_macros {*}$centre] cx cy
             dict incr numbers $area
             set group [format "%s_%s_%d" $::spare_prefix $area [dict get $numbers $area]]
             set tie_master [[ord::get_db] findMaster $::spare_tie_cell]
@@ -155,7 +183,23 @@ proc place_spare_groups {areas} {
         }
     }
     global_connect
+
+    # The design's cells are held while the spares are legalized, so that
+    # the spares take free sites next to their centres and move no cell of
+    # the design.
+    set held_status [dict create]
+    set is_spare [dict create]
+    foreach inst $created { dict set is_spare [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_spare [$inst getName]]} {
+            dict set held_status [$inst getName] PLACED
+            $inst setPlacementStatus FIRM
+        }
+    }
     detailed_placement
+    foreach name [dict keys $held_status] {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
     foreach inst $created { $inst setPlacementStatus FIRM }
     set_dont_touch [lmap inst $held { $inst getName }]
     set_dont_touch [lmap net $ties { $net getName }]
