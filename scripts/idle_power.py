@@ -150,6 +150,8 @@ def activity(binary, test, plusargs):
 
 
 BUDGET_LINE = re.compile(r"^idle_power: (TREE|REG|LOGIC) +(\S+) +(\S+) mW +(\d+) instances", re.M)
+SPARE_LINE = re.compile(r"^idle_power: SPARE (unused|used|tie) +(\d+) instances internal (\S+) switching (\S+) "
+                        r"leakage (\S+) total (\S+) mW$", re.M)
 
 
 def power(test, saif):
@@ -164,7 +166,7 @@ def power(test, saif):
 
     # The class lines go into the budget table; the rest is shown as it is.
     for line in re.findall(r"^idle_power: .*$", text, re.M):
-        if not BUDGET_LINE.match(line):
+        if not BUDGET_LINE.match(line) and not SPARE_LINE.match(line):
             print(line.replace("idle_power: ", f"idle_power: {test} "))
     annotation = re.search(r"^saif\s+(\d+)\s*\nunannotated\s+(\d+)", text, re.M)
     if annotation:
@@ -180,7 +182,10 @@ def power(test, saif):
     if not classes or not remainder or not parasitics:
         fail(f"no budget by class for {test}, see {log_path}")
     classes["remainder"] = float(remainder[1])
-    return float(match[1]), float(match[2]), classes, parasitics[1]
+    spares = {kind: (int(count), *map(float, figures)) for kind, count, *figures in SPARE_LINE.findall(text)}
+    if set(spares) != {"unused", "used", "tie"}:
+        fail(f"no spare cell power for {test}, see {log_path}")
+    return float(match[1]), float(match[2]), classes, parasitics[1], spares
 
 
 # ------------------------------------------------------------------------------
@@ -213,12 +218,42 @@ def budget(results, windows):
         idle_mw, full_mw = idle[2].get(row, 0.0), full[2].get(row, 0.0)
         lines.append(f"{row:24} {idle_mw:10.4f} {full_mw:15.4f} {100 * full_mw / full[0]:18.1f}%")
     lines.append(f"{'standard cells':24} {idle[0]:10.4f} {full[0]:15.4f} {100.0:18.1f}%")
+
+    # Spares stand in the top classes above, so their row is a part of the
+    # total, not an addition to it.
+    idle_spares, full_spares = spare_total(idle[4]), spare_total(full[4])
+    lines.append(f"{'of which spare cells':24} {idle_spares:10.3e} {full_spares:15.3e} {100 * full_spares / full[0]:18.1e}%")
     path = os.path.join(BUILD, "budget.txt")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"idle_power: budget by class in {path}")
     for line in lines:
         print(f"idle_power: {line}".rstrip())
+
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Each class holds count, internal, switching, leakage and total power in mW.
+# An unused spare leaks a few picowatts, so the figures are given in
+# exponent form and the shares in parts per million.
+def spare_total(spares):
+    return sum(figures[4] for figures in spares.values())
+
+
+def spare_line(results):
+    count = {kind: results["workload"][4][kind][0] for kind in ("unused", "used", "tie")}
+    parts = []
+    for test, label in zip(RUNS, ("full load", "idle")):
+        spares = results[test][4]
+        total = spare_total(spares)
+        leakage = sum(values[3] for values in spares.values())
+        used = spares["used"][1] + spares["used"][2]
+        parts.append(f"{label} {total:.3e} mW ({1e6 * total / results[test][0]:.2f} ppm, leakage {leakage:.3e}, "
+                       f"used spares' internal and switching {used:.3e})")
+    print(f"idle_power: spare cells {sum(count.values())} ({count['unused']} unused, {count['used']} used, "
+          f"{count['tie']} tie cells): {', '.join(parts)}")
 
 
 # ------------------------------------------------------------------------------
@@ -257,6 +292,7 @@ def main():
     print(f"idle_power: {'run':10} {'cells (mW)':>12} {'macros (mW, estimate)':>22}")
     for test in RUNS:
         print(f"idle_power: {test:10} {results[test][0]:12.4f} {results[test][1]:22.4f}")
+    spare_line(results)
     print(f"idle_power: idle / workload standard-cell power {100 * ratio:.1f}%, limit {100 * LIMIT:.0f}%")
     if failed:
         fail(f"the {' and '.join(failed)} run fails on the netlist, so the ratio is not accepted")

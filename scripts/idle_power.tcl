@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. flow cells.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 
 set database  [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : "build/flow/6_final.odb"}]
 set activity  $::env(ACTIVITY)
@@ -137,6 +138,53 @@ if {[info exists ::env(POWER_INSTANCES)]} {
     }
     close $handle
     puts "idle_power: instance power written to $::env(POWER_INSTANCES)"
+}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# A spare is used once any of its inputs has left its group's tie net. The
+# spares also stay in the classes below, as cells of the top level.
+set spare_name "^(${spare_prefix}_\[a-z\]+(?:_\[a-z\]+)*_\[0-9\]+)_([join [dict keys $spare_mix] |]|tie)\$"
+set spare_power [dict create unused {0 0.0 0.0 0.0 0.0} used {0 0.0 0.0 0.0 0.0} tie {0 0.0 0.0 0.0 0.0}]
+set unknown_spares {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $spare_name $name -> group role]} {
+        if {[string match "${spare_prefix}_*" $name]} { lappend unknown_spares $name }
+        continue
+    }
+    if {$role eq "tie"} {
+        set class tie
+    } else {
+        set tie [$block findInst ${group}_tie]
+        set low [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm LO] getNet]}]
+        set class unused
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+            if {$low eq "NULL" || [$iterm getNet] ne $low} { set class used }
+        }
+    }
+    set cell [get_cells -quiet [string map {\\ {}} $name]]
+    if {$cell eq ""} {
+        lappend unknown_spares $name
+        continue
+    }
+    lassign [dict get $spare_power $class] count internal switching leakage watts
+    lassign [sta::instance_power $cell [sta::cmd_corner]] cell_internal cell_switching cell_leakage cell_watts
+    dict set spare_power $class [list [incr count] [expr {$internal + $cell_internal}] [expr {$switching + $cell_switching}] \
+        [expr {$leakage + $cell_leakage}] [expr {$watts + $cell_watts}]]
+}
+if {[llength $unknown_spares]} {
+    puts "idle_power: FAIL [llength $unknown_spares] spare cells of no role or not in the timing graph, first [lindex $unknown_spares 0]"
+    exit 1
+}
+foreach class {unused used tie} {
+    lassign [dict get $spare_power $class] count internal switching leakage watts
+    puts [format "idle_power: SPARE %-6s %4d instances internal %.4e switching %.4e leakage %.4e total %.4e mW" \
+        $class $count [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $watts}]]
 }
 
 # ------------------------------------------------------------------------------

@@ -11,12 +11,13 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cell_classes import classify  # noqa: E402
+from cell_classes import SPARE_CELLS, SPARE_NAME, classify  # noqa: E402
 
 SETUP_REPAIR = "setup repair"
 SLEW_REPAIR = "slew, load and wire repair"
 HOLD_REPAIR = "hold repair"
 REPAIR_KINDS = [SETUP_REPAIR, SLEW_REPAIR]
+SPARE_ROWS = ["spare cells: unused", "spare cells: used", "spare cells: tie cells"]
 CLASS_ORDER = [
     "ports: scan enable",
     "ports: other",
@@ -301,20 +302,21 @@ def main():
     directions, areas = read_lefs(arguments.lefs)
     units, masters, places, port_directions, nets, wires = read_def(arguments.final_def)
 
-    # Cells added by layout stages
-    added = {name for name in masters if classify(name) not in ("synthesized", None)}
+    # Cells added by layout stages. Spares are no repair and pass no net.
+    added = {name for name in masters if classify(name) not in ("synthesized", SPARE_CELLS, None)}
+    spares = sorted(name for name in masters if classify(name) == SPARE_CELLS)
     kinds = {name: classify(name) for name in added if classify(name) in REPAIR_KINDS + [HOLD_REPAIR]}
     repair = sorted(name for name, kind in kinds.items() if kind in REPAIR_KINDS)
     hold = sorted(name for name, kind in kinds.items() if kind == HOLD_REPAIR)
     if not any(kinds[name] == SETUP_REPAIR for name in repair):
         fail("no setup repair cell in the layout")
-    for name in kinds:
+    for name in list(kinds) + spares:
         if masters[name] not in areas:
             fail(f"no SIZE for {masters[name]} in the views")
 
     stage_of = {}
     if stage_paths:
-        remaining = set(kinds)
+        remaining = set(kinds) | set(spares)
         for stage, path in stage_paths:
             present = read_stage_names(path)
             for name in remaining & present:
@@ -333,6 +335,19 @@ def main():
     for net, connections in nets.items():
         for instance, pin in connections:
             pins_of[instance].append((pin, net))
+
+    # A spare is used once any of its inputs has left its group's tie net.
+    spare_label = {}
+    for instance in spares:
+        match = SPARE_NAME.match(instance)
+        if match["role"] == "tie":
+            spare_label[instance] = SPARE_ROWS[2]
+            continue
+        low = dict(pins_of.get(instance[:match.start("role")] + "tie", [])).get("LO")
+        pins = dict(pins_of.get(instance, []))
+        inputs = [pin for pin, direction in directions.get(masters[instance], {}).items() if direction == "INPUT"]
+        unused = low is not None and all(pins.get(pin) == low for pin in inputs)
+        spare_label[instance] = SPARE_ROWS[0] if unused else SPARE_ROWS[1]
 
     # Buffers and inverters that a layout stage added pass their net through,
     # so the nets joined by them form one net of the synthesized netlist.
@@ -468,8 +483,8 @@ def main():
     cells = collections.Counter()
     area = collections.Counter()
     milliwatts = {load: collections.Counter() for load in power}
-    for instance, label in label_of.items():
-        for key in (label, (label, kinds[instance]), (label, stage_of.get(instance))):
+    for instance, label in list(label_of.items()) + list(spare_label.items()):
+        for key in (label, (label, kinds.get(instance)), (label, stage_of.get(instance))):
             cells[key] += 1
         area[label] += areas[masters[instance]]
         for load in power:
@@ -508,7 +523,8 @@ def main():
     print(f"repair_classes: {arguments.final_def}: {len(masters)} components, {len(nets)} nets, "
           f"{len(wires)} routed, {sum(1 for kind in kinds.values() if kind == SETUP_REPAIR)} setup repair, "
           f"{sum(1 for kind in kinds.values() if kind == SLEW_REPAIR)} slew, load and wire repair, "
-          f"{len(hold)} hold repair")
+          f"{len(hold)} hold repair, {len(spares)} spare cells "
+          f"({sum(1 for label in spare_label.values() if label == SPARE_ROWS[1])} used)")
     if stage_paths:
         print(f"repair_classes: stages from {arguments.stages}: "
               + ", ".join(f"{stage} {os.path.basename(path)}" for stage, path in stage_paths))
@@ -517,20 +533,23 @@ def main():
         for load in power:
             standard = sum(value for name, value in power[load].items() if not masters[name].startswith("sky130_sram_"))
             print(f"repair_classes: {'full load' if load == 'full' else load}: standard cells {standard:.4f} mW, repair cells "
-                  f"{sum(power[load][name] for name in label_of):.4f} mW")
+                  f"{sum(power[load][name] for name in label_of):.4f} mW, spare cells "
+                  f"{sum(power[load][name] for name in spare_label):.3e} mW")
 
     header = f"{'class':30s} {'setup':>6s} {'slew':>6s} {'hold':>6s}"
     header += "".join(f" {stage:>10s}" for stage in stage_names)
     header += f" {'cells':>6s} {'area um2':>9s}"
     header += "".join(f" {load + ' mW':>8s}" for load in power)
     print(f"repair_classes: {header}")
-    for label in rows + ["repair cells"]:
-        members = rows if label == "repair cells" else [label]
+    for label in rows + ["repair cells"] + SPARE_ROWS + [SPARE_CELLS]:
+        members = {"repair cells": rows, SPARE_CELLS: SPARE_ROWS}.get(label, [label])
         line = f"{label:30s}"
         line += "".join(f" {sum(cells[(member, kind)] for member in members):6d}" for kind in REPAIR_KINDS + [HOLD_REPAIR])
         line += "".join(f" {sum(cells[(member, stage)] for member in members):10d}" for stage in stage_names)
         line += f" {sum(cells[member] for member in members):6d} {sum(area[member] for member in members):9.1f}"
-        line += "".join(f" {sum(milliwatts[load][member] for member in members):8.3f}" for load in power)
+        # Unused spares leak picowatts, which only an exponent shows.
+        form = "8.1e" if label in SPARE_ROWS + [SPARE_CELLS] else "8.3f"
+        line += "".join(f" {sum(milliwatts[load][member] for member in members):{form}}" for load in power)
         print(f"repair_classes: {line}")
 
     # Nets of each class: groups, sinks, spread of their ends, routed wire and

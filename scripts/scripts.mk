@@ -12,7 +12,7 @@ FINAL_STAGE   ?= build/flow/6_final
 FINAL_NETLIST ?= $(FINAL_STAGE).v
 
 .PHONY: scan-flush reset-xcheck clock-report tree-report idle-power utilization repair-classes scan-enable-report \
-        shift-power scripts-checks
+        shift-power spare-reach scripts-checks
 
 scripts-checks: scan-flush reset-xcheck clock-report idle-power utilization
 
@@ -121,5 +121,12 @@ repair-classes:
 	    $(LAYOUT_DEF) $(VIEW_DIR)/sky130_fd_sc_hd_merged.lef $(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	    $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef > $(SCRIPTS_BUILD)/repair_classes.txt; \
 	    status=$$?; cat $(SCRIPTS_BUILD)/repair_classes.txt; exit $$status
+
+# Distance from the logic cells to the spare groups, and the spares in use.
+# A report, not a check.
+spare-reach:
+	@mkdir -p $(SCRIPTS_BUILD)
+	python3 scripts/spare_reach.py $(LAYOUT_DEF) $(VIEW_DIR)/sky130_fd_sc_hd_merged.lef > $(SCRIPTS_BUILD)/spare_reach.txt; \
+	    status=$$?; cat $(SCRIPTS_BUILD)/spare_reach.txt; exit $$status
 
 .DEFAULT_GOAL := $(scripts_default_goal)
