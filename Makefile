@@ -12,6 +12,7 @@ PYTHON_EXE  ?= python3
 include tools/tools.mk
 include scripts/scripts.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -128,7 +129,7 @@ eco: $(ECO)/6_final.gds
 eco-signoff: $(ECO)/6_final.gds $(ECO)/ir_sources.toml
 	status=0; \
 	signoff run signoff/alioth_anc_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report FINAL_STAGE=$(ECO)/6_final \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report spare-reach FINAL_STAGE=$(ECO)/6_final \
 	    STAGE_DIR=$(BUILD)/ SCRIPTS_BUILD=build/scripts_eco SPEF_DIR=build/signoff/alioth_anc_eco/parasitics CORE_PERIOD=12.0 || status=1; \
 	exit $$status
 
@@ -160,7 +161,7 @@ metal: $(METAL)/6_final.gds
 metal-signoff: $(METAL)/6_final.gds $(METAL)/ir_sources.toml metal-src metal-synth
 	status=0; \
 	signoff run signoff/alioth_anc_metal.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report FINAL_STAGE=$(METAL)/6_final \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report spare-reach FINAL_STAGE=$(METAL)/6_final \
 	    STAGE_DIR=$(BUILD)/ SCRIPTS_BUILD=build/scripts_metal SPEF_DIR=build/signoff/alioth_anc_metal/parasitics CORE_PERIOD=12.0 || status=1; \
 	exit $$status
 
@@ -230,7 +231,7 @@ signoff-timing: $(BUILD)/6_final.gds
 signoff: $(BUILD)/6_final.gds $(BUILD)/ir_sources.toml
 	status=0; \
 	signoff run signoff/alioth_anc.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report || status=1; \
+	$(MAKE) -k scan-flush reset-xcheck clock-report idle-power utilization repair-classes scan-enable-report spare-reach || status=1; \
 	exit $$status
 
 # Supply feed points at the met5 strap ends, compared with the committed list
