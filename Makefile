@@ -45,7 +45,7 @@ $(eval $(call content_stamp,floorplan,$(SDC) flow/cells.tcl flow/setup.tcl flow/
 $(eval $(call content_stamp,global,flow/global.tcl flow/scan.tcl flow/setup.tcl))
 $(eval $(call content_stamp,detail,flow/detail.tcl flow/fanout.tcl flow/trunk.tcl flow/spares.tcl flow/setup.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock.tcl flow/trunk.tcl flow/setup.tcl $(SDC)))
-$(eval $(call content_stamp,route,flow/route.tcl flow/clock.tcl flow/trunk.tcl flow/antenna_check.tcl flow/antenna_fix.tcl flow/setup.tcl))
+$(eval $(call content_stamp,route,flow/route.tcl flow/clock.tcl flow/trunk.tcl flow/spares.tcl flow/antenna_check.tcl flow/antenna_fix.tcl flow/setup.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl flow/setup.tcl))
 $(eval $(call content_stamp,gds,flow/gds.py))
 $(eval $(call content_stamp,eco,eco/eco.tcl flow/setup.tcl flow/cells.tcl $(SDC)))

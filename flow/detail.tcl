@@ -22,8 +22,10 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # root gates back from the entry into their units' regions (up to 1,100 um)
 # and took the clock tree's cells after their loads, so they are removed
 # before any cell is added.
+# The spare cells' areas come from the guides, which are removed below, so
+# they are kept for the route stage, which places the groups.
 source $flow_dir/spares.tcl
-set spare_areas [spare_areas]
+write_spare_areas [spare_areas] [file join $build_dir spare_areas.tcl]
 
 set guides 0
 foreach group [$block getGroups] {
@@ -91,15 +93,6 @@ check_placement -verbose
 # Later repairs may size the tree buffers again.
 unset_dont_touch $fanout_nets
 unset_dont_touch [get_cells $fanout_buffers]
-
-# ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# The spares take free sites once the design is placed and repaired, so that
-# they move none of its cells (specification, section 18.3).
-set spares [place_spare_groups $spare_areas]
-check_placement -verbose
 
 save_stage 2_place
 write_verilog [file join $build_dir 2_place.v]

@@ -11,6 +11,18 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares take free sites once the design is placed and its clock trees
+# are built, so that they move none of its cells and leave the trees as
+# they are (specification, section 18.3).
+source $flow_dir/spares.tcl
+source [file join $build_dir spare_areas.tcl]
+set spares [place_spare_groups $spare_areas]
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
