@@ -137,7 +137,9 @@ table. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
 Address    Name            Access  Reset        Contents
 =========  ==============  ======  ===========  =============================================================
 00h        ID              R       414E43xxh    41h, 4Eh, 43h, then FILTER_ENTRIES in bits 7:0
-01h        CTRL            RW      0            bit 0 RUN: queue, plan and merge packets
+01h        CTRL            RW      0            bit 0 RUN: queue, plan and merge packets,
+                                                bit 1 UNMATCHED_PASS: queue unmatched packets in class 3
+                                                (metal revision only, section 4.4)
 02h        CLASS           RW      0            bits 3:0 CARRY (class c may carry once),
                                                 bits 7:4 HOLD (class c is kept off the line after each switching line)
 03h        STATUS          R       0            bits 10:0 line number of the line on air, bits 12:11 frame format
@@ -182,7 +184,62 @@ Bits     Field     Meaning
 =======  ========  ==================================================================
 
 The lowest-numbered entry that is enabled for the packet's stream and
-matches decides. A packet that no entry matches is deleted.
+matches decides. A packet that no entry matches is deleted, unless
+``CTRL.UNMATCHED_PASS`` is set in the metal revision (section 4.4).
+
+4.4 Unmatched packets (metal revision)
+--------------------------------------
+
+Release 1.5 adds a third revision, the metal revision, whose function differs
+from that of the base and ECO revisions only in ``CTRL`` bit 1,
+``UNMATCHED_PASS`` (RW, reset 0 by ``rst_core_n``). In the base and ECO
+revisions of release 1.4 the bit is reserved, so it reads 0 and a write to it
+has no effect. In the metal revision a write to ``CTRL`` sets RUN and
+UNMATCHED_PASS together from data bits 0 and 1, and a read returns both.
+
+While UNMATCHED_PASS is 0, which is the reset value, the block behaves as in
+release 1.4. While it is 1 and RUN is 1, a packet that matches no enabled
+entry for its stream is handled as if an entry with ACTION pass, KEEP 0,
+CLASS 3 and OFFSET 0 had matched it. The packet is queued for the first open
+output line on either stream, in the space (HANC or VANC) in which it was
+received, and leaves with its own DID. It then follows every rule of a
+class-3 packet, its ``CARRY`` and ``HOLD`` bits included. A packet with a
+parity error in DID, SDID or DC is still dropped and counted in ``ERR_Y`` or
+``ERR_C``, and a checksum error drops it at its end as for any kept packet.
+With RUN at 0 every packet is deleted at its header, whatever the bit.
+
+Unmatched packets count in the counters as given in the following table.
+
+==============  ================================================  ================================================
+Counter         UNMATCHED_PASS 0 (default)                        UNMATCHED_PASS 1
+==============  ================================================  ================================================
+QUEUED          matched packets only, since unmatched packets     every unmatched packet whose descriptor is
+                are deleted at the header and counted nowhere     written, once
+DROP_QUEUE      matched packets only                              also unmatched packets that find no ring space,
+                                                                  ring record or descriptor
+DROP_LATE       matched packets only                              also unmatched packets that miss their line and
+                                                                  cannot carry
+DROP_CAND       matched packets only                              also unmatched packets pushed out of the 16
+                                                                  candidates
+DROP_CUT        matched packets only                              also unmatched packets cut or discarded by a TRS
+ERR_Y, ERR_C    header parity errors of unmatched packets are     as with the bit at 0, and also checksum,
+                counted, checksum, CS bit 9 and truncation        CS bit 9 and truncation errors
+                errors are not
+==============  ================================================  ================================================
+
+An unmatched packet is placed after every packet of classes 0 to 2 of its
+line and after the class-3 packets queued before it. When the first open
+line's space cannot take it, it misses the line. With ``CLASS.CARRY`` bit 3
+set it carries once to the next line and competes there as a carried class-3
+candidate, and with that bit clear it is dropped and counted in
+``DROP_LATE``. When the first open line's descriptor slot is full, or its
+bank has no room, the packet is dropped and counted in ``DROP_QUEUE``,
+whatever ``CARRY`` says.
+
+The idle condition of the specification, in which every received packet
+misses the filter table, assumes UNMATCHED_PASS at 0. With the bit at 1 the
+bodies of unmatched packets are clocked, queued and sent like those of any
+kept packet.
 
 5 Ordering and collisions
 =========================
@@ -195,6 +252,13 @@ Case                                              Outcome
 ================================================  ===============================================================
 Configuration write to a filter entry while a     The lookup sees either the old or the new entry, never a mix
 packet's header is looked up in it                of their fields. Which one depends on the exact cycle and is free.
+Write of ``CTRL`` that changes UNMATCHED_PASS     The filter registers each lookup at the edge that ends the cycle
+while a packet's header is looked up, on either   in which the parser presents DID and SDID, and uses the bit as it
+parser (metal revision)                           stands in that cycle. A write whose CS is accepted at an earlier
+                                                  edge is seen. A write whose CS is accepted at that same edge, or
+                                                  later, is not, and the packet is handled with the old value.
+                                                  The outcome is then fixed for the packet, and both parsers
+                                                  follow the rule, each at its own lookup edge.
 Counter event in the cycle it is read             The response carries the value before the event. The event is
                                                   counted.
 Counter event in the cycle it is cleared          The counter reads 1 afterwards (the clear, then the event).

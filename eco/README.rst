@@ -170,3 +170,49 @@ The following items are not checked by the round's guards.
 - Each case breaks one rule on one object. A round that breaks several
   rules at once prints one FAIL line for each guard that trips, but only
   the first offender of each guard is named.
+
+5 Metal revision sources
+========================
+
+The metal revision changes the function of the ECO revision in one place,
+``CTRL`` bit 1 (``UNMATCHED_PASS``, interface specification, section 4.4).
+The base revision's RTL, reference model and testbench stay as they are, so
+the change is carried by the patches of ``eco/metal/``, which make applies to
+a copy in ``build/metal/src/``. The patches are listed in the following
+table.
+
+=================  ===========================================================================
+Patch              Change
+=================  ===========================================================================
+``rtl.patch``      ``anc_config``: the register ``unmatched_pass_q`` (reset 0, loaded from
+                   data bit 1 by a write of ``CTRL``), bit 1 of the ``CTRL`` read and the
+                   ``unmatched_pass`` output. ``anc_filter``: the ``unmatched_pass`` input,
+                   which sets the match bit of each port's lookup result and gives an
+                   unmatched packet class 3. ``alioth_anc``: the wire between the two
+``model.patch``    reference model: the bit's reset, write and read, and an unmatched packet
+                   taken as a pass in class 3 while the bit is set
+``tb.patch``       the ``config`` run: read back, writes to other registers, unmatched
+                   traffic on both streams with the bit clear and set, class order, a full
+                   first open line without and with ``CARRY`` bit 3, a clear of the bit and a
+                   core reset, with exact counters after each step
+=================  ===========================================================================
+
+The targets of ``eco/metal.mk`` are listed in the following table.
+
+=====================  ======================================================================
+Target                 Result
+=====================  ======================================================================
+``make metal-src``     ``build/metal/src/`` (copies of ``rtl/``, ``model/`` and ``tb/`` with
+                       the patches applied) and ``build/metal/design.json``, whose files,
+                       bench and model name the copies; redone when the content of a patch
+                       or a base source changes
+``make metal-bench``   ``signoff run signoff/alioth_anc_metal.toml --only
+                       lock,design,bench,mutants,faults`` into ``build/signoff_metal_bench``
+``make metal-synth``   the patched RTL synthesized by the base revision's script and
+                       run-time views into ``build/metal/synth/alioth_anc.v``
+=====================  ======================================================================
+
+Each mutant of the new logic stands as a fault of the metal revision's
+sign-off configuration, planted in the copy by ``tests/cases/metal/plant.sh``
+from a patch of its own in ``tests/cases/metal/``. Every fault must fail the
+bench. The results are in run record metal-bench-1.
