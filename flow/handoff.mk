@@ -6,7 +6,7 @@ HANDOFF ?= build/handoff
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODES   := func shift
 
-.PHONY: handoff handoff-eco check-views
+.PHONY: handoff handoff-eco handoff-metal check-views
 
 # ------------------------------------------------------------------------------
 # Views against the final DEF
@@ -23,6 +23,7 @@ endef
 check-views:
 	$(call check_views,base,$(BUILD))
 	$(call check_views,eco,$(ECO))
+	$(call check_views,metal,$(METAL))
 
 # ------------------------------------------------------------------------------
 # Steps of one revision
@@ -81,3 +82,6 @@ handoff: $(BUILD)/6_final.gds $(BUILD)/ir_sources.toml
 
 handoff-eco: $(ECO)/6_final.gds $(ECO)/ir_sources.toml
 	$(call handoff_steps,eco,$(ECO),$(ECO_PNR),12.0,alioth_anc_eco)
+
+handoff-metal: $(METAL)/6_final.gds $(METAL)/ir_sources.toml
+	$(call handoff_steps,metal,$(METAL),$(METAL_PNR),12.0,alioth_anc_metal)
