@@ -1602,6 +1602,41 @@ The following cases follow from the rule above.
 - A core reset during shift returns every csb register to 1 and every
   sampled flag to 0 asynchronously; the macros stay deselected either way.
 
+15.1 Power and IR drop in shift
+-------------------------------
+
+In shift every clock gate is open and every register takes chain data at
+each 40 ns edge, while the wrappers hold the macros deselected. Shift
+power is measured by ``make shift-power`` on the final netlist, which
+shifts random data through all eight chains, so that each chain register
+toggles in about half the cycles. Power is read at tt_025C_1v80 with the
+layout's parasitics, and the static IR drop is judged as in section 13,
+with the cells at their shift power and each macro at 3 mW. The results
+on release 1.4's base layout (run shift-power-1) are listed in the
+following table beside the functional full load (run signoff-17).
+
+==============================  ========================  ========================
+Figure                          Shift, 40 ns              Func, full load
+==============================  ========================  ========================
+clock tree                      7.26 mW
+registers                       14.42 mW
+combinational cells             14.21 mW
+standard-cell leakage           0.0009 mW
+all standard cells              35.88 mW                  20.61 mW
+SRAM macros (estimate)          12.16 mW
+worst static drop, VPWR         2.76 mV (0.153%)          0.066%
+worst static drop, VGND         2.70 mV (0.150%)
+==============================  ========================  ========================
+
+Shift draws about 1.7 times the functional full load of standard-cell
+power, because every register is clocked at each edge and the logic that
+the random chain contents drive follows. The drop stays far under the
+limit of 54 mV, and its worst pins are macro supply pins. The SRAM figure
+rests on typical-only models and is an estimate. Those models give a
+deselected macro about 1.35 mW at 25 MHz, so the 3 mW taken for the drop
+is conservative in shift. The figures are static, from the average power
+over 1,024 shift cycles, and the drop at each shift edge is not analysed.
+
 16 Unit interfaces
 ==================
 
@@ -1766,3 +1801,204 @@ that case (Alioth-ANC ECO round, section 1). On release 1.4's base the
 round adds 41 cells, moves and resizes none, and sign-off of the ECO
 revision reads setup +0.397 ns and hold +0.129 ns at 12.0 ns, with no
 change under the ``[frozen]`` table (run eco-10).
+
+18 Spare cells
+==============
+
+The base layout holds groups of spare cells, so that a functional fix after
+tape-out can be made in the metal and via masks alone. A group holds what a
+small fix takes, and the groups stand on a regular pattern over the areas
+that hold logic, close enough that a spare added to an ordinary path keeps
+its timing at 12.0 ns at ss (``flow/spares.tcl``).
+
+18.1 Group
+----------
+
+Each group holds the cells in the following table and one ``conb_1`` tie
+cell, whose low output holds every input of the group. Outputs are left
+open. The gates, buffers and tie cells are ``dont_touch``, so that repair
+neither uses nor moves them. The flops are left free of the mark, since
+the clock tree builder stops on a ``dont_touch`` register. Repair has no
+reason to touch a flop whose clock and data are tied, and every spare flop
+of the final layouts keeps its cell and place.
+
+===========  ==========================  =====  ==============================================
+Role         Cell                        Count  Use
+===========  ==========================  =====  ==============================================
+nand2        ``nand2_2``                 2      AND and OR terms with inverted inputs
+nor2         ``nor2_2``                  2      OR and AND terms with inverted inputs
+inv          ``inv_2``                   2      polarity
+buf          ``buf_2``, ``buf_4``        1 + 1  a load moved away; the ``buf_4`` drives a net
+                                                that crosses groups
+mux          ``mux2_2``                  2      selection, an enable's hold loop, OR of a bit
+                                                that implies its select
+xor          ``xor2_2``                  1      parity and checksum logic
+aoi, oai     ``a21oi_2``, ``o21ai_2``    1 + 1  a term added to a bit with its inversion
+dff          ``dfrtp_2``                 1      a register with an asynchronous reset
+sdff         ``sdfrtp_2``                1      a register that joins a scan chain in metal
+===========  ==========================  =====  ==============================================
+
+A group covers 164 um2 and 16 cells. The flops have asynchronous resets,
+since every register of the design's core domain has one. The scan flop
+lets a register added in metal join a chain (section 15), with its SCE pin
+on the nearest ``scan_en`` branch. A spare scan flop whose scan enable is
+held by its tie cell is on no chain, and the scan flush counts such flops
+apart from the chain members.
+
+18.2 Reach
+----------
+
+A spare put into a path adds its own delay and a detour of wire from the
+path to the group and back. The reach, the distance from a logic cell to
+its nearest group, is set so that the detour costs at most 0.5 ns at ss,
+4% of the 12.0 ns period. The driver of the old net then drives the wire
+to the spare, and the spare drives the wire back, so each distance d of
+reach costs twice the drive resistance times the wire capacitance of d.
+The x2 cells of the group drive about 5.5 kohm at ss_100C_1v60 (the slope
+of their delay tables at 0.22 ns input slew: ``buf_2`` and ``inv_2``
+5.4 to 5.5, ``nand2_2`` 5.8 to 6.2, ``mux2_2`` 5.2 to 6.4 kohm), and an
+ordinary driver of the design is taken at the same strength. Wire on met2
+has 0.19 fF/um with the maximum rules. Hence
+
+.. code-block:: text
+
+   2 x 5.5 kohm x 0.19 fF/um = 2.1 ps/um,  0.5 ns / 2.1 ps/um = 239 um
+
+The wire's own delay (half its resistance, 1.66 ohm/um on met2, times its
+capacitance) adds 8 ps at 230 um, so the reach is 230 um in Manhattan
+distance. At that reach an x2 gate drives about 45 fF with a transition of
+0.35 ns at ss, inside the limits, so x2 suits the gates. A net that must
+cross several groups, such as an enable of a new register, takes the
+group's ``buf_4`` (3.2 kohm).
+
+18.3 Placement
+--------------
+
+The areas are found from the floorplan by query. The band is as wide as the
+unit guides between the bank columns and as tall as the core, so that it
+takes in the descriptor memory's surroundings and the repair buffers of the
+long nets south of the units. The configuration guide at the south middle
+takes two groups of its own, beside the registers that a fix is most likely
+to touch. The edge strips run between the core's west and east edges and
+the bank columns, where the video logic stands beside its pins and the
+macros' outer pin drivers stand. The channels of each column lie between
+neighbouring banks and between the end banks and the core's edges, where
+the capture, write port and video port registers stand. Each area is cut
+into the fewest equal tiles whose centre reaches every point of the tile
+within the reach, and one group stands at each tile's centre, as the
+following table lists. A centre that falls on a macro moves 15 um outside
+the macro's nearest edge.
+
+===========================  ====================  ========  ===================
+Area                         Size (um)             Groups    Tile (um)
+===========================  ====================  ========  ===================
+band                         996 x 2,184           44        249 x 199
+configuration                302 x 216             2         151 x 216
+edge strips (2)              230 x 2,184           10 each   230 x 218
+channels between banks (6)   683 x 121 to 129      3 each    228 x 121 to 129
+end channels (4)             683 x 63 to 76        2 each    342 x 63 to 76
+===========================  ====================  ========  ===================
+
+The 92 groups take 1,472 cells and 15,080 um2, 0.24% of the core. They are
+placed at the start of the route stage, after the clock trees are built:
+every cell of the design is held while the spares are legalized, so the
+spares take free sites next to their centres, move no cell of the design
+and leave the trees as the tree builder made them. The areas are read from
+the guides in the placement stage, which removes the guides, and are kept
+in the build folder for the route stage. Being created after global
+placement, the spares leave the netlist of the CI flow and its equivalence
+proof as they were.
+
+Two earlier placements were tried and not kept. With 40 groups over the
+band's guides, the configuration and video guides and the channels between
+banks, placed before the placement stage's repair (trial spare-1), the
+design's cells moved round the groups, the stage ended 47 cells over release
+1.4's 44,878, and 4.6% of the logic cells lay beyond the reach. With 80
+groups placed at the end of the placement stage into free sites (trial
+spare-3), the clock tree builder found the sites beside its sinks taken: the
+receive tree moved, ten more input paths took a hold delay cell, and the
+idle share rose to 14.2% at sign-off's parasitics, over release 1.4's 13.9%
+by more than the release allows.
+
+18.4 Measured reach
+-------------------
+
+On the final layout the distance from every logic cell to its nearest group
+is reported by ``make spare-reach``. The distribution is listed in the
+following table (trial spare-4, 44,697 logic cells).
+
+==========================  ===========
+Distance (Manhattan, um)    Logic cells
+==========================  ===========
+within 100                  46.9%
+within 150                  81.7%
+within 200                  98.2%
+within 230                  100.0%
+50th percentile             104 um
+90th percentile             168 um
+99th percentile             207 um
+maximum                     225 um
+==========================  ===========
+
+19 Metal revision
+=================
+
+The metal revision adds a default to the filter table in the spare cells
+and metal of the routed ECO revision, at 12.0 ns. With ``CTRL`` bit 1
+(``UNMATCHED_PASS``) at 1, a packet that no enabled entry matches is
+queued as a pass packet of class 3 without the keep flag, on either stream
+(interface specification, registers). Every cell of the ECO revision keeps
+its master, place and orientation, and only wires and vias on met1 to met4
+change.
+
+19.1 Logic
+----------
+
+The change is written as a patch of the RTL (``eco/metal/``), from which
+the revision's reference netlist is synthesized. Three registers are new,
+each a spare ``sdfrtp_2``, as the following table lists.
+
+==========================  ==============================  ==================================
+Register                    Loads                           Clock and reset
+==========================  ==============================  ==================================
+``u_config``                ``data_q[1]`` on a write of     the configuration unit's gated
+``unmatched_pass_q``        ``CTRL``                        clock and reset, as ``run_q``
+``u_filter``                ``unmatched_pass_q`` and no     the lookup result registers'
+``default_q[p]``            match, with each lookup         gated clock and reset
+==========================  ==============================  ==================================
+
+The match bit of each lookup result register takes the default at its
+input (``match | valid & unmatched_pass``). The class bits end the lookup
+tree, whose path keeps little slack at 12.0 ns, so they are left as they
+are, and each port's class output is widened beyond its register as
+``class | {default, default}``. A class of 3 is reached because the lookup
+tree gives class 0 whenever no entry matches. The read mux of ``CTRL``
+gains bit 1 as ``read | (address == CTRL) & unmatched_pass``.
+
+19.2 Stage
+----------
+
+``make metal`` runs two steps on the ECO revision's final database. The
+plan (``eco/metal/plan.py``) reads the ECO revision's netlist and
+placement, finds the nets of the change by logic simulation and structure
+(the decode of address 01h, the write enable of ``CTRL`` beside
+``data_q[0]``, bit 1 of the read value in either polarity, the lookup
+registers' inputs, and the loads beyond their outputs), and takes each
+spare from the nearest group that has it free. The logic that ends on a
+lookup register's input comes from one group, the nearest to that
+register. The rewiring (``eco/metal/metal.tcl``) lifts ``dont_touch`` for
+each edit, connects the pins, takes up the wires of every changed net,
+routes them again on met1 to met4, and mends an antenna fault with a
+metal jumper, since a diode would be a new cell. It fails, and saves no
+database, if a cell is added, removed, moved or resized, if a signal wire
+or via reaches met5 or via4, or if an antenna or routing violation is left.
+
+19.3 Sign-off
+-------------
+
+The metal revision is signed off by ``signoff/alioth_anc_metal.toml``
+(``make metal-signoff``) with the same limits at 12.0 ns and the bench of
+the patched design. Its ``[frozen]`` table starts from the ECO revision's
+final DEF and keeps the base layers, pins, pin order and outline, with
+met5 and via4 held. The equivalence check compares the layout with the
+netlist synthesized from the patched RTL, which proves the change.
