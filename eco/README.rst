@@ -187,8 +187,9 @@ Patch              Change
 ``rtl.patch``      ``anc_config``: the register ``unmatched_pass_q`` (reset 0, loaded from
                    data bit 1 by a write of ``CTRL``), bit 1 of the ``CTRL`` read and the
                    ``unmatched_pass`` output. ``anc_filter``: the ``unmatched_pass`` input,
-                   which sets the match bit of each port's lookup result and gives an
-                   unmatched packet class 3. ``alioth_anc``: the wire between the two
+                   which sets the match bit of each port's lookup result, and a register
+                   per port, ``default_q``, whose "default taken" gives an unmatched packet
+                   class 3 at the port's output. ``alioth_anc``: the wire between the two
 ``model.patch``    reference model: the bit's reset, write and read, and an unmatched packet
                    taken as a pass in class 3 while the bit is set
 ``tb.patch``       the ``config`` run: read back, writes to other registers, unmatched
@@ -216,3 +217,33 @@ Each mutant of the new logic stands as a fault of the metal revision's
 sign-off configuration, planted in the copy by ``tests/cases/metal/plant.sh``
 from a patch of its own in ``tests/cases/metal/``. Every fault must fail the
 bench. The results are in run record metal-bench-1.
+
+6 Metal revision stage
+======================
+
+``make metal`` builds the metal revision from the ECO revision's final
+database (specification, section 19.2). ``eco/metal/plan.py`` reads the ECO
+revision's netlist and DEF and writes ``build/metal/plan.tcl``, the list of
+connections that the change makes, with the spares and nets that it found;
+``eco/metal/metal.tcl`` applies the plan, routes the changed nets again and
+saves the revision's final database, and ``eco/metal/masks.py`` names the
+masks whose wiring changed (``build/metal/masks.rpt``). The stage fails, and
+saves no database, when a cell is added, removed, moved or resized, when a
+signal wire or via lies on met5 or via4, or when an antenna or routing
+violation is left.
+
+``make metal-guards`` rewires a copy of the ECO revision's database by the
+plan in one case for each guard, with ``METAL_FAULT`` naming a spoiling
+step of ``eco/metal/metal_faults.tcl``: ``clean`` must pass, and ``move``
+(a spare moved by one site), ``resize`` (a spare's NAND2 taken down to its
+x1 size) and ``met5`` (a met5 segment added to a changed net) must each fail
+with their own guard. Run metal-guards-1, on trial spare-1's ECO revision,
+caught all four as expected, in 40 seconds.
+
+.. code-block:: text
+
+   guard_test: clean caught as expected: metal: PASS, 51 nets rerouted, no cell added, removed, moved or resized
+   guard_test: move caught as expected: metal: FAIL 1 cells added, removed, moved or resized, first spare_config_1_nand2_b ...
+   guard_test: resize caught as expected: metal: FAIL 1 cells added, removed, moved or resized, first spare_config_1_nand2_b ...
+   guard_test: met5 caught as expected: metal: FAIL 1 signal shapes on met5 or via4
+   guard_test: PASS, 4 cases

@@ -76,6 +76,10 @@ signoff-17  329c29e  signoff       0.6469              0.1286               0   
 eco-10      329c29e  signoff       0.3970              0.1286               0      502346      44919
 release-5   329c29e  signoff       0.6469              0.1286               0      502138      44878
 verify-2    09f86f7  signoff       0.6469              0.1286               0      502138      44878
+shift-p-1   09f86f7  signoff
+spare-1     aad42fe  signoff       0.8061              0.1137               0      509651      45565
+spare-3     c7ee18b  signoff       0.8478              0.1153               0      516528      46007
+metal-2     0e585e2  route         0.269               0.143                0
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -107,10 +111,15 @@ records give the causes. Rows
 trace-1 and trace-2 are analyses of the layouts of signoff-8 and signoff-12
 and have no figures of their own. Runs signoff-14 and eco-7 compared
 release 1.2's record on commit 5193b80 with signoff-12's layouts, and are
-recorded together.
+recorded together. Row shift-p-1 is run shift-power-1, the power and IR
+drop in scan shift on release 1.4's base. Rows spare-1 and spare-3 are the
+trial layouts with spare cell groups that sign-off judged, and their record
+also gives trials spare-2 and spare-4 and the trial metal revisions metal-1
+(on spare-1) and metal-2 (on spare-4, flow extraction at 12.0 ns).
 
 The ECO round's guard tests (eco-guards-1, commit fc0621d, and
-eco-guards-2, on release 1.4's base) are recorded in the ECO round's
+eco-guards-2, on release 1.4's base) and the metal stage's guard test
+(metal-guards-1, on trial spare-1) are recorded in the ECO round's
 README. The bench and verification runs are recorded in
 ``tb/README.rst``. The
 sign-off figures that the record check compares stand in ``signoff.csv``,

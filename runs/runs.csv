@@ -57,3 +57,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-27-eco-10,329c29e,signoff,0.3970,,0.1286,,0,502346,44919,make eco eco-signoff --record from the same checkout; round 41 added 0 resized 0 moved; SIGNOFF PASS alioth_anc_eco (31); idle 13.6%
 2026-12-27-release-5,329c29e,signoff,0.6469,,0.1286,,0,502138,44878,signoff run --release on both configurations of signoff-17's clean checkout: SIGNOFF PASS (31) and alioth_anc_eco (32); make handoff handoff-eco and check-views pass (67 checks each)
 2026-12-27-verify-2,09f86f7,signoff,0.6469,,0.1286,,0,502138,44878,fresh clone of release 1.4's record commit: make signoff (31) and make eco-signoff (32) with the record compared, every own check passes; DEFs equal to signoff-17's and eco-10's; .ci/run passes in 19 min 34 s
+2026-12-27-shift-power-1,09f86f7,signoff,,,,,,,,shift power and IR on release 1.4's base: 35.88 mW of cell power at 40 ns with random chain data; static drop 2.76 mV VPWR and 2.70 mV VGND against 54 mV
+2026-12-27-spare-1,aad42fe,signoff,0.8061,,0.1137,,0,509651,45565,trial: 40 spare groups placed before the placement stage's repair; 44925 design cells; SIGNOFF FAIL electrical (slew 0.854 ns on a net routed round a group); ECO revision PASS; idle 14.05%
+2026-12-27-spare-3,c7ee18b,signoff,0.8478,,0.1153,,0,516528,46007,trial: 80 groups at the end of the placement stage; 44727 design cells; every check but the record passes; idle 14.15% at sign-off's parasitics over release 1.4's 13.9% by more than 0.2 points
+2026-12-27-metal-2,0e585e2,route,0.269,,0.143,,0,,,trial metal revision on spare-4's ECO revision: 21 spares from 5 groups; 51 nets rerouted; new paths +0.32 ns at 12.0 ns at ss (flow extraction)
