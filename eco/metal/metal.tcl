@@ -190,6 +190,26 @@ foreach corner $corners {
     puts [format "metal: %-14s setup %7.3f ns   hold %7.3f ns" $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+
+# Transition on every changed net, against the route stage's 0.68 ns, which
+# keeps sign-off's reading under the SDC's 0.75 ns: the change's own nets
+# run up to 1.3 mm, and a spare's x2 output is not sized by any repair here.
+set slow_nets {}
+foreach name [lsort [dict keys $touched]] {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > 0.68} { lappend slow_nets [format "%s %.3f ns" $name $worst] }
+    puts [format "metal: transition %-36s %.3f ns" $name $worst]
+}
+puts "metal: [llength $slow_nets] changed nets over 0.68 ns of transition"
+if {[llength $slow_nets]} {
+    puts "metal: FAIL [llength $slow_nets] changed nets over 0.68 ns of transition, first [lindex $slow_nets 0]"
+    error "metal: transition guard failed"
+}
 report_checks -through [get_nets eco_*] -path_delay max -corner ss_100C_1v60 -format end -group_path_count 40
 report_checks -through [get_nets eco_*] -path_delay min -corner ff_n40C_1v95 -format end -group_path_count 40
 
