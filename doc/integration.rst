@@ -9,18 +9,22 @@ Alioth-ANC integration notes
 1 Revisions and views
 =====================
 
-Two revisions of the block are built from this repository, both from the
-same frozen netlist:
+Three revisions of the block are built from this repository. The base and
+ECO revisions come from the same frozen netlist; the metal revision is the
+ECO revision with one functional change made in its metal and via masks
+(section 7):
 
 ==========  ==========  =====================================================  ========================
 Revision    clk_core    Database and GDS                                       Sign-off configuration
 ==========  ==========  =====================================================  ========================
 base        12.5 ns     ``build/flow/6_final.odb``, ``.def``, ``.gds``          ``signoff/alioth_anc.toml``
 ECO         12.0 ns     ``build/eco/6_final.odb``, ``.def``, ``.gds``           ``signoff/alioth_anc_eco.toml``
+metal       12.0 ns     ``build/metal/6_final.odb``, ``.def``, ``.gds``         ``signoff/alioth_anc_metal.toml``
 ==========  ==========  =====================================================  ========================
 
-``make handoff`` (base) and ``make handoff-eco`` write the views that chip
-integration reads into ``build/handoff/base`` and ``build/handoff/eco``:
+``make handoff`` (base), ``make handoff-eco`` and ``make handoff-metal``
+write the views that chip integration reads into ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/metal``:
 
 - ``alioth_anc.gds``, the merged layout, with the kit's cell and SRAM
   layouts;
@@ -205,3 +209,39 @@ these ports have no arc in them.
   chains at the last shift edge is performed at the capture edge, so
   patterns that must keep the contents load the csb registers with 1
   (specification, section 15).
+
+7 Spare cells and the metal revision
+====================================
+
+The base layout holds 92 groups of spare cells, each of two NAND2, two
+NOR2, two inverters, a ``buf_2`` and a ``buf_4``, two MUX2, an XOR2, an
+AOI21, an OAI21, a ``dfrtp_2`` and an ``sdfrtp_2``, with a ``conb_1`` whose
+low output holds every input of the group (specification, section 18).
+Every logic cell of the layout lies within 230 um of a group's centre, so a
+fix in metal can reach a spare without more than about 0.5 ns of wire at
+ss. The spares' outputs are open. They draw only leakage, a few nanowatts in
+all, and take 0.24% of the core's area. A spare scan flop is on no chain
+until a metal change joins it to one, with its SCE pin on the nearest
+``scan_en`` branch.
+
+The metal revision uses 21 of the spares for ``CTRL`` bit 1,
+``UNMATCHED_PASS`` (interface specification, section 4.4). Its masks
+differ from the ECO revision's only in signal wiring, as listed in the
+following table (``build/metal/masks.rpt``, from ``eco/metal/masks.py``).
+
+=============================================  ===========================================
+Masks                                          Metal revision against the ECO revision
+=============================================  ===========================================
+base layers (diffusion, wells, implants,       unchanged: every cell, tap, decap and fill
+poly, contacts to li1)                         cell keeps its master, place and orientation
+li1                                            changed at the landing pads of the new
+                                               contacts to cell pins
+mcon, met1, via, met2, via2, met3, via3, met4  changed: the rewired nets and the neighbours
+                                               that the router moved
+via4, met5                                     unchanged: the supply straps and their vias
+=============================================  ===========================================
+
+A chip that takes the metal revision therefore needs new masks from li1 to
+met4 with their cuts, and keeps its base masks, via4 and met5. The
+metal revision's pins, outline, supply straps and feed points are those of
+the ECO revision.

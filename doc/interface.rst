@@ -131,7 +131,9 @@ next read's CS comes at least seven words later.
 ----------------
 
 Registers are 32 bits wide at 8-bit addresses, as listed in the following
-table. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+table. Unlisted addresses read 0 and ignore writes. Reserved bits read 0
+and must be written as 0, since a later revision may give them a meaning
+(``CTRL`` bit 1 in the metal revision, section 4.4).
 
 =========  ==============  ======  ===========  =============================================================
 Address    Name            Access  Reset        Contents
@@ -236,6 +238,18 @@ candidate, and with that bit clear it is dropped and counted in
 bank has no room, the packet is dropped and counted in ``DROP_QUEUE``,
 whatever ``CARRY`` says.
 
+Unmatched packets take descriptors and bank space in arrival order, as any
+kept packet does. Class orders only the placement within a line, so when
+unmatched packets have filled the first open line's 16 descriptors, a
+matched packet of any class for that line that arrives later is dropped and
+counted in ``DROP_QUEUE``, where with the bit at 0 it would have been
+queued. A host that passes most packets by default therefore deletes, by an
+entry with ACTION delete, the types that it does not want on the output.
+
+A host finds the metal revision by writing ``CTRL`` bit 1 and reading it
+back: the base and ECO revisions read it as 0, and ``ID`` reads the same on
+all three revisions.
+
 The idle condition of the specification, in which every received packet
 misses the filter table, assumes UNMATCHED_PASS at 0. With the bit at 1 the
 bodies of unmatched packets are clocked, queued and sent like those of any
@@ -259,6 +273,9 @@ parser (metal revision)                           stands in that cycle. A write 
                                                   later, is not, and the packet is handled with the old value.
                                                   The outcome is then fixed for the packet, and both parsers
                                                   follow the rule, each at its own lookup edge.
+Unmatched packets with UNMATCHED_PASS set and     Descriptors go in arrival order whatever the class: once the
+a later matched packet for the same line          line's 16 descriptors are taken, the later packet is dropped and
+(metal revision)                                  counted in ``DROP_QUEUE`` (section 4.4).
 Counter event in the cycle it is read             The response carries the value before the event. The event is
                                                   counted.
 Counter event in the cycle it is cleared          The counter reads 1 afterwards (the clear, then the event).
