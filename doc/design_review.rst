@@ -517,9 +517,10 @@ H13    low       Slew and antennas at the csb pins, now driven by    Sign-off's 
 H14    low       The nine new sampled flags join the chains.         Chains are stitched by location after placement;    scan flush                  closed
                                                                      the scan flush passes every chain through its full
                                                                      length.
-H15    low       Power and IR in shift.                              No macro access in shift. Sign-off's IR check runs  not analysed                open
-                                                                     with the func workload; shift power and IR are not
-                                                                     analysed, which the requirements do not ask for.
+H15    low       Power and IR in shift.                              No macro access in shift. ``make shift-power``      run shift-power-1           closed
+                                                                     shifts random data through every chain and reads
+                                                                     35.88 mW of cell power and 2.76 mV of drop (0.15%)
+                                                                     with the macros at 3 mW (specification, 15.1).
 H16    low       Back-to-back writes with the new edge.              The extra edge comes once per burst; the csb        bench sram_ports, workload  closed
                                                                      assertions hold.
 H17    low       A read of a row that the write port had left        The write's selection now ends at edge k + 3, so    bench workload (assertion)  closed
@@ -593,3 +594,193 @@ J6     low       No flow check watches the free branch's clkbuf_4    Sign-off's 
                  the repairs do not touch.
 =====  ========  ==================================================  ==================================================  ==========================  ===========
 
+
+11 Review of the spare cells and the metal revision
+===================================================
+
+Release 1.5 adds 92 groups of spare cells to the base layout and a metal
+revision, built on the routed ECO revision at 12.0 ns, that adds a default
+to the filter table behind ``CTRL.UNMATCHED_PASS`` (interface
+specification, sections 4.4 and 5, and specification, sections 15.1, 18
+and 19). The plan was reviewed before the release layouts from the
+requirements, those sections and the trial layouts alone: the spare report
+and route log of trial spare-4, and the log, plan and mask report of trial
+metal-2 on spare-4's ECO revision. The detour and reach figures were
+computed again from the Liberty tables at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 and from the PDK's maximum extraction rules. Ten cases were
+worked through the plan: the reach against the new registers' paths, a
+``CTRL`` write in the cycle of a lookup, an unmatched packet on a full
+line, the counters, idle with the bit at 0 and at 1, a core reset, the
+scan flush and four-state reset, the tied spares, the rewiring beside the
+clock trunks and video spans, and the area, count, placement, frozen
+table, equivalence and masks. Ten findings were reported, one of them
+serious.
+
+The findings are listed in the following table. The covering runs and the status
+of each finding are given in the last two columns.
+
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+K1     medium    Section 18.2 takes 5.5 kohm for every group cell    Section 18.2 now derives the reach behind x2        trial metal-3, metal stage  open
+                 and for the old driver. At ss_100C_1v60 and 0.22    drivers only and states that the transition limit   transition guard, run
+                 ns input slew, the rising output of ``nor2_2``,     binds behind x1 cells. The metal revision taps the  signoff-metal-1
+                 ``a21oi_2``, ``o21ai_2`` and ``xor2_2`` drives      lookup registers' next-state nets, driven by
+                 12.3 to 13.6 kohm, and common x1 drivers of the     a31oi_1 cells, from groups 95 and 136 um away and
+                 design 8.5 to 11.7 kohm (``inv_1``, ``sdfrtp_1`` Q  reads 1.86 and 1.70 ns of transition (trial
+                 9.3, ``nand2_1`` 11.7). With an ``a21oi_2`` on the  metal-3); the metal stage fails on it with its
+                 return leg behind an x2 driver the detour costs     transition guard, and the metal revision is not
+                 3.6 ps/um, 0.83 ns at 230 um, and reaches 0.5 ns    signed off.
+                 at 138 um. Behind a ``nand2_1`` with an ``inv_2``
+                 returning it costs 0.75 ns at 230 um. At 45 fF the
+                 four gates rise in 0.80 to 0.89 ns, not 0.35 ns.
+                 In trial spare-4, about 18% of the logic cells lie
+                 beyond 150 um.
+K2     medium    A group holds one ``a21oi_2``, one ``sdfrtp_2``     Section 19.2 states the rule. The plan takes both   trial metal-3               closed
+                 and two ``mux2_2``, so a fix that needs those       ports' input groups, each the nearest with every
+                 cells twice in one place takes the second set from  needed cell free, before the class muxes: port 1's
+                 a farther group. In metal-2 port 0 takes            group now stands 136 um from result_q[19] (trial
+                 spare_band_17 at 95 um, and port 1's logic comes    metal-3). A plan past the reach still rests on the
+                 from spare_band_21 at 284 um from result_q[19],     stage's timing report and sign-off.
+                 past the 230 um reach, while spare-4 puts every
+                 logic cell within 225 um of a group. By section
+                 18.2's own figures that detour costs 0.61 ns.
+                 spare_band_21_sdff_a/D is the worst endpoint of
+                 the change (0.32 ns at ss), and result_q[19]/D
+                 keeps 0.74 ns against 2.51 ns for port 0. The
+                 class muxes spread over spare_band_13 and
+                 spare_band_9, up to 168 um away.
+K3     medium    ``unmatched_pass_q`` stands in spare_config_2 at    A second buf_4 from the group nearest the middle    trial metal-3 (0.653 ns),   closed
+                 (1466, 172), and its buffered copy loads            of the way repeats the net (0.653 ns at its far     metal stage transition
+                 spare_band_17 at (1093, 908) and spare_band_21 at   end, trial metal-3), a buf_4 of each default        guard
+                 (1093, 1105), a Manhattan tree of 1,306 um and      register's group drives its far loads, and the
+                 about 0.27 pF at 0.19 fF/um with its four pins.     stage fails on any changed net over 0.68 ns of
+                 Even a ``buf_4`` rises in 1.14 ns at ss into that   transition.
+                 load, and on met2 (2.2 kohm of wire) the far end
+                 reaches about 1.3 ns, near the 1.5 ns of the
+                 Liberty input pins. Section 18.2 sends such a net
+                 to the ``buf_4`` without a length limit, and the
+                 ``buf_4`` passes 0.35 ns at 0.08 pF (about 380 um
+                 to one gate). Metal-2's log reports no transition
+                 or capacitance, and the stage's own checks
+                 (section 19.2) do not cover them.
+K4     serious   Metal-2 takes up 51 nets, but its mask report       Open. The router moves neighbouring nets (68 on     run signoff-metal-1         open
+                 counts 119 nets changed, so the router moved 68     trial metal-2) and routes the two leaf clock nets   (clocks); crosstalk not
+                 nets outside the change, and the stage names none   again whole; sign-off's clock checks judge the      analysed
+                 of them. The plan joins the default registers' CLK  latencies, and no crosstalk analysis exists, so
+                 pins to clktrunk147126 and ``unmatched_pass_q`` to  D17 stays open for this revision too.
+                 clknet_0_u_config__0010_, by its name the root
+                 level of a tree in the configuration unit, so both
+                 clock nets are taken up and routed again whole.
+                 The router reports 4 nets that could not keep
+                 their non-default rule and 688 um of such wiring
+                 written as taper. The frozen table holds only
+                 met5, via4 and the base layers, and sign-off times
+                 the extracted coupling with no crosstalk delay or
+                 glitch analysis, so a clock or video wire moved
+                 beside the new 1.3 mm net is not judged. Item D17
+                 stays open for this revision.
+K5     low       Section 19 says that only wires and vias on met1    Sections 19.3 and the integration notes, section    metal stage mask report,    closed
+                 to met4 change. Metal-2's mask report lists li1,    7, name the nine layers that change and via4 and    run signoff-metal-1
+                 mcon, met1, via, met2, via2, met3, via3 and met4,   met5, which stay.                                   (frozen)
+                 because every new connection lands on an li1 cell
+                 pin through an mcon and its li1 pad. The revision
+                 needs nine new masks, not seven.
+K6     medium    With UNMATCHED_PASS at 1, unmatched packets take    The outcome is stated in sections 4.4 and 5 of the  interface specification     open (test)
+                 the first open line's descriptors and bank space    interface specification, with the advice to delete  4.4 and 5; no bench run
+                 in arrival order, like any kept packet. When 16     unwanted types by an entry. No bench run fills a
+                 unmatched packets of either stream (audio and       slot with unmatched packets ahead of a matched
+                 other HANC packets) reach the line's slot before a  one.
+                 matched class-0 packet for the same line, the
+                 matched packet is dropped in DROP_QUEUE, although
+                 with the bit at 0 it would have been queued and
+                 placed first. Class orders placement only. Section
+                 5 of the interface specification has no row for
+                 this.
+K7     medium    Section 19.3 signs the metal revision off by the    Section 19.3 names them; make metal-signoff runs    make metal-signoff, run     closed
+                 sign-off command alone. The project's own checks    them on the metal revision's database.              signoff-metal-1
+                 are not named for it: the scan flush through every
+                 chain (up to three chains gain a member, 181 spare
+                 flops stay off the chains), the four-state reset
+                 of the three new registers, the idle share with
+                 the bit at 0, the insertion and skew limits after
+                 two clock nets are routed again, and the spare
+                 report (21 spare cells used). The requirements
+                 sign a revision off only when those scripts pass
+                 as well.
+K8     low       Section 18.3 rejects trial spare-3 because its      The clean-checkout build of the spare placement     idle power check, runs      closed
+                 idle share rose to 14.2%, over release 1.4's        kept reads the idle share at sign-off's parasitics  signoff-18 and eco-11
+                 13.9%, but gives no idle share for spare-4, the     (runs signoff-18 and eco-11), given in the README
+                 placement kept. The spares' leakage does not        beside release 1.4's.
+                 decide it (all 92 groups with inputs low leak
+                 0.006 uW at tt_025C_1v80, against 0.9 uW for the
+                 design in section 15.1), but the route stage's
+                 repair around them can.
+K9     low       Section 18.1 leaves the spare flops without         The spare flops stay free of the mark, as section   DEF comparison, run eco-11  closed
+                 dont_touch because the tree builder stops on such   18.1 gives. The spare components of the ECO
+                 a register, but spare-4 creates the spares after    revision's DEF equal the base's line for line (run
+                 the trees are built, so that reason no longer       eco-11), so the round left all 1,564 spare and tie
+                 holds. Nothing then shows that the ECO revision's   cells as they were.
+                 rounds (up to 1,500 instances added or resized)
+                 left the 184 spare flops alone, since spare-4's
+                 spare report covers the base layout only.
+K10    medium    In release 1.4 a write to ``CTRL`` bit 1 had no     Section 4.1 of the interface specification asks     interface specification     closed
+                 effect, and no rule asks a host to write reserved   reserved bits to be written as 0, and section 4.4   4.1 and 4.4
+                 bits as 0. A host that starts the block with        gives the read-back of CTRL bit 1 as the way to
+                 ``CTRL`` = 00000003h or FFFFFFFFh, which the base   find the metal revision.
+                 and ECO revisions accept, turns UNMATCHED_PASS on
+                 in the metal revision, which then queues and sends
+                 every unmatched packet. ``ID`` reads the same on
+                 all three revisions.
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+
+The following cases closed without a fault beyond those above. The timing
+figures are metal-2's, on its own extraction.
+
+==============================  ================================================================================================
+Case                            Figure that closes it
+==============================  ================================================================================================
+Reach against the new paths     Setup at ss 0.269 ns over the design and at least 0.32 ns at every changed endpoint. Hold 0.143
+                                ns at ff over the design and at least 0.33 ns at every changed endpoint (K1 to K3 for the
+                                margins behind these).
+CTRL write during a lookup      ``unmatched_pass_q`` loads with ``run_q`` on the write enable of ``CTRL``, so both bits change
+                                at one edge, and each port's match and default registers load from the one buffered bit at its
+                                lookup edge through paths that fit a cycle. A write accepted at an earlier edge is seen and one
+                                at the same edge is not, for both parsers, as section 5 of the interface specification states.
+Unmatched packet, full line     Section 4.4 gives one outcome for each case. With CARRY bit 3 set the packet carries once and
+                                leads class 3 on the next line as a carried candidate, with the bit clear it is counted in
+                                DROP_LATE, and with the slot or bank full in DROP_QUEUE, which agrees with the carry and
+                                collision rows of section 5. K6 covers the slot shared with matched packets.
+Counters and QUEUED             Each row of section 4.4 counts a packet at one point only, and with the bit at 0 the change
+                                reaches no counter, since the match and class outputs equal release 1.4's.
+Idle at 0 and at 1              With the bit at 0 its net is static, and the two default registers and 14 gates in the filter
+                                switch only at lookups. With the bit at 1 every packet that is looked up counts as matched, so
+                                the idle condition of the requirements does not arise, as section 4.4 states. The measurement is
+                                missing (K7).
+Core reset with the bit set     The three new registers take RESET_B from reset branches (fanout139227, fanout139033,
+                                fanout139045), so ``CTRL`` reads 0 after the reset and the match and class outputs are release
+                                1.4's.
+Scan flush and four-state       The chains run resp_data_q[0], ``unmatched_pass_q``, run_q and entry_q[796], default_q[0],
+reset                           result_q[9] and net143885, default_q[1], result_q[19], with SCE on scan_en branches, and the new
+                                SCD paths keep 0.33 to 0.60 ns of hold. A spare flop off the chains has CLK, D, RESET_B and SCE
+                                held low, so it stays in reset with Q at 0 and brings no X.
+Tied spares                     34 input pins and 0.126 pF of pin load per ``conb_1``, against the LO pin's 1.92 pF at ss.
+                                Leakage of all 92 groups 0.006 uW at tt_025C_1v80 and 8.0 uW at ss_100C_1v60. A tie net is short
+                                and loads 34 gates, so its antenna ratio is small. Metal-2 found two antenna faults on rerouted
+                                nets and mended both with jumpers.
+Area, count and tiles           163.9 um2 per group from Liberty and 15,079 um2 for 92 groups. 44 + 2 + 20 + 18 + 8 = 92, and
+                                each tile's far corner lies within 225 um of its centre (band 124.5 + 99.5 um). Spare-4 has
+                                1,472 spare cells and its farthest logic cell at 224.9 um. Both legs of the detour add 17 ps of
+                                wire delay, not 8 ps, and the reach still closes at 0.498 ns.
+Equivalence and frozen table    Sign-off's equivalence matches renamed registers, so the spare names of the three new registers
+                                do not fail it. The frozen table holds the base layers, met5 and via4 as section 19.3 states (K4
+                                for what it does not see).
+==============================  ================================================================================================
+
+The DEF and netlists of the trials were not read, so the 68 nets that
+moved in metal-2 are not named. No sign-off report was present for
+spare-4 or its ECO revision, and metal-2's sign-off run ended without
+writing one, so no figure above comes from sign-off. Metal-2's endpoint
+tables do not name their corner. Their setup figures fit ss and their
+hold figures lie between the ff and ss summaries, so they were taken as
+ss and ff.

@@ -1865,11 +1865,21 @@ has 0.19 fF/um with the maximum rules. Hence
    2 x 5.5 kohm x 0.19 fF/um = 2.1 ps/um,  0.5 ns / 2.1 ps/um = 239 um
 
 The wire's own delay (half its resistance, 1.66 ohm/um on met2, times its
-capacitance) adds 8 ps at 230 um, so the reach is 230 um in Manhattan
-distance. At that reach an x2 gate drives about 45 fF with a transition of
-0.35 ns at ss, inside the limits, so x2 suits the gates. A net that must
-cross several groups, such as an enable of a new register, takes the
-group's ``buf_4`` (3.2 kohm).
+capacitance) adds about 17 ps over both legs at 230 um, so the reach is
+230 um in Manhattan distance. At that reach an x2 buffer or inverter
+drives about 45 fF with a transition of 0.35 ns at ss, inside the limits.
+The group's NOR2, AOI21, OAI21 and XOR2 rise through 12 to 14 kohm at ss,
+so they drive wire inside their group and leave it through an inverter or
+buffer. A net that must cross several groups, such as an enable of a new
+register, takes the ``buf_4`` of a group every 700 um or so (3.2 kohm).
+
+The budget holds behind an x2 driver. Behind the design's own x1 cells
+(``a31oi_1``, ``nand2_1``, ``sdfrtp_1`` at 8.5 to 20 kohm on their rising
+output) the wire to a group is bound by the transition limit, not by the
+delay: an ``a31oi_1`` whose net is tapped by a group 95 um away reads
+1.7 ns of transition at ss, against the SDC's 0.75 ns (trial metal-3,
+section 19.4). A change that taps such a net needs a group within a few
+tens of microns, which this pattern does not give.
 
 18.3 Placement
 --------------
@@ -1993,12 +2003,28 @@ metal jumper, since a diode would be a new cell. It fails, and saves no
 database, if a cell is added, removed, moved or resized, if a signal wire
 or via reaches met5 or via4, or if an antenna or routing violation is left.
 
+The plan takes the logic at each lookup register's input from one group,
+the nearest in which every cell that it needs is free, for both ports
+before any class output takes its mux; the class muxes and repeaters come
+one by one from the nearest group that has one free. The new registers'
+clock pins join the leaf nets of their neighbours (the filter's lookup
+result registers and ``run_q``), whose wires are taken up and routed again
+whole. The router also moves the wires of neighbouring nets: on trial
+metal-2, 51 nets were taken up and 119 changed their wiring.
+
 19.3 Sign-off
 -------------
 
 The metal revision is signed off by ``signoff/alioth_anc_metal.toml``
 (``make metal-signoff``) with the same limits at 12.0 ns and the bench of
-the patched design. Its ``[frozen]`` table starts from the ECO revision's
-final DEF and keeps the base layers, pins, pin order and outline, with
-met5 and via4 held. The equivalence check compares the layout with the
-netlist synthesized from the patched RTL, which proves the change.
+the patched design, together with the project's own checks on its
+database: the scan flush through every chain, the four-state reset, the
+clock report, the idle power check with the bit at 0, utilization, the
+repair and spare reports. Its ``[frozen]`` table starts from the ECO
+revision's final DEF and keeps the base layers, pins, pin order and
+outline, with met5 and via4 held; every cell, fill cell and supply wire
+stays, and the masks that change are li1 (the pads of new contacts), mcon,
+met1, via, met2, via2, met3, via3 and met4. The equivalence check compares
+the layout with the netlist synthesized from the patched RTL, which proves
+the change. Crosstalk is not analysed, beside the clock trunks and video
+spans or elsewhere (design review D17 and K4).
