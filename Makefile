@@ -24,7 +24,7 @@ SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constra
 .DELETE_ON_ERROR:
 
 .PHONY: ci bench tb synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
-        picture signoff signoff-timing eco eco-signoff metal metal-signoff handoff handoff-eco FORCE
+        picture picture-spares signoff signoff-timing eco eco-signoff metal metal-signoff handoff handoff-eco FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -217,6 +217,11 @@ picture: $(BUILD)/2_place.odb $(BUILD)/6_final.odb
 	mkdir -p doc/figures
 	STAGE=2_place IMAGE=doc/figures/placed.png WIDTH=1200 $(PICTURE) flow/picture.tcl
 	STAGE=6_final IMAGE=doc/figures/layout.png $(PICTURE) flow/picture.tcl
+
+# The metal revision's GDS with its spare groups marked, drawn by KLayout
+picture-spares: $(METAL)/6_final.gds
+	mkdir -p doc/figures
+	$(PYTHON_EXE) flow/spares_picture.py $(METAL)/6_final.gds $(METAL)/6_final.def doc/figures/layout_spares.png
 
 # ------------------------------------------------------------------------------
 # Sign-off
