@@ -383,10 +383,14 @@ for name, pin in read_loads:
 # path has room; the class bits' inputs end the lookup tree with little
 # slack, so a new register per port keeps "default taken" beside them and
 # the class outputs are widened beyond the registers.
+# Cells of the result registers' own next-state logic, their hold loops
+# included, keep the registers' outputs; at four levels the class bits'
+# hold loops through a delay cell were missed, and their loads moved onto the
+# widened outputs (run signoff-metal-1: three registers' next states differ).
 result_cells = set()
 for name in cells:
     if name.startswith("u_filter.result_q["):
-        for net in cone(pin_net(name, "D"), 4):
+        for net in cone(pin_net(name, "D"), 10):
             if net in drivers:
                 result_cells.add(drivers[net][0])
 
