@@ -2028,3 +2028,37 @@ met1, via, met2, via2, met3, via3 and met4. The equivalence check compares
 the layout with the netlist synthesized from the patched RTL, which proves
 the change. Crosstalk is not analysed, beside the clock trunks and video
 spans or elsewhere (design review D17 and K4).
+
+19.4 Result
+-----------
+
+The metal revision of the clean-checkout build of 20c6839 is not signed
+off (run signoff-metal-1). Setup and hold are met at every corner, and the
+frozen table passes with no exception: every cell, the fill, the pins, the
+outline, met5 and via4 are the ECO revision's. The bench, gate-level
+simulation, crossings, routing, antennas, LVS, IR and power pass. Four
+checks fail:
+
+- electrical: 38 pins over the 0.75 ns transition at ss, the worst 2.98 ns
+  at the C port's group 284 um from its lookup register, on the register's
+  next-state net, which an ``a31oi_1`` drives; one pin over its
+  capacitance limit (an ``a31oi_1`` output at 84 fF against 40 fF);
+- clocks: 22 register clock pins over 150 ps of transition at tt, the
+  worst 215 ps at the new register of that group, on the lookup registers'
+  leaf clock net, which the change routes again whole;
+- equiv and rtl: the next states of three class bits differ from the
+  patched design's, because the plan moved their hold loops' pins onto the
+  widened class outputs; the plan now searches the registers' own logic
+  ten levels deep, which keeps those pins in the plan of trial spare-4's
+  ECO revision. No equivalence check has run on that plan.
+
+The transition misses follow from the reach of section 18.2, which holds
+behind an x2 driver and not behind the design's x1 cells. With the plan of
+trial metal-3 (both ports' groups taken first, a second repeater on the
+CTRL bit, a buffer for each default register's far loads) the lookup
+registers' next-state nets still read 1.86 and 1.70 ns, so the stage's
+transition guard stops ``make metal``. A metal revision that meets the
+limits needs groups within a few tens of microns of the registers that a
+change taps, or a reach derived from the transition limit behind an x1
+driver, and a new base layout.
+

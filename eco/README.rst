@@ -247,3 +247,8 @@ caught all four as expected, in 40 seconds.
    guard_test: resize caught as expected: metal: FAIL 1 cells added, removed, moved or resized, first spare_config_1_nand2_b ...
    guard_test: met5 caught as expected: metal: FAIL 1 signal shapes on met5 or via4
    guard_test: PASS, 4 cases
+
+The transition guard came later (trial metal-3). It fails on the metal
+revision as the plan now draws it, so the guard test's clean case fails
+too until the revision meets the transition limit (specification, section
+19.4); the guard's own failure on a bad input is that run.
