@@ -245,3 +245,12 @@ A chip that takes the metal revision therefore needs new masks from li1 to
 met4 with their cuts, and keeps its base masks, via4 and met5. The
 metal revision's pins, outline, supply straps and feed points are those of
 the ECO revision.
+
+The metal revision is not signed off (specification, section 19.4): its
+changed nets miss the transition limit where they tap weak drivers at a
+group's distance, so it is not handed off and ``make metal`` stops at its
+transition guard. Its three new registers join the leaf clock nets of
+their neighbours and read 2.924, 3.016 and 3.024 ns of latency at ss, within
+0.02 ns of ``run_q`` and the lookup result registers (run
+signoff-metal-1). A chip team that needs the default today sets a filter
+entry for each type to pass.

@@ -80,6 +80,11 @@ shift-p-1   09f86f7  signoff
 spare-1     aad42fe  signoff       0.8061              0.1137               0      509651      45565
 spare-3     c7ee18b  signoff       0.8478              0.1153               0      516528      46007
 metal-2     0e585e2  route         0.269               0.143                0
+signoff-18  20c6839  signoff       0.7387              0.1331               0      516789      46199
+eco-11      20c6839  signoff       0.4337              0.1331               0      516925      46224
+metal-sg-1  20c6839  signoff                                                0
+metal-3     84007c6  route         0.269               0.143                0
+verify-3    079bd1a  signoff       0.7387              0.1331               0      516789      46199
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -115,7 +120,11 @@ recorded together. Row shift-p-1 is run shift-power-1, the power and IR
 drop in scan shift on release 1.4's base. Rows spare-1 and spare-3 are the
 trial layouts with spare cell groups that sign-off judged, and their record
 also gives trials spare-2 and spare-4 and the trial metal revisions metal-1
-(on spare-1) and metal-2 (on spare-4, flow extraction at 12.0 ns).
+(on spare-1) and metal-2 (on spare-4, flow extraction at 12.0 ns). Runs
+signoff-18, eco-11 and signoff-metal-1 (row metal-sg-1) are the
+clean-checkout sign-off of the release 1.5 attempt, recorded together with
+trial metal-3 and run verify-3, a fresh clone of the commit that holds
+their record; the metal revision failed, and release 1.5 was not made.
 
 The ECO round's guard tests (eco-guards-1, commit fc0621d, and
 eco-guards-2, on release 1.4's base) and the metal stage's guard test

@@ -61,3 +61,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-27-spare-1,aad42fe,signoff,0.8061,,0.1137,,0,509651,45565,trial: 40 spare groups placed before the placement stage's repair; 44925 design cells; SIGNOFF FAIL electrical (slew 0.854 ns on a net routed round a group); ECO revision PASS; idle 14.05%
 2026-12-27-spare-3,c7ee18b,signoff,0.8478,,0.1153,,0,516528,46007,trial: 80 groups at the end of the placement stage; 44727 design cells; every check but the record passes; idle 14.15% at sign-off's parasitics over release 1.4's 13.9% by more than 0.2 points
 2026-12-27-metal-2,0e585e2,route,0.269,,0.143,,0,,,trial metal revision on spare-4's ECO revision: 21 spares from 5 groups; 51 nets rerouted; new paths +0.32 ns at 12.0 ns at ss (flow extraction)
+2026-12-27-signoff-18,20c6839,signoff,0.7387,,0.1331,,0,516789,46199,clean checkout of 20c6839 with signoff --record (after --release --record was refused); SIGNOFF PASS (30); own checks pass; idle 13.93%; 44727 design cells and 1472 spares; release 1.5 attempt
+2026-12-27-eco-11,20c6839,signoff,0.4337,,0.1331,,0,516925,46224,same checkout; round 25 added 0 moved; SIGNOFF PASS alioth_anc_eco (31); idle 13.60%; spares unchanged
+2026-12-27-signoff-metal-1,20c6839,signoff,,,,,0,,,same checkout; metal revision SIGNOFF FAIL: electrical (38 slew pins at ss up to 2.98 ns and 1 capacitance pin) clocks (22 clock pins over 150 ps at tt) equiv and rtl (3 class bits); timing frozen drc lvs pass
+2026-12-27-metal-3,84007c6,route,0.269,,0.143,,0,,,trial plan on spare-4's ECO revision with repeaters and both ports' groups first: transition guard fails (1.86 and 1.70 ns on the lookup registers' next-state nets)
+2026-12-27-verify-3,079bd1a,signoff,0.7387,,0.1331,,0,516789,46199,fresh clone of 079bd1a (record of signoff-18 and eco-11): make signoff SIGNOFF PASS (31) with the record compared; every own check passes
