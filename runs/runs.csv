@@ -65,4 +65,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-27-eco-11,20c6839,signoff,0.4337,,0.1331,,0,516925,46224,same checkout; round 25 added 0 moved; SIGNOFF PASS alioth_anc_eco (31); idle 13.60%; spares unchanged
 2026-12-27-signoff-metal-1,20c6839,signoff,,,,,0,,,same checkout; metal revision SIGNOFF FAIL: electrical (38 slew pins at ss up to 2.98 ns and 1 capacitance pin) clocks (22 clock pins over 150 ps at tt) equiv and rtl (3 class bits); timing frozen drc lvs pass
 2026-12-27-metal-3,84007c6,route,0.269,,0.143,,0,,,trial plan on spare-4's ECO revision with repeaters and both ports' groups first: transition guard fails (1.86 and 1.70 ns on the lookup registers' next-state nets)
-2026-12-27-verify-3,079bd1a,signoff,0.7387,,0.1331,,0,516789,46199,fresh clone of 079bd1a (record of signoff-18 and eco-11): make signoff SIGNOFF PASS (31) with the record compared; every own check passes
+2026-12-27-verify-3,079bd1a,signoff,0.7387,,0.1331,,0,516789,46199,fresh clone of 079bd1a (record of signoff-18 and eco-11): make signoff SIGNOFF PASS (31) and make eco-signoff SIGNOFF PASS (32) with the record compared; the base's own checks pass

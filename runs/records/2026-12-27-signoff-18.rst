@@ -38,8 +38,9 @@ spare group (``make spare-reach``: 46.9% within 100 um, 98.2% within 200
 um, 99th percentile 207 um).
 
 Run verify-3, a fresh clone of 079bd1a built from an empty folder, gave
-SIGNOFF PASS alioth_anc, 31, with the record compared; its ECO revision's
-run is given in ``runs/README.rst``.
+SIGNOFF PASS alioth_anc, 31, and SIGNOFF PASS alioth_anc_eco, 32, each with
+the record compared, and the project's own checks of the base revision
+passed (idle 13.9%).
 
 Metal revision
 --------------
