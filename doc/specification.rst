@@ -2052,6 +2052,15 @@ checks fail:
   ten levels deep, which keeps those pins in the plan of trial spare-4's
   ECO revision. No equivalence check has run on that plan.
 
+- faults: 34 of the 35 faults of the new logic are caught by the bench;
+  ``flt_default_reset_one`` (a default register that resets to 1) is not.
+  The class output that it changes is read only with a lookup's result,
+  and the lookup loads the register in the same edge, so the fault cannot
+  be seen at the ports, and no bench run can catch it. It stays listed.
+
+The scan flush (8,155 chain members, the three new registers among them),
+the four-state reset and the clock report pass on the metal revision.
+
 The transition misses follow from the reach of section 18.2, which holds
 behind an x2 driver and not behind the design's x1 cells. With the plan of
 trial metal-3 (both ports' groups taken first, a second repeater on the

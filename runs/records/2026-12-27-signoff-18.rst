@@ -62,6 +62,18 @@ These checks fail:
            u_filter.result_q[14], u_filter.result_q[15], u_filter.result_q[4]
    FAIL  rtl          5 of 6 items passed
 
+   FAIL  faults       34 of 35 items passed
+           fail flt_default_reset_one: no item of bench went from pass to fail
+   SIGNOFF FAIL alioth_anc_metal (not signed off): 27 passed; failed: equiv, rtl, clocks, electrical, faults, record
+
+The record check has no row for the metal revision yet, since the run did
+not record. Setup reads +0.434 ns and hold +0.133 ns at 12.0 ns, the ECO
+revision's own worst paths. The scan flush (8,155 chain members, the three
+new registers among them), the four-state reset and the clock report
+pass. The surviving fault resets a default register to 1: the class output
+that it changes is read only with a lookup's result, and the lookup loads
+the register at the same edge, so no run at the ports can see it.
+
 The transition misses are on the nets that the change taps at a group's
 distance: the lookup registers' next-state nets, driven by ``a31oi_1``
 cells, the valid and reset nets, and the default registers' outputs. The
