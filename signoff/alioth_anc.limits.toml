@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 74000                       # ceiling: twice the planned 37,000 cells
+cells = 37000                       # planned cells; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                     # per rail, with 3 mW per SRAM macro
