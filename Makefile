@@ -181,9 +181,9 @@ layout:    gds picture
 
 ci: bench tb ci-flow equivalence check-floorplan early
 
-# Lock, design, testbench and mutants through the sign-off command
+# Lock, design, testbench, mutants and coverage through the sign-off command
 bench:
-	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_bench
+	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_bench
 
 # Every testbench run in Verilator, with the probes inside the design that
 # sign-off's bench may not have
