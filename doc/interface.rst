@@ -115,7 +115,8 @@ Words received outside a packet are ignored. A host packet is malformed if
 its DID is not 50h, its SDID is neither 01h nor 02h, its DC does not match
 its SDID, any word after the ADF has a parity error, its CS is wrong, or an
 ADF arrives before its CS. A malformed packet has no effect, is counted once
-in ``HOST_ERR``, and the receiver returns to ADF search.
+in ``HOST_ERR``, and the receiver returns to ADF search. An ADF that arrives
+before the CS ends the malformed packet and starts the next one.
 
 Every read is answered by one response packet, and responses leave in the
 order of the requests. The response carries the register's value in the

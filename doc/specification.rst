@@ -219,17 +219,18 @@ entry that can be written. The FIFO holds 8 entries of 2 x 13 bits. The core
 side reads one entry per cycle whenever one is present, so the parsers take
 one Y/C word pair per core cycle.
 
-The FIFO fills only when the core clock is slower than clk_rx. The write
-side judges it full against the read pointer as synchronized into clk_rx,
-so it can refuse a word with fewer than 8 entries unread. A word of either
-stream that finds the FIFO full is lost, and no later word of its packet is
-written. The stream's abort code goes into the next entry that the FIFO
-takes, beside the other stream's code of that cycle. The stream searches for
-an ADF only after that entry, so a packet whose ADF ends earlier is not
-found. A packet that loses its DID, SDID or DC is dropped, and is counted
-only for a parity error in a header word that arrived (section 4.3). A kept
-packet that loses a UDW or its CS is dropped at the abort and counted in the
-stream's error counter.
+The block is rated only with clk_core faster than clk_rx, so the FIFO never
+fills in operation. The handling below is a safeguard whose outcome is not
+specified. The write side judges it full against the read pointer as
+synchronized into clk_rx, so it can refuse a word with fewer than 8 entries
+unread. A word of either stream that finds the FIFO full is lost, and no
+later word of its packet is written. The stream's abort code goes into the
+next entry that the FIFO takes, beside the other stream's code of that
+cycle. The stream searches for an ADF only after that entry, so a packet
+whose ADF ends earlier is not found. A packet that loses its DID, SDID or DC
+is dropped, and is counted only for a parity error in a header word that
+arrived (section 4.3). A kept packet that loses a UDW or its CS is dropped
+at the abort and counted in the stream's error counter.
 
 The TRS is recognized at its third word, so its first two words (3FFh and
 000h) reach the parser as packet words ahead of the abort code. The packet
@@ -242,23 +243,27 @@ position and space come from the Y stream alone.
 
 Each parser (``u_parser_y``, ``u_parser_c``) collects DID, SDID and DC,
 checks their parity, and presents DID and SDID to its lookup port of the
-filter table in the cycle after SDID arrives. A packet with a parity error
-in DID, SDID or DC is dropped and counted in the stream's error counter,
-whatever the lookup gives. A packet that matches no enabled entry for its
-stream, or whose entry says delete without the keep flag, is deleted at its
-header. The parser then waits for the code of the packet's last word, or an
-abort, and the body words go no further: neither the parser nor the rx
-FIFO's word register of that stream loads on them, and from about three
-clk_rx cycles after the decision the rx FIFO's write side no longer writes
-them (section 4.2). While ``CTRL.RUN`` is 0
-every packet is deleted at its header and nothing is counted.
+filter table in the cycle after SDID arrives. A header word has a parity
+error when bit 8 is not the even parity of bits 7:0 or bit 9 is not the
+inverse of bit 8. A packet with a parity error in DID, SDID or DC is dropped
+and counted in the stream's error counter, whatever the lookup gives. A
+packet that matches no enabled entry for its stream, or whose entry says
+delete without the keep flag, is deleted at its header. The parser then
+waits for the code of the packet's last word, or an abort, and the body
+words go no further: neither the parser nor the rx FIFO's word register of
+that stream loads on them, and from about three clk_rx cycles after the
+decision the rx FIFO's write side no longer writes them (section 4.2). While
+``CTRL.RUN`` is 0 every packet is deleted at its header and nothing is
+counted.
 
 Packets that are kept are handed to the queue writer as a header event
 (DID, SDID, DC, action, class, offset, space, deletion mark), DC word
 events, and an end event with the result of the checksum and CS parity
 check. A failed checksum, a CS with bit 9 not the inverse of bit 8, or an
 abort drops the packet at its end event and counts it in the stream's error
-counter.
+counter. A kept packet dropped at its header for lack of ring space or a
+ring record still has its checksum checked, and a failure counts in the
+stream's error counter as well as in ``DROP_QUEUE``.
 
 5 Filter table
 ==============
@@ -323,9 +328,10 @@ header event arrives, so Y and C packets for one bank never interleave. When
 both headers for one bank arrive in the same cycle, the Y packet is served
 first and takes the lower addresses, and the C packet is served two cycles
 later. A packet that would reach the ring's tail is dropped and counted in
-``DROP_QUEUE``. A header served in the two cycles after the builder has
-finished a line may still see the older records, so it can be dropped for
-lack of space that has just been freed, but it never overlaps a live line.
+``DROP_QUEUE``, so at most 511 of a ring's 512 entries are in use. A header
+served in the two cycles after the builder has finished a line may still see
+the older records, so it can be dropped for lack of space that has just been
+freed, but it never overlaps a live line.
 
 The tail is the first entry owned by the oldest line still alive in that
 bank. Each bank keeps a record of up to four lines in the order of their
@@ -395,9 +401,9 @@ domain for each EAV, after LN1 has been read. The event carries the line
 number, the 4-bit transmit tag of the line, the HANC and active lengths of
 the previous line, a stability flag, and the packet cut count of the
 previous line (section 9.3). Stability means that the last two complete
-lines had equal lengths and equal HANC lengths. A line is complete when its
-EAV, SAV and next EAV arrive within 4,095 words; for an incomplete line the
-event carries lengths of 0 and is not stable. The tag and the V bit are
+lines had equal lengths and equal HANC lengths. A line of at most 4,094
+words, EAV to EAV, that holds its SAV is complete. For an incomplete line
+the event carries lengths of 0 and is not stable. The tag and the V bit are
 those of the EAV that sends the event. If the core domain has not taken an
 event by the next LN1, that event is skipped and its cut count is added to
 the next one.
@@ -579,12 +585,13 @@ The merge never writes over a TRS. At SAV it discards what is left of the
 line's HANC packets, and at EAV what is left of its VANC packets. At each
 EAV it discards entries with an older tag than the new line's. An entry's
 tag is older when the line's tag minus the entry's tag, modulo 16, is 1 to
-7; entries with a difference of 8 to 15 are taken as newer and wait. Each packet
-so discarded or cut short counts once in ``DROP_CUT``, reported through the
-next line event. If the FIFO runs empty inside a packet, the merge sends
-blanking and counts the packet as cut. The planning rule of section 7.1
-(no space until two equal lines have been seen) keeps this to the lines
-around a change of format.
+7; entries with a difference of 8 to 15 are taken as newer and wait. Each
+packet so discarded or cut short counts once in ``DROP_CUT``, reported
+through the next line event, or the one after it when the discard goes on
+past LN1. If the FIFO runs empty inside a packet, the merge sends blanking
+and counts the packet as cut. The planning rule of section 7.1 (no space
+until two equal lines have been seen) keeps this to the lines around a
+change of format.
 
 10 Configuration
 ================
