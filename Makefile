@@ -23,7 +23,7 @@ SDC := constraints/alioth_anc_common.sdc constraints/alioth_anc_func.sdc constra
 # A stage whose checks fail after it wrote its database must run again.
 .DELETE_ON_ERROR:
 
-.PHONY: ci bench tb synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
+.PHONY: ci ci-layout bench tb synth floorplan global place cts route final gds layout ci-flow equivalence early check-floorplan timing \
         picture picture-spares signoff signoff-timing eco eco-signoff metal metal-signoff handoff handoff-eco FORCE
 
 # ------------------------------------------------------------------------------
@@ -179,7 +179,13 @@ layout:    gds picture
 # Checks
 # ------------------------------------------------------------------------------
 
-ci: bench tb ci-flow equivalence check-floorplan early
+# The sign-off checks, the testbench and the layout checks run side by side,
+# so that CI keeps to its 20 minutes with coverage on.
+ci:
+	$(MAKE) --no-print-directory -j 3 -O bench tb ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow equivalence check-floorplan early
 
 # Lock, design, testbench, mutants and coverage through the sign-off command
 bench:
