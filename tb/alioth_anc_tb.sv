@@ -30,6 +30,8 @@ module alioth_anc_tb;
   localparam int TRAFFIC_UNMATCHED = 2;
   localparam int TRAFFIC_RATE      = 3;
   localparam int TRAFFIC_PASS      = 4;
+  localparam int TRAFFIC_FULL      = 5;
+  localparam int TRAFFIC_QUIET     = 6;
 
   real   period_ns;
   real   rx_period_ns;
@@ -794,6 +796,129 @@ module alioth_anc_tb;
     return made;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Filled lines of the power runs
+  // --------------------------------------------------------------------------
+  // Each receive line starts about 120 words after a program EAV, so that all
+  // its packets reach the writer within that program line and are queued for
+  // the line two ahead. TRAFFIC_FULL fills that line to the queue's capacity
+  // with packets that pass, and TRAFFIC_QUIET fills the same spaces with
+  // packets that match no entry.
+  typedef int length_q_t[$];
+
+  bit fill_vanc;
+  int fill_count;
+  bit fill_shown[2];
+
+  function automatic bit filling();
+    return traffic == TRAFFIC_FULL || traffic == TRAFFIC_QUIET;
+  endfunction
+
+  function automatic video_line line_ahead(int count);
+    while (pgm_sched.size() < count)
+      schedule_next();
+    return pgm_sched[count - 1];
+  endfunction
+
+  function automatic length_q_t even_parts(int total, int count);
+    length_q_t parts;
+    for (int i = 0; i < count; i++)
+      parts.push_back(total / count + (i < total % count ? 1 : 0));
+    return parts;
+  endfunction
+
+  // words from the first active word to the guard before the next program EAV
+  function automatic int vanc_room(rx_line line);
+    int last;
+    last = line.total;
+    foreach (eav_times[i])
+      if (eav_times[i] > line.start_time + 1.0) begin
+        last = $rtoi((eav_times[i] - GUARD_BEFORE_NS - line.start_time) / rx_period_ns) - 2;
+        break;
+      end
+    if (last > line.total)
+      last = line.total;
+    return last - (8 + line.hanc() + 4);
+  endfunction
+
+  function automatic void fill_packet(anc_packet packet);
+    rx_request request;
+    if (packet.dc() != packet.udw.size())
+      bench_error($sformatf("fill packet of DC %0d is out of range", packet.udw.size()));
+    request = send(packet);
+    request.any_order = 1;
+    fill_count++;
+  endfunction
+
+  // random packets of DC 0 to 40 that no entry matches, the last one sized
+  // to end on the space's last word
+  function automatic void fill_unmatched(int stream, int space, int length);
+    int left;
+    int count;
+    left = length;
+    while (left >= 7) begin
+      count = left <= 54 ? left - 7 : $urandom_range(0, 40);
+      fill_packet(make_packet(stream, space, 8'(8'h70 + $urandom_range(0, 15)), 8'($urandom_range(0, 255)), count));
+      left -= count + 7;
+    end
+  endfunction
+
+  function automatic void fill_line(rx_line line);
+    length_q_t hanc;
+    length_q_t vanc;
+    int        entries;
+    int        words;
+    int        room;
+    if (line.total != rx_total || line.start_time - pgm_cur.start_time < 100.0 * VIDEO_PERIOD_NS ||
+        line.start_time - pgm_cur.start_time > 140.0 * VIDEO_PERIOD_NS) begin
+      bench_error($sformatf("receive line of %0d words at %0.1f ns is not aligned to program line %0d", line.total,
+                            line.start_time, pgm_cur.line));
+      return;
+    end
+    room = line.v ? vanc_room(line) : 0;
+    if (traffic == TRAFFIC_QUIET) begin
+      for (int s = 0; s < 2; s++) begin
+        fill_unmatched(s, SPACE_HANC, line.hanc());
+        fill_unmatched(s, SPACE_VANC, room);
+      end
+      return;
+    end
+
+    // A slot takes 16 descriptors and a ring 511 entries, so a V = 1 line
+    // carries four HANC and four VANC packets a stream, the VANC ones as long
+    // as the entries that HANC leaves allow (DC 3e - 3 fills e entries).
+    hanc    = even_parts(line.hanc(), line.v ? 4 : 8);
+    entries = 0;
+    foreach (hanc[i])
+      entries += (hanc[i] - 2) / 3;
+    if (line.v) begin
+      vanc  = even_parts((RING_ENTRIES - 1 - 2 * entries) / 2, 4);
+      words = 0;
+      foreach (vanc[i]) begin
+        vanc[i] = 3 * vanc[i] + 4;
+        words  += vanc[i];
+      end
+      if (words > room)
+        bench_error($sformatf("VANC fill of %0d words exceeds the %0d words before the guard", words, room));
+    end
+    for (int s = 0; s < 2; s++) begin
+      foreach (hanc[i])
+        fill_packet(make_packet(s, SPACE_HANC, 8'h42, 8'(i % 4), hanc[i] - 7));
+      foreach (vanc[i])
+        fill_packet(make_packet(s, SPACE_VANC, 8'h61, 8'h01, vanc[i] - 7));
+    end
+    if (!fill_shown[line.v]) begin
+      fill_shown[line.v] = 1;
+      words = 0;
+      foreach (vanc[i]) begin
+        words   += vanc[i];
+        entries += (vanc[i] - 2) / 3;
+      end
+      $display("NOTE: V = %0d line filled with %0d HANC packets (%0d words) and %0d VANC packets (%0d words) a stream, %0d ring entries",
+               line.v, hanc.size(), line.hanc(), vanc.size(), words, 2 * entries);
+    end
+  endfunction
+
   function automatic int first_index(rx_line line, real time_ns);
     real offset;
     offset = (time_ns - line.start_time) / rx_period_ns;
@@ -866,7 +991,7 @@ module alioth_anc_tb;
           finish = request.cut_len > 0 ? last : at + length - 1;
           if (request.unsafe_ok ||
               (time_safe(line.start_time + header * rx_period_ns) && time_safe(line.start_time + finish * rx_period_ns) &&
-               (stream == 0 || apart_from_y(line, header, finish)))) begin
+               (stream == 0 || request.any_order || apart_from_y(line, header, finish)))) begin
             found = 1;
             break;
           end
@@ -913,10 +1038,15 @@ module alioth_anc_tb;
   endfunction
 
   function automatic rx_line build_rx_line();
-    rx_line line;
-    int     sav;
-    int     total;
-    total = rx_total;
+    rx_line    line;
+    int        sav;
+    int        total;
+    bit        v;
+    int        number;
+    video_line target;
+    total  = rx_total;
+    v      = rx_v;
+    number = 300;
 
     // one line of another length puts the next line start at rx_align_time
     if (rx_align_time > $realtime) begin
@@ -925,7 +1055,14 @@ module alioth_anc_tb;
         total += rx_total;
       rx_align_time = -1.0;
     end
-    line = new(total, rx_active, rx_v);
+
+    // a filled line takes the number and V of the program line it feeds
+    if (filling()) begin
+      target = line_ahead(2);
+      number = target.line;
+      v      = fill_vanc && target.v;
+    end
+    line = new(total, rx_active, v);
     line.start_time = $realtime;
     sav = 8 + line.hanc();
     for (int s = 0; s < 2; s++) begin
@@ -935,8 +1072,8 @@ module alioth_anc_tb;
       line.words[s][1] = 10'h000;
       line.words[s][2] = 10'h000;
       line.words[s][3] = xyz_word(1'b0, line.v, 1'b1);
-      line.words[s][4] = ln0_word(300);
-      line.words[s][5] = ln1_word(300);
+      line.words[s][4] = ln0_word(number);
+      line.words[s][5] = ln1_word(number);
       line.words[s][6] = 10'h200;
       line.words[s][7] = 10'h200;
       line.words[s][sav]     = 10'h3ff;
@@ -956,10 +1093,18 @@ module alioth_anc_tb;
         end
       end
     end
+    if (filling())
+      fill_line(line);
     for (int s = 0; s < 2; s++) begin
       place(line, s, 8, sav, SPACE_HANC);
       if (line.v)
         place(line, s, sav + 4, line.total, SPACE_VANC);
+    end
+    if (filling() && (rx_queue[0].size() > 0 || rx_queue[1].size() > 0)) begin
+      bench_error($sformatf("fill of line %0d left %0d Y and %0d C packets unplaced", number, rx_queue[0].size(),
+                            rx_queue[1].size()));
+      rx_queue[0].delete();
+      rx_queue[1].delete();
     end
     return line;
   endfunction
@@ -1596,6 +1741,8 @@ module alioth_anc_tb;
       "scan_hold":  test_scan_hold();
       "fifo_full":  test_fifo_full();
       "sram_ports": test_sram_ports();
+      "power_full": test_power(1);
+      "power_idle": test_power(0);
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -92,6 +92,89 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // power_full and power_idle: one format's V = 1 and V = 0 lines
+  // --------------------------------------------------------------------------
+  // Lines 5 and 6 after the frame wrap measure V = 1 lines and lines 101 and
+  // 102 V = 0 lines, each window with every stage working on lines of its own
+  // kind. The jump from line 8 to 100 keeps the frame length known.
+  task automatic test_power(input bit full);
+    string       format;
+    int          total;
+    int          active;
+    int          frame;
+    int          v_lines;
+    logic [31:0] data;
+    real         accept_time;
+    logic [7:0]  address[6];
+    string       names[6];
+
+    if (!$value$plusargs("format=%s", format))
+      format = "1080i50";
+    case (format)
+      "1080i50":    begin total = 2640; active = 1920; frame = 1125; end
+      "1080i59.94": begin total = 2200; active = 1920; frame = 1125; end
+      "720p50":     begin total = 1980; active = 1280; frame = 750;  end
+      "720p59.94":  begin total = 1650; active = 1280; frame = 750;  end
+      default: begin
+        bench_error($sformatf("unknown format %s", format));
+        finish_test();
+        return;
+      end
+    endcase
+    v_lines = 0;
+    for (int line = 1; line <= frame; line++)
+      v_lines += vanc_line(frame, line);
+    $display("FIGURE power_format %s", format);
+    $display("FIGURE power_v1_share %0.6f", real'(v_lines) / frame);
+
+    // receive lines of the format from the second program line on
+    rx_total      = total;
+    rx_active     = active;
+    rx_align_time = TX_PHASE_NS + VIDEO_PERIOD_NS / 2.0 + (total + 120) * VIDEO_PERIOD_NS;
+    bring_up(total, active, frame - 8, frame);
+    configure(4'b0011, 4'b0000);
+    reschedule();
+    if (sched_line < frame - 8)
+      bench_error($sformatf("bring-up and configuration ran past the frame wrap, to line %0d", sched_line));
+    schedule_lines(sched_line + 1, frame - sched_line, total, active, frame);
+    schedule_lines(1, 8, total, active, frame);
+    schedule_lines(100, 12, total, active, frame);
+    traffic = full ? TRAFFIC_FULL : TRAFFIC_QUIET;
+
+    // VANC from the first line planned with the frame length known
+    while (pgm_cur.line != 1)
+      @(pgm_eav);
+    fill_vanc = 1;
+    while (pgm_cur.line != 5)
+      @(pgm_eav);
+    $display("FIGURE power_v1_start_ns %0d", $rtoi($realtime));
+    wait_lines(2);
+    $display("FIGURE power_v1_end_ns %0d", $rtoi($realtime));
+    while (pgm_cur.line != 101)
+      @(pgm_eav);
+    $display("FIGURE power_v0_start_ns %0d", $rtoi($realtime));
+    wait_lines(2);
+    $display("FIGURE power_v0_end_ns %0d", $rtoi($realtime));
+    drain(3);
+    print_counters();
+
+    // every filled packet sent whole, or at idle none queued or sent
+    address = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15};
+    names   = '{"ERR_Y", "ERR_C", "DROP_QUEUE", "DROP_LATE", "DROP_CAND", "DROP_CUT"};
+    for (int i = 0; i < 6; i++) begin
+      host_read(address[i], data, accept_time);
+      if (data != 0)
+        bench_error($sformatf("%s is %0d after the %s run", names[i], data, full ? "full load" : "idle"));
+    end
+    host_read(8'h17, data, accept_time);
+    $display("NOTE: %0d packets received, %0d queued, %0d sent whole", fill_count, data, complete_packets);
+    if (data != (full ? fill_count : 0) || complete_packets != (full ? fill_count : 0))
+      bench_error($sformatf("%0d packets received, %0d queued and %0d sent, expected %0d", fill_count, data,
+                            complete_packets, full ? fill_count : 0));
+    finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
   // reset_core: core reset alone in mid-traffic, then a read in the first cycle
   // --------------------------------------------------------------------------
   task automatic first_access_after_core_reset();

@@ -79,6 +79,7 @@ package anc_bench_pkg;
     int        cut_len;
     int        target_line;
     int        target_base;
+    bit        any_order;
 
     function new(anc_packet packet);
       pkt         = packet;

@@ -19,6 +19,9 @@ if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload idle reset_core reset_rx reset_tx reset_all config errors formats rate queue vanc)
   tests+=(scan_hold fifo_full)
   tests+=(sram_ports)
+  for format in 1080i50 1080i59.94 720p50 720p59.94; do
+    tests+=("power_full:$format" "power_idle:$format")
+  done
 fi
 
 # ---- sources ----
@@ -54,21 +57,25 @@ fi
 # ---- runs ----
 failed=0
 total_start=$(date +%s.%N)
-printf "%-12s %-6s %8s\n" run result seconds
+printf "%-22s %-6s %8s\n" run result seconds
 for test in "${tests[@]}"; do
+  # a power run names its format after a colon (power_full:720p50)
+  args=("+test=${test%%:*}")
+  [ "${test#*:}" = "$test" ] || args+=("+format=${test#*:}")
+  log="$build/${test/:/_}.log"
   start=$(date +%s.%N)
-  "$build/obj/Valioth_anc_tb" "+test=$test" "+seed=$seed" "+period_ns=$period" > "$build/$test.log" 2>&1
+  "$build/obj/Valioth_anc_tb" "${args[@]}" "+seed=$seed" "+period_ns=$period" > "$log" 2>&1
   end=$(date +%s.%N)
   # the simulator's own report follows $finish
-  last=$(grep -v -E "^\s*$|^- " "$build/$test.log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$build/$test.log"; then
+  last=$(grep -v -E "^\s*$|^- " "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$log"; then
     result=pass
   else
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf "%-12s %-6s %8.2f\n" "$test" "$result" "$(echo "$end - $start" | bc)"
+  printf "%-22s %-6s %8.2f\n" "$test" "$result" "$(echo "$end - $start" | bc)"
 done
 total_end=$(date +%s.%N)
-printf "%-12s %-6s %8.2f\n" total "" "$(echo "$total_end - $total_start" | bc)"
+printf "%-22s %-6s %8.2f\n" total "" "$(echo "$total_end - $total_start" | bc)"
 [ $failed -eq 0 ]
