@@ -21,3 +21,6 @@ SHIFT_SIM  = $(GATE_SIM) --top shift_power_tb -f
 
 # The scripts are plain OpenROAD Tcl and read the stage database or its DEF.
 SCRIPT_PNR = laypnr -threads $(SCRIPT_THREADS) -no_splash -exit
+
+# The power analyses run SCRIPT_THREADS at a time, one thread each.
+POWER_PNR  = laypnr -threads 1 -no_splash -exit
