@@ -3,6 +3,7 @@
 # idle_power.py: idle against full-load standard-cell power
 # ==============================================================================
 
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -10,19 +11,34 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 
 NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/flow/6_final.v"
 DATABASE = sys.argv[2] if len(sys.argv) > 2 else "build/flow/6_final.odb"
 BUILD = os.environ.get("POWER_BUILD", "build/scripts/idle_power")
-# Parasitics that the power script extracts itself, once for both runs
+# Parasitics that the power script extracts itself, once for every run
 EXTRACTED = os.path.join(BUILD, "tt_025C_1v80.spef")
-JOBS = os.environ.get("POWER_JOBS", "4")
+JOBS = int(os.environ.get("POWER_JOBS", "4"))
 BENCH_ROOT = os.environ.get("BENCH_ROOT", ".")
 LIMIT = 0.15
 # The bench runs clk_core at the revision's period: 12.5 ns base, 12.0 ns ECO.
 CORE_PERIOD = os.environ.get("CORE_PERIOD", "12.5")
 SCOPE = "power_trace/bench/dut"
-RUNS = ("workload", "idle")
+
+# The supported formats of the specification, each run at full load and at
+# idle. A run measures V = 0 and V = 1 lines in windows of their own, which
+# are weighted by the V = 1 lines' share of the frame.
+FORMATS = ("1080i50", "1080i59.94", "720p50", "720p59.94")
+LOADS = (("full", "power_full"), ("idle", "power_idle"))
+WINDOWS = ("v0", "v1")
+
+# The throughput run and the idle run of design.json run as before. Neither
+# is judged: the hand-off takes the workload's activity for its IR drop.
+REFERENCE = ("workload", "idle")
+
+
+class Miss(Exception):
+    pass
 
 
 def fail(text):
@@ -72,7 +88,7 @@ def build(bench):
         f"{kit}/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v",
         f"{kit}/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v",
         NETLIST, *[os.path.join(BENCH_ROOT, path) for path in bench["files"]], wrapper]
-    command = ["verilator", "--binary", "--timing", "-j", JOBS, "--trace-saif", "--trace-underscore",
+    command = ["verilator", "--binary", "--timing", "-j", str(JOBS), "--trace-saif", "--trace-underscore",
                "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", *[f"-I{os.path.join(BENCH_ROOT, path)}" for path in bench["inc"]],
@@ -110,43 +126,50 @@ def simulate(binary, plusargs, log_path):
     return status, lines
 
 
-def activity(binary, test, plusargs):
-    status, lines = simulate(binary, plusargs, os.path.join(BUILD, f"{test}.log"))
+# The whole run, untraced: its result and the FIGURE lines that give its
+# windows.
+def check(binary, name, plusargs):
+    log_path = os.path.join(BUILD, f"{name}.log")
+    status, lines = simulate(binary, plusargs, log_path)
     printed = [line for line in lines if line.strip() and not line.startswith("- ")]
     passed = status == 0 and printed and printed[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
-    if not passed:
-        print(f"idle_power: {test} run FAILS on the netlist, see {BUILD}/{test}.log; its power is shown but not accepted")
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", "\n".join(lines), re.M))
+    return passed, figures, log_path
 
-    saif = os.path.join(BUILD, f"{test}.saif")
+
+def window_of(name, figures, start_key, end_key, log_path):
+    if start_key not in figures or end_key not in figures:
+        raise Miss(f"{name} prints no {start_key} and {end_key}, see {log_path}")
+    start, end = float(figures[start_key]), float(figures[end_key])
+    if not 0.0 < start < end:
+        raise Miss(f"{name} window {start:.0f} to {end:.0f} ns is empty, see {log_path}")
+    return start, end
+
+
+def trace(binary, label, plusargs, start, end):
+    saif = os.path.join(BUILD, f"{label}.saif")
     if os.path.exists(saif):
         os.remove(saif)
-    if f"{test}_start_ns" in figures and f"{test}_end_ns" in figures:
-        start, end = float(figures[f"{test}_start_ns"]), float(figures[f"{test}_end_ns"])
-        window = f"{start:.0f} to {end:.0f} ns, from the run's FIGURE lines"
-        traced = [*plusargs, f"+trace_start_ns={start}", f"+trace_end_ns={end}", f"+trace_file={saif}"]
-    else:
-        start, end = 0.0, None
-        window = f"the whole run (it prints no {test}_start_ns and {test}_end_ns)"
-        traced = [*plusargs, "+trace_start_ns=0", f"+trace_file={saif}"]
-    status, lines = simulate(binary, traced, os.path.join(BUILD, f"{test}_traced.log"))
-    if status != 0 or not os.path.exists(saif):
-        fail(f"{test} traced run wrote no activity, see {BUILD}/{test}_traced.log")
+    traced = [*plusargs, f"+trace_start_ns={start}", f"+trace_end_ns={end}", f"+trace_file={saif}"]
+    log_path = os.path.join(BUILD, f"{label}_traced.log")
+    status, lines = simulate(binary, traced, log_path)
+    if status != 0 or not os.path.exists(saif) or not any(line.startswith("TRACE window") for line in lines):
+        raise Miss(f"{label} traced run wrote no activity, see {log_path}")
 
     # The file counts toggles from its opening but gives the duration from
     # time 0, so the duration is set to the window's length.
-    if end is not None:
-        with open(saif) as handle:
-            text = handle.read()
-        scale = re.search(r"\(TIMESCALE (\d+)(\w+)\)", text)
-        per_ns = {"ps": 1000.0, "ns": 1.0, "fs": 1e6}[scale[2]] / int(scale[1])
-        text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {round((end - start) * per_ns)})", text, count=1)
-        if count != 1:
-            fail(f"no DURATION in {saif}")
-        with open(saif, "w") as handle:
-            handle.write(text)
-    print(f"idle_power: {test} activity over {window} in {saif}")
-    return saif, passed, window
+    with open(saif) as handle:
+        text = handle.read()
+    scale = re.search(r"\(TIMESCALE (\d+)(\w+)\)", text)
+    if not scale or scale[2] not in ("ps", "ns", "fs"):
+        raise Miss(f"no TIMESCALE in {saif}")
+    per_ns = {"ps": 1000.0, "ns": 1.0, "fs": 1e6}[scale[2]] / int(scale[1])
+    text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {round((end - start) * per_ns)})", text, count=1)
+    if count != 1:
+        raise Miss(f"no DURATION in {saif}")
+    with open(saif, "w") as handle:
+        handle.write(text)
+    return saif
 
 
 BUDGET_LINE = re.compile(r"^idle_power: (TREE|REG|LOGIC) +(\S+) +(\S+) mW +(\d+) instances", re.M)
@@ -154,38 +177,75 @@ SPARE_LINE = re.compile(r"^idle_power: SPARE (unused|used|tie) +(\d+) instances 
                         r"leakage (\S+) total (\S+) mW$", re.M)
 
 
-def power(test, saif):
+# Cells and macros in mW, the budget classes, the parasitics read, the
+# spares by kind and the instance file.
+def power(label, saif, prepare=False):
     command = shlex.split(os.environ["POWER_TOOL"]) + ["scripts/idle_power.tcl"]
+    instances = os.path.join(BUILD, f"{label}_instances.txt")
     environment = dict(os.environ, POWER_DB=DATABASE, ACTIVITY=saif, ACTIVITY_SCOPE=SCOPE, POWER_EXTRACTED=EXTRACTED,
-                       POWER_INSTANCES=os.path.join(BUILD, f"{test}_instances.txt"))
-    log_path = os.path.join(BUILD, f"{test}_power.log")
+                       POWER_INSTANCES=instances)
+    if prepare:
+        environment["POWER_PREPARE"] = "1"
+    log_path = os.path.join(BUILD, f"{label}_power.log")
     with open(log_path, "w") as log:
         status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
     with open(log_path, errors="replace") as log:
         text = log.read()
+    parasitics = re.search(r"^idle_power: read .*, parasitics (.*)$", text, re.M)
+    if prepare:
+        if status != 0 or not parasitics:
+            raise Miss(f"no parasitics for the power runs, see {log_path}")
+        return parasitics[1]
 
-    # The class lines go into the budget table; the rest is shown as it is.
-    for line in re.findall(r"^idle_power: .*$", text, re.M):
-        if not BUDGET_LINE.match(line) and not SPARE_LINE.match(line):
-            print(line.replace("idle_power: ", f"idle_power: {test} "))
-    annotation = re.search(r"^saif\s+(\d+)\s*\nunannotated\s+(\d+)", text, re.M)
-    if annotation:
-        print(f"idle_power: {test} activity on {annotation[1]} pins from the file, {annotation[2]} pins without")
     match = re.search(r"POWER cells_mw (\S+) macro_mw (\S+)", text)
     if not match:
-        fail(f"no power for {test}, see {log_path}")
+        raise Miss(f"no power for {label}, see {log_path}")
     if status != 0:
-        fail(f"power analysis of {test} fails, see {log_path}")
+        raise Miss(f"power analysis of {label} fails, see {log_path}")
+    annotation = re.search(r"^saif\s+(\d+)\s*\nunannotated\s+(\d+)", text, re.M)
+    if not annotation:
+        raise Miss(f"no activity annotation for {label}, see {log_path}")
     classes = {f"{kind} {name}": float(watts) for kind, name, watts, _ in BUDGET_LINE.findall(text)}
     remainder = re.search(r"^idle_power: REMAINDER (\S+) mW", text, re.M)
-    parasitics = re.search(r"^idle_power: read .*, parasitics (.*)$", text, re.M)
     if not classes or not remainder or not parasitics:
-        fail(f"no budget by class for {test}, see {log_path}")
+        raise Miss(f"no budget by class for {label}, see {log_path}")
     classes["remainder"] = float(remainder[1])
     spares = {kind: (int(count), *map(float, figures)) for kind, count, *figures in SPARE_LINE.findall(text)}
     if set(spares) != {"unused", "used", "tie"}:
-        fail(f"no spare cell power for {test}, see {log_path}")
-    return float(match[1]), float(match[2]), classes, parasitics[1], spares
+        raise Miss(f"no spare cell power for {label}, see {log_path}")
+    return {"cells": float(match[1]), "macros": float(match[2]), "classes": classes, "parasitics": parasitics[1],
+            "spares": spares, "instances": instances,
+            "annotation": f"activity on {annotation[1]} pins from the file, {annotation[2]} pins without"}
+
+
+# ------------------------------------------------------------------------------
+# Frame average
+# ------------------------------------------------------------------------------
+
+# Each figure of the frame is the V = 0 figure and the V = 1 figure weighted
+# by their lines' shares of the frame.
+def frame_average(v0, v1, share):
+    def mix(a, b):
+        return (1.0 - share) * a + share * b
+
+    classes = {key: mix(v0["classes"].get(key, 0.0), v1["classes"].get(key, 0.0))
+               for key in set(v0["classes"]) | set(v1["classes"])}
+    spares = {kind: (v0["spares"][kind][0], *[mix(a, b) for a, b in zip(v0["spares"][kind][1:], v1["spares"][kind][1:])])
+              for kind in v0["spares"]}
+    return {"cells": mix(v0["cells"], v1["cells"]), "macros": mix(v0["macros"], v1["macros"]), "classes": classes,
+            "parasitics": v0["parasitics"], "spares": spares}
+
+
+# The instance file of the frame, for the repair classes report: internal,
+# switching, leakage and total power weighted as above.
+def frame_instances(v0_path, v1_path, share, path):
+    with open(v0_path) as first, open(v1_path) as second, open(path, "w") as out:
+        for number, (a, b) in enumerate(zip(first, second), 1):
+            a, b = a.split(), b.split()
+            if a[:2] != b[:2] or a[6:] != b[6:]:
+                raise Miss(f"{v0_path}:{number} and {v1_path}:{number} name different instances")
+            watts = [(1.0 - share) * float(x) + share * float(y) for x, y in zip(a[2:6], b[2:6])]
+            out.write(" ".join([*a[:2], *[f"{value:.4e}" for value in watts], *a[6:]]) + "\n")
 
 
 # ------------------------------------------------------------------------------
@@ -195,72 +255,71 @@ def power(test, saif):
 TREES = ("TREE clk_core_free", "TREE clk_core_sram", "TREE clk_core_unit", "TREE clk_rx", "TREE clk_tx")
 
 
-def budget(results, windows):
-    idle, full = results["idle"], results["workload"]
-    units = {name.split()[1] for name in full[2] if name.split()[0] in ("REG", "LOGIC")}
-    load = {unit: full[2].get(f"REG {unit}", 0.0) + full[2].get(f"LOGIC {unit}", 0.0) for unit in units}
-    units = sorted(units, key=lambda unit: (unit == "top", -load[unit]))
-    rows = [*TREES, *[f"{kind} {unit}" for unit in units for kind in ("REG", "LOGIC")], "remainder"]
-    rows = [row for row in rows if row in TREES or row in idle[2] or row in full[2]]
-
-    with open(DATABASE, "rb") as handle:
-        digest = hashlib.md5(handle.read()).hexdigest()
-    lines = [
-        "Standard-cell power by class at tt_025C_1v80, generated by scripts/idle_power.py",
-        f"database   {DATABASE} (md5 {digest})",
-        f"netlist    {NETLIST}",
-        f"parasitics {full[3]}",
-        *[f"{test:10} activity over {windows[test]}" for test in RUNS],
-        "",
-        f"{'class':24} {'idle (mW)':>10} {'full load (mW)':>15} {'share of full load':>19}",
-    ]
-    for row in rows:
-        idle_mw, full_mw = idle[2].get(row, 0.0), full[2].get(row, 0.0)
-        lines.append(f"{row:24} {idle_mw:10.4f} {full_mw:15.4f} {100 * full_mw / full[0]:18.1f}%")
-    lines.append(f"{'standard cells':24} {idle[0]:10.4f} {full[0]:15.4f} {100.0:18.1f}%")
-
-    # Spares stand in the top classes above, so their row is a part of the
-    # total, not an addition to it.
-    idle_spares, full_spares = spare_total(idle[4]), spare_total(full[4])
-    lines.append(f"{'of which spare cells':24} {idle_spares:10.3e} {full_spares:15.3e} {100 * full_spares / full[0]:18.1e}%")
-    path = os.path.join(BUILD, "budget.txt")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print(f"idle_power: budget by class in {path}")
-    for line in lines:
-        print(f"idle_power: {line}".rstrip())
-
-
-# ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# Each class holds count, internal, switching, leakage and total power in mW.
-# An unused spare leaks a few picowatts, so the figures are given in
-# exponent form and the shares in parts per million.
 def spare_total(spares):
     return sum(figures[4] for figures in spares.values())
 
 
-def spare_line(results):
-    count = {kind: results["workload"][4][kind][0] for kind in ("unused", "used", "tie")}
+def budget(idle, full, label, path, sources):
+    units = {name.split()[1] for name in full["classes"] if name.split()[0] in ("REG", "LOGIC")}
+    load = {unit: full["classes"].get(f"REG {unit}", 0.0) + full["classes"].get(f"LOGIC {unit}", 0.0) for unit in units}
+    units = sorted(units, key=lambda unit: (unit == "top", -load[unit]))
+    rows = [*TREES, *[f"{kind} {unit}" for unit in units for kind in ("REG", "LOGIC")], "remainder"]
+    rows = [row for row in rows if row in TREES or row in idle["classes"] or row in full["classes"]]
+
+    with open(DATABASE, "rb") as handle:
+        digest = hashlib.md5(handle.read()).hexdigest()
+    lines = [
+        f"Standard-cell power by class at tt_025C_1v80, {label}, generated by scripts/idle_power.py",
+        f"database   {DATABASE} (md5 {digest})",
+        f"netlist    {NETLIST}",
+        f"parasitics {full['parasitics']}",
+        *sources,
+        "",
+        f"{'class':24} {'idle (mW)':>10} {'full load (mW)':>15} {'share of full load':>19}",
+    ]
+    for row in rows:
+        idle_mw, full_mw = idle["classes"].get(row, 0.0), full["classes"].get(row, 0.0)
+        lines.append(f"{row:24} {idle_mw:10.4f} {full_mw:15.4f} {100 * full_mw / full['cells']:18.1f}%")
+    lines.append(f"{'standard cells':24} {idle['cells']:10.4f} {full['cells']:15.4f} {100.0:18.1f}%")
+
+    # Spares stand in the top classes above, so their row is a part of the
+    # total, not an addition to it.
+    idle_spares, full_spares = spare_total(idle["spares"]), spare_total(full["spares"])
+    lines.append(f"{'of which spare cells':24} {idle_spares:10.3e} {full_spares:15.3e} "
+                 f"{100 * full_spares / full['cells']:18.1e}%")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return lines
+
+
+# Each class holds count, internal, switching, leakage and total power in mW.
+# An unused spare leaks a few picowatts, so the figures are given in
+# exponent form and the shares in parts per million.
+def spare_line(idle, full, label):
+    count = {kind: full["spares"][kind][0] for kind in ("unused", "used", "tie")}
     parts = []
-    for test, label in zip(RUNS, ("full load", "idle")):
-        spares = results[test][4]
+    for result, name in ((full, "full load"), (idle, "idle")):
+        spares = result["spares"]
         total = spare_total(spares)
         leakage = sum(values[3] for values in spares.values())
         used = spares["used"][1] + spares["used"][2]
-        parts.append(f"{label} {total:.3e} mW ({1e6 * total / results[test][0]:.2f} ppm, leakage {leakage:.3e}, "
-                       f"used spares' internal and switching {used:.3e})")
-    print(f"idle_power: spare cells {sum(count.values())} ({count['unused']} unused, {count['used']} used, "
+        parts.append(f"{name} {total:.3e} mW ({1e6 * total / result['cells']:.2f} ppm, leakage {leakage:.3e}, "
+                     f"used spares' internal and switching {used:.3e})")
+    print(f"idle_power: spare cells at {label} {sum(count.values())} ({count['unused']} unused, {count['used']} used, "
           f"{count['tie']} tie cells): {', '.join(parts)}")
 
 
 # ------------------------------------------------------------------------------
-# Ratio
+# Runs of every format
 # ------------------------------------------------------------------------------
 
+def window_job(binary, label, plusargs, start, end):
+    saif = trace(binary, label, plusargs, start, end)
+    return power(label, saif)
+
+
 def main():
+    began = time.time()
     for name in ("POWER_TOOL", "PDK_ROOT"):
         if name not in os.environ:
             fail(f"{name} is not set")
@@ -275,30 +334,136 @@ def main():
         if os.path.exists(path):
             os.remove(path)
 
-    results = {}
-    windows = {}
-    failed = []
-    for test in RUNS:
+    # Parasitics first, so that the parallel analyses all read one file.
+    try:
+        parasitics = power("parasitics", "", prepare=True)
+    except Miss as miss:
+        fail(str(miss))
+    print(f"idle_power: parasitics {parasitics}")
+
+    runs = {}
+    for test in REFERENCE:
         plusargs = next((entry.split() for entry in bench["plusargs"] if f"+test={test}" in entry.split()), None)
         if plusargs is None:
             fail(f"design.json has no +test={test} run")
-        saif, passed, windows[test] = activity(binary, test, plusargs)
-        results[test] = power(test, saif)
-        if not passed:
-            failed.append(test)
+        runs[test] = (plusargs, None)
+    for format_name in FORMATS:
+        for load, test in LOADS:
+            runs[f"{load}_{format_name}"] = ([f"+test={test}", f"+format={format_name}", "+seed=1"], format_name)
 
-    budget(results, windows)
-    ratio = results["idle"][0] / results["workload"][0]
-    print(f"idle_power: {'run':10} {'cells (mW)':>12} {'macros (mW, estimate)':>22}")
-    for test in RUNS:
-        print(f"idle_power: {test:10} {results[test][0]:12.4f} {results[test][1]:22.4f}")
-    spare_line(results)
-    print(f"idle_power: idle / workload standard-cell power {100 * ratio:.1f}%, limit {100 * LIMIT:.0f}%")
+    # Every whole run first, then each of its windows traced and analysed,
+    # POWER_JOBS at a time.
+    results = {}
+    figures = {}
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
+        checks = {pool.submit(check, binary, name, plusargs): name for name, (plusargs, _) in runs.items()}
+        windows = {}
+        try:
+            for future in concurrent.futures.as_completed(checks):
+                name = checks[future]
+                plusargs, format_name = runs[name]
+                passed, figures[name], log_path = future.result()
+                if not passed:
+                    failed.append(name)
+                    print(f"idle_power: {name} run FAILS on the netlist, see {log_path}; its power is shown but not accepted")
+                if format_name is None:
+                    spans = {None: window_of(name, figures[name], f"{name}_start_ns", f"{name}_end_ns", log_path)}
+                else:
+                    if figures[name].get("power_format") != format_name:
+                        raise Miss(f"{name} ran no format {format_name}, see {log_path}")
+                    spans = {window: window_of(name, figures[name], f"power_{window}_start_ns", f"power_{window}_end_ns",
+                                               log_path) for window in WINDOWS}
+                for window, (start, end) in spans.items():
+                    label = name if window is None else f"{name}_{window}"
+                    windows[pool.submit(window_job, binary, label, plusargs, start, end)] = (name, window, start, end)
+            for future in concurrent.futures.as_completed(windows):
+                results[windows[future][:2]] = future.result()
+        except (Miss, OSError, ValueError) as miss:
+            pool.shutdown(wait=True, cancel_futures=True)
+            fail(str(miss))
+
+    for (name, window), result in sorted(results.items(), key=lambda item: (item[0][0], str(item[0][1]))):
+        label = name if window is None else f"{name} {window.upper()}"
+        print(f"idle_power: {label:22} {results_span(windows, name, window):22}  cells {result['cells']:8.4f} mW  "
+              f"macros {result['macros']:8.4f} mW  {result['annotation']}")
+
+    # --------------------------------------------------------------------------
+    # Frame averages and the ratio of each format
+    # --------------------------------------------------------------------------
+    frames = {}
+    for format_name in FORMATS:
+        shares = {figures[f"{load}_{format_name}"].get("power_v1_share") for load, _ in LOADS}
+        if len(shares) != 1 or None in shares:
+            fail(f"{format_name}: the runs give V = 1 shares {sorted(map(str, shares))}")
+        share = float(shares.pop())
+        if not 0.0 < share < 1.0:
+            fail(f"{format_name}: V = 1 share {share} out of range")
+        for load, _ in LOADS:
+            name = f"{load}_{format_name}"
+            for window in WINDOWS:
+                if (name, window) not in results:
+                    fail(f"no power for {name} {window}")
+            frames[(format_name, load)] = frame_average(results[(name, "v0")], results[(name, "v1")], share)
+        frames[(format_name, "share")] = share
+
+    print("idle_power: standard-cell power in mW, frame average of V = 0 and V = 1 lines weighted by their shares")
+    print(f"idle_power: {'format':11} {'V = 1':>6} {'full V=0':>9} {'full V=1':>9} {'full':>8} "
+          f"{'idle V=0':>9} {'idle V=1':>9} {'idle':>8} {'ratio':>7}")
+    ratios = {}
+    for format_name in FORMATS:
+        share = frames[(format_name, "share")]
+        full, idle = frames[(format_name, "full")], frames[(format_name, "idle")]
+        ratios[format_name] = idle["cells"] / full["cells"]
+        cells = [results[(f"{load}_{format_name}", window)]["cells"] for load, _ in LOADS for window in WINDOWS]
+        print(f"idle_power: {format_name:11} {100 * share:5.1f}% {cells[0]:9.4f} {cells[1]:9.4f} {full['cells']:8.4f} "
+              f"{cells[2]:9.4f} {cells[3]:9.4f} {idle['cells']:8.4f} {100 * ratios[format_name]:6.1f}%")
+    for format_name in FORMATS:
+        print(f"idle_power: {format_name:11} macros (estimate) full {frames[(format_name, 'full')]['macros']:.4f} mW, "
+              f"idle {frames[(format_name, 'idle')]['macros']:.4f} mW")
+    for test in REFERENCE:
+        print(f"idle_power: {test} run (480-word program lines, not judged) cells {results[(test, None)]['cells']:.4f} mW")
+
+    # --------------------------------------------------------------------------
+    # Budget of every format, the worst one printed
+    # --------------------------------------------------------------------------
+    worst = max(FORMATS, key=lambda format_name: ratios[format_name])
+    for format_name in FORMATS:
+        share = frames[(format_name, "share")]
+        sources = [f"{load:10} run {test} +format={format_name}, V = 0 over "
+                   f"{results_span(windows, f'{load}_{format_name}', 'v0')}, V = 1 over "
+                   f"{results_span(windows, f'{load}_{format_name}', 'v1')}, V = 1 share {100 * share:.1f}%"
+                   for load, test in LOADS]
+        path = os.path.join(BUILD, f"budget_{format_name}.txt")
+        lines = budget(frames[(format_name, "idle")], frames[(format_name, "full")], f"{format_name} frame average",
+                       path, sources)
+        for load, _ in LOADS:
+            name = f"{load}_{format_name}"
+            frame_instances(results[(name, "v0")]["instances"], results[(name, "v1")]["instances"], share,
+                            os.path.join(BUILD, f"{name}_instances.txt"))
+        if format_name == worst:
+            print(f"idle_power: budget by class of the worst format in {path}")
+            for line in lines:
+                print(f"idle_power: {line}".rstrip())
+            spare_line(frames[(worst, "idle")], frames[(worst, "full")], worst)
+            for load, _ in LOADS:
+                with open(os.path.join(BUILD, f"{load}_{worst}_instances.txt")) as source, \
+                        open(os.path.join(BUILD, f"worst_{load}_instances.txt"), "w") as target:
+                    target.write(source.read())
+
+    print(f"idle_power: worst format {worst}: idle {frames[(worst, 'idle')]['cells']:.4f} of "
+          f"{frames[(worst, 'full')]['cells']:.4f} mW, limit {100 * LIMIT:.0f}%")
+    print(f"idle_power: wall time {time.time() - began:.0f} s")
     if failed:
-        fail(f"the {' and '.join(failed)} run fails on the netlist, so the ratio is not accepted")
-    if ratio > LIMIT:
-        fail(f"idle power {100 * ratio:.1f}% of full load")
+        fail(f"the {' and '.join(sorted(failed))} runs fail on the netlist, so the ratio is not accepted")
+    if ratios[worst] > LIMIT:
+        fail(f"idle power {100 * ratios[worst]:.1f}% of full load")
     print("idle_power: PASS")
+
+
+def results_span(windows, name, window):
+    start, end = next(span[2:] for span in windows.values() if span[:2] == (name, window))
+    return f"{start:.0f} to {end:.0f} ns"
 
 
 if __name__ == "__main__":

@@ -12,7 +12,11 @@ set spef      [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : "bui
 set extracted [expr {[info exists ::env(POWER_EXTRACTED)] ? $::env(POWER_EXTRACTED) : "build/scripts/idle_power/tt_025C_1v80.spef"}]
 set corner    tt_025C_1v80
 
-foreach file [list $database $activity [dict get $corner_libs $corner] {*}$macro_libs] {
+# A first session only prepares the parasitics that the parallel runs read.
+set prepare [info exists ::env(POWER_PREPARE)]
+set inputs [list $database [dict get $corner_libs $corner] {*}$macro_libs]
+if {!$prepare} { lappend inputs $activity }
+foreach file $inputs {
     if {![file exists $file]} {
         puts "idle_power: FAIL no file $file"
         exit 1
@@ -77,6 +81,7 @@ if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $databas
     set parasitics "estimated from placement (not routed)"
 }
 puts "idle_power: read $database, parasitics $parasitics"
+if {$prepare} { exit 0 }
 
 # ------------------------------------------------------------------------------
 # Activity and power

@@ -92,7 +92,7 @@ SPEF_DIR   ?= build/signoff/alioth_anc/parasitics
 POWER_SPEF ?= $(SPEF_DIR)/tt_025C_1v80.spef
 
 idle-power:
-	POWER_TOOL="$(SCRIPT_PNR)" POWER_BUILD=$(SCRIPTS_BUILD)/idle_power POWER_JOBS=$(SCRIPT_THREADS) BENCH_ROOT=$(BENCH_ROOT) \
+	POWER_TOOL="$(POWER_PNR)" POWER_BUILD=$(SCRIPTS_BUILD)/idle_power POWER_JOBS=$(SCRIPT_THREADS) BENCH_ROOT=$(BENCH_ROOT) \
 	    CORE_PERIOD=$(CORE_PERIOD) POWER_SPEF=$(POWER_SPEF) \
 	    python3 scripts/idle_power.py $(FINAL_NETLIST) $(POWER_DB)
 
@@ -116,7 +116,7 @@ VIEW_DIR  ?= $(STAGE_DIR)views
 
 repair-classes:
 	python3 scripts/repair_classes.py --stages $(STAGE_DIR) \
-	    --power $(SCRIPTS_BUILD)/idle_power/workload_instances.txt $(SCRIPTS_BUILD)/idle_power/idle_instances.txt \
+	    --power $(SCRIPTS_BUILD)/idle_power/worst_full_instances.txt $(SCRIPTS_BUILD)/idle_power/worst_idle_instances.txt \
 	    --list $(SCRIPTS_BUILD)/repair_classes_cells.txt \
 	    $(LAYOUT_DEF) $(VIEW_DIR)/sky130_fd_sc_hd_merged.lef $(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	    $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef > $(SCRIPTS_BUILD)/repair_classes.txt; \
