@@ -139,7 +139,9 @@
     schedule_lines(sched_line + 1, frame - sched_line, total, active, frame);
     schedule_lines(1, 8, total, active, frame);
     schedule_lines(100, 12, total, active, frame);
-    traffic = full ? TRAFFIC_FULL : TRAFFIC_QUIET;
+
+    // +no_packets leaves the idle run with video alone, for comparison
+    traffic = full ? TRAFFIC_FULL : $test$plusargs("no_packets") ? TRAFFIC_OFF : TRAFFIC_QUIET;
 
     // VANC from the first line planned with the frame length known
     while (pgm_cur.line != 1)
