@@ -643,8 +643,9 @@ line control                            150           every line         every l
 
 The estimate of the idle share before the RTL was 9% to 14% of full-load
 standard-cell power. It left out the clock trees, and section 11.2 gives
-the measured figure. The 15% target is measured on the final netlist from
-the ``idle`` and ``workload`` testbench runs.
+the measured figure. The 15% target is measured on the final netlist at
+each supported format, from the ``power_full`` and ``power_idle``
+testbench runs.
 
 11.1 Register group gates
 -------------------------
@@ -745,232 +746,124 @@ repeater beside its gate and two spans of the trunk (section 14).
 11.2 Measured idle power
 ------------------------
 
-The idle power check runs the ``workload`` and ``idle`` testbench runs on
-the routed netlist over their printed windows and reads per-instance power
-at tt_025C_1v80 with sign-off's parasitics of the layout. The clock
-networks are found by walking each clock from its port; each unit's own
-cells are split into registers and the rest. SRAM power is left out, as the
-limit asks, and is an estimate on the macros' typical views. The following
-table gives the budget of release 1.0 (run signoff-8) and of release 1.1
-(run signoff-9), each in the base revision.
+Idle and full-load power are measured at each format of section 3.1 by the
+idle power check, from the testbench runs ``power_full`` and
+``power_idle`` on the routed netlist, with per-instance power read at
+tt_025C_1v80 and the layout's parasitics. In both runs the program and the
+received video have the format's line and active lengths, V = 1 lines and
+line numbers, and the configuration link is quiet once the filter table and
+``CTRL`` have been written. Each received line starts 120 words after a
+program EAV, so that all its packets are queued for the output line two
+ahead, and it takes that line's number and V flag.
 
-=============================================  ==========  ==========  ==========  ==========
-Share                                          1.0 idle    1.0 full    1.1 idle    1.1 full
-                                               (mW)        (mW)        (mW)        (mW)
-=============================================  ==========  ==========  ==========  ==========
-clk_core free part: roots, free branch, pads   0.80        0.80        0.26        0.26
-clk_core SRAM branches (27 gates)              0.06        0.27        0.06        0.27
-clk_core unit branches (14 gates)              0.56        6.38        0.44        5.89
-clk_rx and clk_tx trees                        1.35        1.48        0.92        0.99
-merge registers and logic                      0.65        0.75        0.42        0.52
-rx FIFO registers and logic                    0.53        0.58        0.47        0.52
-tx FIFOs                                       0.22        4.29        0.22        4.29
-writer, builder, packers                       0.22        5.68        0.22        5.67
-parsers, configuration, line control, others   0.21        0.79        0.18        0.75
-top-level repair and port buffers              0.51        2.16        0.50        2.14
-all standard cells                             5.11        23.17       3.69        21.30
-idle share of full load                        22.1%                   17.3%
-=============================================  ==========  ==========  ==========  ==========
+At full load every output line carries what the queue can hold, in packets
+that pass the filter and are sent. A line has 16 descriptors for both
+streams and at most 511 entries of its bank (section 6.2). On a V = 0 line
+each stream carries eight HANC packets that fill HANC exactly. On a V = 1
+line each stream carries four HANC packets that fill HANC and four VANC
+packets in the ring entries that HANC leaves, so the queue rather than the
+active area bounds VANC. At idle the same spaces carry packets of DC 0 to
+40 that match no filter entry. The fill of each format is given in the
+following table, with the line rate at the testbench's video clock of
+74.25 MHz, which runs the 59.94 Hz formats 0.1% fast.
 
-Idle is 17.3% of full load in release 1.1 (17.0% in the ECO revision at
-12.0 ns, run eco-4) against the limit of 15% (3.20 mW at this full load),
-so the limit is not met. What remains is what the video path needs at
-idle: the registers that load on every video cycle (the merge's port,
-ring, counters and output registers, the rx FIFO's capture, extraction and
-pointers, the tx FIFOs' synchronizers), about 1.1 mW with their logic; the
-video trees, 0.92 mW, whose leaves drive those registers; and the receive
-side's unit branches (rx FIFO read side and parser for Y), open on 57% of
-the idle run's cycles because a packet word arrives in most of them. The
-top-level share is mostly the repair and port buffers on the video ports'
-800 um from the pins to the band's edges (0.22 mW in 177 cells) and the
-hold delay cells that scan inputs need.
+=============  ========  =====  ==============  =========================================  ============
+Format         Lines/s   HANC   V = 0 line,     V = 1 line, each stream                    Ring entries
+                         words  each stream                                                V = 0, V = 1
+=============  ========  =====  ==============  =========================================  ============
+1080i50        28,125    708    8 HANC packets  4 HANC and 4 VANC packets, 85 VANC words   456, 510
+1080i59.94     33,750    268    8 HANC packets  4 HANC and 4 VANC packets, 529 VANC words  160, 510
+720p50         37,500    688    8 HANC packets  4 HANC and 4 VANC packets, 109 VANC words  448, 510
+720p59.94      45,000    358    8 HANC packets  4 HANC and 4 VANC packets, 433 VANC words  224, 510
+=============  ========  =====  ==============  =========================================  ============
 
-The candidates of release 1.1 and the idle saving expected of each were
-derived, before its first layout, from the per-instance idle power of the
-signed-off layout of release 1.0 (run signoff-8). A ``clkbuf_16`` that
-switches at the video rate takes 13.4 uW of internal power at
-tt_025C_1v80, a ``clkbuf_4`` about 4.5 uW, and a register clocked every
-cycle about 4.4 uW with its share of the leaf net. The following table
-gives them with the change of the shares that each acts on, measured
-between runs signoff-8 and signoff-9. The shares move together where the
-changes meet, so the measured column is indicative for each row and exact
-for the total.
+Each run measures two windows of two program lines, lines 5 and 6 after
+the frame wrap (V = 1) and lines 101 and 102 (V = 0). In each window every
+unit works on lines of the window's kind, from the queue writer, which
+fills the line two ahead, to the merge. Each window is traced and analysed
+on its own, and a frame figure is (1 - s) P0 + s P1, where P0 and P1 are
+the V = 0 and V = 1 figures and s is the V = 1 lines' share of the frame,
+45 of 1,125 lines or 30 of 750 (4.0% in every format). The idle share is
+the idle frame figure over the full-load frame figure, and the limit
+applies at the worst format. SRAM power is left out, as the limit asks.
 
-====  ==========================================  ========  ==================================================  ================
-Item  Candidate                                   Expected  Derivation                                          Measured
-====  ==========================================  ========  ==================================================  ================
-a     video logic compact beside its pins, video  0.35 mW   24 video leaves as ``clkbuf_4`` (0.21 mW); the      0.43 mW (video
-      leaves sized down                                     spans from the pins to the band shortened (0.14     trees 1.35 to
-                                                            mW)                                                 0.92)
-b     video port nets                             0.15 mW   the port chains take 0.23 mW at idle; two thirds    0.02 mW (port
-                                                            go with the registers beside the pins               chains 0.23 to
-                                                                                                                0.22)
-c     free core branch at the entry, balancing    0.45 mW   22 delay cells ahead of the gates (0.12 mW); the    0.54 mW (free
-      delay behind the gates                                free span and tree across the band (0.56 mW) made   part 0.80 to
-                                                            one short branch (0.1 mW)                           0.26)
-d     video-rate register groups gated: merge     0.15 mW   60 of 80 look-ahead registers on one cycle in       0.29 mW (merge
-      look-ahead ring, line position, flag                  three; more groups were added on the way (section   0.65 to 0.42, rx
-      history, counters' high bits                          11.1)                                               FIFO 0.53 to
-                                                                                                                0.47)
-e     unit gates closed where they open at idle   under     0.56 mW of unit branches; a wake per parser keeps   0.12 mW (unit
-      without need                                0.05 mW   the C parser closed for Y packets                   branches 0.56 to
-                                                                                                                0.44)
-====  ==========================================  ========  ==================================================  ================
+The results are given in the following table for the base revision at
+12.5 ns (run power-4) and the ECO revision at 12.0 ns (run power-5). Both
+used parasitics that the check extracted from the final layout with the
+nominal rules, because no sign-off SPEF of these layouts was at hand.
 
-Two candidates remain, neither attempted in release 1.1. The group
-buffers and delay cells that balance the video trees' ungated registers
-against their gated branches take 0.25 mW of clk_tx at idle (seven
-``clkbuf_16`` groups and eight delay cells, run signoff-9); the video
-domains use 0.40 ns of the 0.6 ns of skew allowed, so a wider balancing
-window there could save much of it. One trial that aimed the video trees
-0.3 ns short of their latest sink, in place of 0.1 ns, spread clk_tx over
-0.65 ns on the flow's extraction (run route-24), over the limit, so the
-window needs a finer rule than a wider aim. The video port nets would shorten
-only with the port registers and the logic next to them together beside
-the pins, which the channels' rows do not hold.
+=============  ========  ========  ========  ========  ========  ========  ========  =======
+Format         Revision  Full      Full      Full      Idle      Idle      Idle      Idle
+                         V = 0     V = 1     frame     V = 0     V = 1     frame     share
+                         (mW)      (mW)      (mW)      (mW)      (mW)      (mW)
+=============  ========  ========  ========  ========  ========  ========  ========  =======
+1080i50        base      17.68     18.57     17.71     2.53      3.51      2.57      14.5%
+1080i59.94     base      13.63     20.32     13.90     2.44      3.55      2.48      17.9%
+720p50         base      19.87     21.31     19.93     2.66      3.45      2.69      13.5%
+720p59.94      base      16.24     23.51     16.53     2.56      3.50      2.59      15.7%
+1080i50        ECO       18.24     19.16     18.28     2.55      3.54      2.59      14.2%
+1080i59.94     ECO       14.07     20.95     14.35     2.46      3.57      2.50      17.4%
+720p50         ECO       20.50     21.98     20.56     2.68      3.46      2.71      13.2%
+720p59.94      ECO       16.76     24.24     17.06     2.57      3.52      2.61      15.3%
+=============  ========  ========  ========  ========  ========  ========  ========  =======
 
-The expected savings added up to about 1.15 mW; the measured total is
-1.42 mW (5.11 to 3.69 mW), while full load fell by 1.87 mW, mostly in the
-unit branches. Item b did not come: the registers could not stand beside
-the pins without spreading the video logic along the channel (run
-route-12, section 12.2), so the port nets still cross the 800 um to the
-band. Under item e, the parsers' gates were closed where they opened
-without need; the other units' gates open only for their own work at idle.
-The following table gives each root gate's open cycles over the ``idle``
-run's window (12,412 clk_core cycles, 24 program lines of 480 words),
-counted in RTL simulation.
+The limit is not met. It is met at 1080i50 and 720p50 and missed at
+720p59.94 and at 1080i59.94, the worst format, with 17.9% in the base
+revision and 17.4% in the ECO revision. At 1080i59.94 the base revision's
+idle of 2.48 mW stands against 2.08 mW allowed (15% of 13.90 mW). The gap
+is 0.40 mW of a saving at idle alone, or 0.47 mW of one that full load
+shares.
 
-==========================  ==============  =================================================  ===========================================
-Gate                        Open cycles     Opens on                                           Closed in release 1.1
-==========================  ==============  =================================================  ===========================================
-``u_rx_fifo.u_cg``          7,077 (57%)     6,336 entries of unmatched packets, and one-cycle  no; closing a gap would add a cycle to the
-                                            gaps between them, since clk_rx is slower          next entry
-``u_parser_y.u_cg``         6,650 (7,077)   Y words and their lookups                          a wake of its own (section 16.2)
-``u_parser_c.u_cg``         463 (7,077)     C words and their lookups                          a wake of its own; was open for Y packets
-``u_filter.u_cg``           275             one cycle for each lookup                          nothing to close
-``u_filter.u_cg_table``     0               configuration writes                               -
-``u_writer.u_cg``           144             each line event: an empty slot's load and one      no; its own work
-``u_line_ctrl.u_cg``        264             each line event: capture, plan, slot load,         no; its own work
-                                            hand-over to the packers
-``u_packer_y/c.u_cg``       264 each        each line: load, an empty plan, hand-over          no; its own work
-``u_builder.u_cg``          288             each line: two end-of-line markers through its     no; its own work
-                                            pipeline, release
-``u_tx_fifo_y/c.u_cg``      216 each        one end-of-line marker a line                      no; the free count must follow the read side
-``u_config.u_cg``           408             the planning event each line (2 cycles), then the  no; closing sooner would hold ``cfg_in_ready``
-                                            16-cycle quiet count                               low for a host word
-``u_config.u_cg_capture``   48              an event arriving, then held                       -
-==========================  ==============  =================================================  ===========================================
+Idle power hardly depends on the format (2.44 to 2.66 mW on V = 0 lines),
+but full load does. Over the four formats the full-load figure of V = 0
+lines is 10.24 mW plus 0.373 mW for each million HANC words a second on
+each stream, within 0.02 mW. The 59.94 Hz formats have the shortest HANC,
+so 1080i59.94, with 9.0 million words a second against 16.1 to 25.8
+million in the other formats, has the lowest full load and the highest
+idle share. The workload run, whose 480-word program lines fill 348 HANC
+words each, loads the block far beyond any format. Its ratio to the idle
+run, 13.9% in the base revision and 13.6% in the ECO revision, is printed
+by the check but not judged.
 
-The figure came down in the following steps, each measured with the same
-runs. Trial layouts of release 1.1 are in run record power-1.
+The budget of the worst format is given in the following table, as frame
+figures of run power-4 (base) and run power-5 (ECO).
 
-===============================================================  ===========  =====================
-Step                                                             Idle share   Measured on
-===============================================================  ===========  =====================
-root gates, packet-only receive crossing                         47.0%        clock tree stage
-register group gates (section 11.1)                              30.3%        clock tree stage
-as above, routed and signed off                                  31.8%        run signoff-5
-SRAM port gates at the entry driving the macros' clock pins,     22.1%        run signoff-7
-designed trunk (section 14)
-video logic in strips at the band's edges, free registers at     18.5%        trial route-15
-the entry, balancing delay behind the gates, small idle leaves
-RTL: merge look-ahead ring, group gates on video-rate            17.7%        trial route-19
-registers, 160 um strips
-RTL: a wake per parser, counters' high bits gated                17.1%        trial route-22
-hold delay cells on the loads that need them, padding groups     17.3%        run signoff-9
-over eight registers on ``clkbuf_16`` for clock-pin slew
-floorplan way a: video logic beside its pins; RTL: parsers'      16.1%        trial route-25
-gates closed inside a deleted packet's body
-video gates lifted off the leaves with registers                 15.1%        trial route-30
-RTL: rx FIFO's write side drops a deleted packet's body          13.9%        run signoff-10
-slow clock leaves split, slow drivers sized up                   13.8%        run signoff-12
-release 1.3: repair cells recovered (section 12.1), full load    14.0%        run signoff-13
-21.06 to 20.66 mW, idle 2.91 to 2.90 mW
-release 1.4 candidate: SRAM test mode, a ``clkbuf_16`` beside     14.2%        run signoff-15
-the clk_core pin
-release 1.4: roots at the clk_core pin, the free branch on one    13.9%        run signoff-17
-``clkbuf_4``, video windows narrowed (section 14)
-===============================================================  ===========  =====================
+=============================================  ========  ========  ========  ========
+Share                                          Base      Base      ECO       ECO
+                                               idle      full      idle      full
+                                               (mW)      (mW)      (mW)      (mW)
+=============================================  ========  ========  ========  ========
+clk_core free part: roots, free branch, pads   0.24      0.24      0.25      0.25
+clk_core SRAM branches                         0.06      0.15      0.06      0.15
+clk_core unit branches                         0.10      3.92      0.10      4.08
+clk_rx and clk_tx trees                        0.59      0.61      0.59      0.61
+merge registers and logic                      0.52      0.57      0.52      0.57
+rx FIFO registers and logic                    0.34      0.36      0.34      0.36
+tx FIFOs                                       0.16      4.38      0.16      4.55
+writer, builder, packers                       0.07      2.46      0.07      2.55
+parsers, configuration, line control, others   0.09      0.26      0.09      0.27
+top-level repair and port buffers              0.31      0.95      0.31      0.95
+all standard cells                             2.48      13.90     2.50      14.35
+idle share of full load                        17.9%               17.4%
+=============================================  ========  ========  ========  ========
 
-Release 1.2 aims at the rest. The limit asks 0.58 mW of a saving that
-lowers idle and full load alike, (3.69 - 0.15 x 21.30) / 0.85, or 0.50 mW
-of one at idle alone. Its candidates and the saving expected of each were
-derived, before its first layout, from the per-instance idle power of run
-signoff-9, as the following table gives. "Both" marks a saving that full
-load shares, since the video runs alike in both runs.
+About three quarters of idle power is the video path, which runs alike at
+idle and at full load: the video trees (0.59 mW), the merge (0.52 mW), whose
+port, look-ahead and output registers take every program word, the rx
+FIFO (0.34 mW), with the capture registers of both streams and its Gray
+pointers and synchronizers, the tx FIFOs' pointer synchronizers (0.16 mW)
+and the buffers and slew repair on the video ports' nets (about 0.2 mW of
+the top level's 0.31 mW). A register that is clocked every cycle takes
+3.5 to 5 uW of its own, without its leaf. The core clock's free part takes
+0.24 mW, and the core's work on each line event (slot load, empty plans,
+end-of-line markers) and on the headers of unmatched packets the remaining
+0.3 mW.
 
-====  ======================================  ========  =====  ====================================================  ========
-Item  Candidate                               Expected  Acts   Derivation                                            Measured
-====  ======================================  ========  =====  ====================================================  ========
-a, b  video logic beside its pins (way a or   0.21 mW   both   port chains 0.215 mW in 177 cells, of which pgm and   0.13 mW
-      b of section 12.2)                                       tx 0.156 mW; beside the pins each keeps about an
-                                                               input buffer (0.02 mW), and the rx FIFO's word
-                                                               crosses the column in place of the rx ports (0.03
-                                                               mW back); the two pin-side drivers of the video
-                                                               trees' first spans 0.086 mW, 0.07 mW of it with
-                                                               the spans
-c     video trees balanced to what the skew   0.12 mW   both   group buffers and delay cells that balance clk_tx     0.28 mW
-      limit and the port budgets need                          0.25 mW; with local trees about half the spread is
-                                                               left to cover
-d     a deleted packet's body words clock     0.04 mW   idle   per body word: rx FIFO read side 37 registers         0.12 mW
-      no more than the count that finds CS                     (0.007 mW) and branch (0.137 mW), Y parser 91
-                                                               registers (0.035 mW) and branch (0.066 mW); the
-                                                               registers beyond the count can stop
-e     scan hops                               0.02 mW   both   337 hold delay cells on scan-only hops 0.016 mW,      not
-                                                               45 on nets with functional loads 0.020 mW; they
-                                                               switch with their driver's functional output,
-                                                               mostly quiet at idle                                  measured
-====  ======================================  ========  =====  ====================================================  ========
-
-The expected savings add up to about 0.39 mW, short of the 0.58 mW that
-the limit asks, so these candidates alone were not expected to reach 15%.
-The measured figures differ from the expected ones as follows; each is
-read between two layouts of run record power-2 or the release runs, and
-layouts that differ in placement scatter by about 0.03 mW.
-
-- a: the first layout of way a (trial route-25) took the top-level repair
-  and port buffers from 0.50 to 0.41 mW and the video trees from 0.92 to
-  0.89 mW. The trees themselves did not shrink, because their cost lay in
-  the strip, not in the spans from the pins.
-- c: the window alone saved nothing (trials route-26 and route-27), since
-  the registers that share a leaf with a later gate still needed group
-  buffers. With the gates lifted off those leaves (section 14.2), the video
-  trees fell from 0.92 to 0.64 mW at idle and full load alike (trials
-  route-29 and route-30).
-- d: the parsers' root gates inside a deleted body (1,515 open cycles for
-  the Y parser, against 6,650) and the rx FIFO's write side dropping the
-  body (3,850 open cycles of ``u_rx_fifo.u_cg``, against 7,077; 360 writes
-  to each entry, against 792) took the unit branches from 0.39 to 0.31 mW
-  and the rx FIFO's registers from 0.37 to 0.35 mW at idle (trial route-31
-  and run signoff-10), more than expected, because the write side's part
-  was not a candidate when the table was drawn.
-- e: the scan hops' delay cells were left as they are; instead each chain
-  now ends on a register behind a clock gate (section 15), which spares the
-  0.035 mW that chain 7's output buffers took in trial route-25. The
-  saving is within the layouts' scatter.
-
-Release 1.2 meets the limit: idle is 13.8% of full load in the base
-revision (2.91 of 21.06 mW, run signoff-12) and 13.5% in the ECO
-revision (run eco-5). The following table gives its budget beside release
-1.1's.
-
-=============================================  ==========  ==========  ==========  ==========
-Share                                          1.1 idle    1.1 full    1.2 idle    1.2 full
-                                               (mW)        (mW)        (mW)        (mW)
-=============================================  ==========  ==========  ==========  ==========
-clk_core free part: roots, free branch, pads   0.26        0.26        0.24        0.24
-clk_core SRAM branches (27 gates)              0.06        0.27        0.06        0.27
-clk_core unit branches                         0.44        5.89        0.31        6.04
-clk_rx and clk_tx trees                        0.92        0.99        0.65        0.73
-merge registers and logic                      0.42        0.52        0.42        0.53
-rx FIFO registers and logic                    0.47        0.52        0.38        0.50
-tx FIFOs                                       0.22        4.29        0.22        4.29
-writer, builder, packers                       0.22        5.67        0.22        5.67
-parsers, configuration, line control, others   0.18        0.75        0.15        0.75
-top-level repair and port buffers              0.50        2.14        0.26        2.04
-all standard cells                             3.69        21.30       2.91        21.06
-idle share of full load                        17.3%                   13.8%
-=============================================  ==========  ==========  ==========  ==========
+With video alone and no packet received (``power_idle`` with
+``+no_packets``), idle at 1080i59.94 is 2.29 mW on V = 0 lines and
+2.53 mW on V = 1 lines in the base revision, 2.30 mW for the frame and
+16.6% of full load. The unmatched packets of the idle run thus take
+0.18 mW of the frame figure, and the limit is missed without them too.
 
 12 Floorplan
 ============
