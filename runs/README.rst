@@ -85,6 +85,8 @@ eco-11      20c6839  signoff       0.4337              0.1331               0   
 metal-sg-1  20c6839  signoff                                                0
 metal-3     84007c6  route         0.269               0.143                0
 verify-3    079bd1a  signoff       0.7387              0.1331               0      516789      46199
+power-4     a7d3803  analysis
+power-5     a7d3803  analysis
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -125,6 +127,9 @@ signoff-18, eco-11 and signoff-metal-1 (row metal-sg-1) are the
 clean-checkout sign-off of the release 1.5 attempt, recorded together with
 trial metal-3 and run verify-3, a fresh clone of the commit that holds
 their record; the metal revision failed, and release 1.5 was not made.
+Runs power-4 and power-5 are the idle power check at the four supported
+formats on the base and ECO layouts, recorded together, and have no
+layout figures of their own.
 
 The ECO round's guard tests (eco-guards-1, commit fc0621d, and
 eco-guards-2, on release 1.4's base) and the metal stage's guard test
