@@ -31,12 +31,12 @@ check-views:
 
 # $(1) revision folder, $(2) stage folder, $(3) layout command, $(4) core
 # period, $(5) sign-off configuration name. In order: views and timing (one
-# session for each corner and mode), the GDS, the check of the views, power of
-# the workload and idle runs on the views' typical SPEF, static IR drop with
-# the workload's activity, and sign-off's own IR summary where sign-off ran on
-# this layout. The idle figure is over its limit, so the power check's FAIL
-# on that ratio alone still gives a complete report, and any other failure
-# stops the hand-off.
+# session for each corner and mode), the GDS, the check of the views, idle and
+# full-load power at each format on the views' typical SPEF, static IR drop
+# with the workload's activity, and sign-off's own IR summary where sign-off
+# ran on this layout. The idle figure is over its limit, so the power check's
+# FAIL on that ratio alone still gives a complete report, and any other
+# failure stops the hand-off.
 define handoff_steps
 	mkdir -p $(HANDOFF)/$(1)
 	for corner in $(CORNERS); do for mode in $(MODES); do \
