@@ -56,11 +56,13 @@ sdc  = ["constraints/alioth_anc_shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # The run that fills the rx FIFO, as in the base revision's configuration.
+# The run that ends Y and C packets together for a slot's last place.
 [[extra_bench]]
 top      = "alioth_anc_tb"
 files    = ["model/anc_model_pkg.sv", "tb/anc_bench_pkg.sv", "tb/alioth_anc_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=fifo_full +seed=1"]
+plusargs = ["+test=fifo_full +seed=1",
+            "+test=end_order +seed=1"]
 
 # ------------------------------------------------------------------------------
 # Macros

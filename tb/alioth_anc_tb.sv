@@ -1113,6 +1113,7 @@ module alioth_anc_tb;
     return rst_rx_n && rx_edges >= 2;
   endfunction
 
+  // Y's events of a word come before C's, as the writer takes Y's end first.
   function automatic void rx_events(int pos);
     for (int s = 0; s < 2; s++) begin
       anc_packet packet;
@@ -1743,6 +1744,7 @@ module alioth_anc_tb;
       "sram_ports": test_sram_ports();
       "power_full": test_power(1);
       "power_idle": test_power(0);
+      "end_order":  test_end_order();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

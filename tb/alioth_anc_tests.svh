@@ -1235,6 +1235,118 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // end_order: Y and C packets that end together for a slot's last place
+  // --------------------------------------------------------------------------
+  // Each case fills one line's slot to 15 with DC = 0 packets on Y, then ends
+  // a Y and a C packet for that line with their CS words in one received word
+  // or one word apart. The packet that ends first, or Y when both end in the
+  // same word, takes the 16th place, and the other is dropped.
+  localparam int ORDER_FILL  = 15;
+  localparam int ORDER_CASES = 17;
+
+  anc_packet order_y[$];
+  anc_packet order_c[$];
+  int        order_lead[$];
+  anc_packet order_fill[$];
+
+  // every word of the span is clear of the line events
+  function automatic bit span_safe(real start, int first, int length);
+    for (int i = first; i < first + length; i++)
+      if (!time_safe(start + i * rx_period_ns))
+        return 0;
+    return 1;
+  endfunction
+
+  // C's CS word comes lead words before Y's, so a C packet with the larger
+  // data count also has the earlier header
+  task automatic order_case(input int y_count, input int c_count, input int lead);
+    real       start;
+    int        first;
+    int        last;
+    int        span;
+    int        y_at;
+    int        c_at;
+    anc_packet packet;
+    rx_request request;
+
+    // the first span of the next receive line clear of the line events
+    start = rx_cur.start_time + rx_cur.total * rx_period_ns;
+    span  = ORDER_FILL * 7 + 7 + 5 + 1;
+    last  = rx_total - rx_active - 4;
+    first = 8;
+    while (first + span <= last && !span_safe(start, first, span))
+      first++;
+    if (first + span > last)
+      bench_error("no room for an order case in the next receive line");
+
+    for (int i = 0; i < ORDER_FILL; i++) begin
+      packet = make_packet(STREAM_Y, SPACE_HANC, 8'h30, 8'h01, 0);
+      request = send(packet);
+      request.exact_time = start + (first + 7 * i) * rx_period_ns - 0.5;
+      order_fill.push_back(packet);
+    end
+
+    y_at = first + ORDER_FILL * 7;
+    c_at = y_at + y_count - c_count - lead;
+    packet = make_packet(STREAM_Y, SPACE_HANC, 8'h30, 8'h02, y_count);
+    request = send(packet);
+    request.exact_time = start + y_at * rx_period_ns - 0.5;
+    order_y.push_back(packet);
+    packet = make_packet(STREAM_C, SPACE_HANC, 8'h30, 8'h02, c_count);
+    request = send(packet);
+    request.exact_time = start + c_at * rx_period_ns - 0.5;
+    order_c.push_back(packet);
+    order_lead.push_back(lead);
+
+    while (rx_cur.start_time < start - 1.0)
+      @(posedge clk_rx);
+  endtask
+
+  task automatic test_end_order();
+    int          y_counts[ORDER_CASES] = '{0, 1, 2, 2, 4, 4, 5, 5, 0, 3, 0, 1, 1, 3, 2, 1, 5};
+    int          c_counts[ORDER_CASES] = '{1, 3, 0, 3, 0, 3, 0, 3, 0, 5, 1, 0, 1, 2, 0, 3, 0};
+    int          leads[ORDER_CASES]    = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, -1, -1};
+    logic [31:0] data;
+    real         accept_time;
+    rx_total  = 2640;
+    rx_active = 60;
+    bring_up(2640, 1920);
+    configure(4'b0000, 4'b0000);
+    host_write(8'h40, entry(8'h30, 8'h01, 0, 1, 1, 0, 0, 0, 0));
+    host_write(8'h41, entry(8'h30, 8'h02, 0, 1, 1, 0, 0, 1, 0));
+    wait_lines(1);
+    for (int k = 0; k < ORDER_CASES; k++)
+      order_case(y_counts[k], c_counts[k], leads[k]);
+    wait_sent(2);
+    drain(4);
+
+    // the rule itself, so that the model is held to it too
+    foreach (order_y[k]) begin
+      anc_packet first;
+      anc_packet second;
+      first  = order_lead[k] > 0 ? order_c[k] : order_y[k];
+      second = order_lead[k] > 0 ? order_y[k] : order_c[k];
+      $display("NOTE: order case %0d: Y DC %0d, C DC %0d, C's CS %0d words ahead, line %0d, %s first", k,
+               order_y[k].dc(), order_c[k].dc(), order_lead[k], order_y[k].line, order_lead[k] > 0 ? "C" : "Y");
+      if (first.fate != FATE_QUEUED || second.fate != FATE_DROPPED)
+        bench_error($sformatf("order case %0d: fates %0d of the first and %0d of the second", k, first.fate,
+                              second.fate));
+      for (int i = 0; i < ORDER_FILL; i++)
+        if (order_fill[k * ORDER_FILL + i].fate != FATE_QUEUED || order_fill[k * ORDER_FILL + i].line != order_y[k].line)
+          bench_error($sformatf("order case %0d: %s not queued on line %0d", k,
+                                order_fill[k * ORDER_FILL + i].describe(), order_y[k].line));
+      if (k > 0 && order_y[k].line == order_y[k - 1].line)
+        bench_error($sformatf("order cases %0d and %0d share line %0d", k - 1, k, order_y[k].line));
+    end
+
+    print_counters();
+    host_read(8'h12, data, accept_time);
+    if (data != ORDER_CASES)
+      bench_error($sformatf("DROP_QUEUE %0d after %0d order cases", data, ORDER_CASES));
+    finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
   // vanc: captions in VANC, audio held off the line after switching lines
   // --------------------------------------------------------------------------
   task automatic test_vanc();

@@ -22,6 +22,7 @@ if [ ${#tests[@]} -eq 0 ]; then
   for format in 1080i50 1080i59.94 720p50 720p59.94; do
     tests+=("power_full:$format" "power_idle:$format")
   done
+  tests+=(end_order)
 fi
 
 # ---- sources ----
