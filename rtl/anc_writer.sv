@@ -538,6 +538,49 @@ module anc_writer
   end
 
   // ----------------------------------------------------------------------------
+  // End order
+  // ----------------------------------------------------------------------------
+  // Each ended packet marks the other stream's packets that ended before it
+  // and have not yet gone to the descriptor queue: bit 0 the pending packet,
+  // bit 1 the packet in the end stage. A Y packet ends before a C packet that
+  // ends in the same cycle. The descriptor waits until its mark is clear,
+  // because the reservation and the bank writes can finish a later packet
+  // first.
+  logic [STREAMS-1:0]      advance;
+  logic [STREAMS-1:0][1:0] end_mark_q;
+  logic [STREAMS-1:0][1:0] pending_mark_q;
+  logic [STREAMS-1:0][1:0] end_mark;
+  logic [STREAMS-1:0][1:0] pending_mark;
+  logic [STREAMS-1:0][1:0] new_mark;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      advance[s] = complete[s] & (~pending_q[s] | queue_push[s]);
+    end
+
+    for (int s = 0; s < STREAMS; s++) begin
+      end_mark[s][0]     = (end_mark_q[s][0] & ~queue_push[1-s]) | (end_mark_q[s][1] & advance[1-s]);
+      end_mark[s][1]     = end_mark_q[s][1] & ~finish[1-s];
+      pending_mark[s][0] = (pending_mark_q[s][0] & ~queue_push[1-s]) | (pending_mark_q[s][1] & advance[1-s]);
+      pending_mark[s][1] = pending_mark_q[s][1] & ~finish[1-s];
+      new_mark[s][0]     = (pending_q[1-s] & ~queue_push[1-s]) | advance[1-s];
+      new_mark[s][1]     = (end_q[1-s] & ~finish[1-s]) | (done[1-s] & (s == 1));
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_mark_q     <= '0;
+      pending_mark_q <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        end_mark_q[s]     <= done[s] ? new_mark[s] : end_mark[s];
+        pending_mark_q[s] <= advance[s] ? end_mark[s] : pending_mark[s];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Finished packets
   // ----------------------------------------------------------------------------
   // A descriptor leaves its stream once every entry before it has gone to the
@@ -550,7 +593,7 @@ module anc_writer
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      eligible[s] = pending_q[s] & (buffer_count_q[s] == 2'd0);
+      eligible[s] = pending_q[s] & (buffer_count_q[s] == 2'd0) & ~|pending_mark_q[s];
     end
     queue_push[0] = eligible[0] & queue_room;
     queue_push[1] = eligible[1] & ~eligible[0] & queue_room;
@@ -561,7 +604,7 @@ module anc_writer
       pending_q <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (complete[s] & (~pending_q[s] | queue_push[s])) begin
+        if (advance[s]) begin
           pending_q[s] <= 1'b1;
         end else if (queue_push[s]) begin
           pending_q[s] <= 1'b0;
@@ -572,7 +615,7 @@ module anc_writer
 
   always_ff @(posedge gclk) begin
     for (int s = 0; s < STREAMS; s++) begin
-      if (complete[s] & (~pending_q[s] | queue_push[s])) begin
+      if (advance[s]) begin
         pending_data_q[s].line   <= packet_q[s].line;
         pending_data_q[s].addr   <= base_q[s];
         pending_data_q[s].dc     <= packet_q[s].dc;
