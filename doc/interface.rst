@@ -239,11 +239,11 @@ candidate, and with that bit clear it is dropped and counted in
 bank has no room, the packet is dropped and counted in ``DROP_QUEUE``,
 whatever ``CARRY`` says.
 
-Unmatched packets take descriptors and bank space in arrival order, as any
-kept packet does. Class orders only the placement within a line, so when
-unmatched packets have filled the first open line's 16 descriptors, a
-matched packet of any class for that line that arrives later is dropped and
-counted in ``DROP_QUEUE``, where with the bit at 0 it would have been
+Unmatched packets take bank space in the order of their headers and
+descriptors in the order of their ends, as any kept packet does. Class
+orders only the placement within a line, so when unmatched packets have
+filled the first open line's 16 descriptors, a matched packet of any class
+for that line that ends later is dropped and counted in ``DROP_QUEUE``, where with the bit at 0 it would have been
 queued. A host that passes most packets by default therefore deletes, by an
 entry with ACTION delete, the types that it does not want on the output.
 
@@ -274,17 +274,19 @@ parser (metal revision)                           stands in that cycle. A write 
                                                   later, is not, and the packet is handled with the old value.
                                                   The outcome is then fixed for the packet, and both parsers
                                                   follow the rule, each at its own lookup edge.
-Unmatched packets with UNMATCHED_PASS set and     Descriptors go in arrival order whatever the class: once the
-a later matched packet for the same line          line's 16 descriptors are taken, the later packet is dropped and
-(metal revision)                                  counted in ``DROP_QUEUE`` (section 4.4).
+Unmatched packets with UNMATCHED_PASS set and     Descriptors go in the order of the packets' ends whatever the
+a later matched packet for the same line          class: once the line's 16 descriptors are taken, the later packet
+(metal revision)                                  is dropped and counted in ``DROP_QUEUE`` (section 4.4).
 Counter event in the cycle it is read             The response carries the value before the event. The event is
                                                   counted.
 Counter event in the cycle it is cleared          The counter reads 1 afterwards (the clear, then the event).
 Both parsers reserve in one bank in one cycle     The Y packet is served first and takes the lower addresses.
-Both parsers write descriptors for one slot in    The Y descriptor is written first and leads among equal
-one cycle                                         classes.
+Y and C packets for one slot end together (CS     The Y descriptor is written first, so it takes the slot's last
+words in the same clk_rx cycle)                   place and leads among equal classes. Descriptors of packets that
+                                                  end in different cycles are written in the order of their CS
+                                                  words, whatever their lengths and header order.
 Carried and new descriptors for one line          Held and carried candidates lead their class. New descriptors
-                                                  follow in arrival order.
+                                                  follow in the order of their packets' ends.
 A packet's checksum is checked after its          Treated as late: carried to the next line with CARRY set if its
 line's load has started                           class carries, else dropped (DROP_LATE).
 Descriptor for a slot whose previous line is      Waits until that load ends.

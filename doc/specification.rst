@@ -379,11 +379,16 @@ line of the same slot (``d = open + 15`` while the load of ``open - 1`` is
 running) waits in the writer's descriptor queue until the load has ended
 and the slot is freed. A slot that already holds 16 descriptors takes no
 more, and the packet is dropped and counted in ``DROP_QUEUE``. The writer
-queues up to four descriptors and writes one per cycle. When both streams
-end in the same cycle, the Y descriptor is written first. A waiting
-descriptor holds up the queue behind it, and a packet that ends while its
-descriptor cannot enter a full queue is dropped and counted in
-``DROP_QUEUE``.
+queues up to four descriptors and writes one per cycle.
+
+Descriptors are written in the order in which their packets end, the Y
+descriptor first when both end in the same cycle. Each end event notes the
+packets of the other stream that ended before it and are not yet queued,
+and the descriptor waits for them, even when its own entries were written
+first. The parsers take one word pair per cycle, so this is the order of
+the CS words at the ports. A waiting descriptor holds up the queue behind
+it, and a packet that ends while its descriptor cannot enter a full queue
+is dropped and counted in ``DROP_QUEUE``.
 
 A line is late when it lies before ``open``, or when it is the line whose
 load starts or is running. The slot is sampled for the load in the cycle of
