@@ -32,15 +32,17 @@ sdc  = ["constraints/alioth_anc_shift.sdc"]
 # Extra bench runs
 # ------------------------------------------------------------------------------
 
-# The run that fills the rx FIFO, beyond the twelve runs that the design's
-# bench may list. It checks the ports alone here; tb/run.sh also builds it
-# with the probes inside the FIFO.
-# The run that ends Y and C packets together for a slot's last place.
+# The run that fills the rx FIFO, the run of transmit resets while a line's
+# packets are sent, and the run that ends Y and C packets together for a
+# slot's last place, beyond the twelve runs that the design's bench may list.
+# The first checks the ports alone here; tb/run.sh also builds it with the
+# probes inside the FIFO.
 [[extra_bench]]
 top      = "alioth_anc_tb"
 files    = ["model/anc_model_pkg.sv", "tb/anc_bench_pkg.sv", "tb/alioth_anc_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=fifo_full +seed=1",
+            "+test=reset_tx_send +seed=1",
             "+test=end_order +seed=1"]
 
 # ------------------------------------------------------------------------------

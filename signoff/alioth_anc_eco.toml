@@ -55,13 +55,14 @@ sdc  = ["constraints/alioth_anc_shift.sdc"]
 # Extra bench runs
 # ------------------------------------------------------------------------------
 
-# The run that fills the rx FIFO, as in the base revision's configuration.
-# The run that ends Y and C packets together for a slot's last place.
+# The runs beyond the design's twelve, as in the base revision's
+# configuration.
 [[extra_bench]]
 top      = "alioth_anc_tb"
 files    = ["model/anc_model_pkg.sv", "tb/anc_bench_pkg.sv", "tb/alioth_anc_tb.sv"]
 inc      = ["tb"]
 plusargs = ["+test=fifo_full +seed=1",
+            "+test=reset_tx_send +seed=1",
             "+test=end_order +seed=1"]
 
 # ------------------------------------------------------------------------------

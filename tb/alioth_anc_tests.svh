@@ -319,6 +319,85 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // reset_tx_send: transmit reset while a line's packets are being sent
+  // --------------------------------------------------------------------------
+  // four packets a stream in HANC and four in VANC of the next receive line
+  task automatic send_line_packets();
+    for (int s = 0; s < 2; s++) begin
+      repeat (4)
+        void'(send(make_packet(s, SPACE_HANC, 8'h30, 8'h00, $urandom_range(0, 40)), $realtime));
+      repeat (4)
+        void'(send(make_packet(s, SPACE_VANC, 8'h30, 8'h00, $urandom_range(0, 40)), $realtime));
+    end
+  endtask
+
+  task automatic traffic_until(input int line);
+    while (pgm_cur.line != line) begin
+      send_line_packets();
+      @(pgm_eav);
+    end
+    send_line_packets();
+  endtask
+
+  // The reset is released in mid-line, so the next line is the first whose
+  // output is checked.
+  task automatic tx_reset_pulse(input string where);
+    $display("NOTE: rst_tx_n low for %0.1f ns at %0.1f ns, program line %0d word %0d (%s)", RESET_MIN_NS, $realtime,
+             pgm_cur.line, pgm_pos - 1, where);
+    loosen_pending();
+    assert_resets(4);
+    #(RESET_MIN_NS);
+    release_resets(4);
+  endtask
+
+  // The merge sends a line event at word 9 of its program line. The core
+  // takes it about four core cycles later and loads the next line about six
+  // cycles after that. A reset from word 12 reaches the merge just before the
+  // core takes the event, and the core's clear ends before the load.
+  localparam int EVENT_TAKEN_WORD = 12;
+
+  task automatic test_reset_tx_send();
+    int first_checked;
+    int first_eavs;
+    bring_up(1100, 500, 737, 750);
+    host_write(8'h40, entry(8'h30, 8'h00, 0, 1, 1, 0, 0, 0, 0));
+    host_write(8'h01, 1);
+    rx_active = 500;
+    rx_v = 1;
+
+    // line 10's VANC packets wait for its active area, and the plan of line
+    // 11 waits for the builder
+    traffic_until(10);
+    wait_pgm_word(270);
+    tx_reset_pulse("plan of the next line waiting");
+    first_checked = lines_checked;
+    first_eavs    = pgm_eavs;
+
+    // line 15's event is being taken, and line 16 is not yet loaded
+    traffic_until(15);
+    wait_pgm_word(EVENT_TAKEN_WORD);
+    tx_reset_pulse("event being taken, next line not yet loaded");
+
+    // line 21 is being loaded and planned
+    traffic_until(20);
+    wait_pgm_word(24);
+    tx_reset_pulse("next line being planned");
+
+    traffic_until(25);
+    quiet_receive();
+    drain(6);
+
+    // every output line from line 11 on is checked, except the two with
+    // resets and the one now on air
+    #(20 * VIDEO_PERIOD_NS);
+    if (lines_checked - first_checked != pgm_eavs - first_eavs - 3)
+      bench_error($sformatf("%0d lines checked after the first release, expected %0d", lines_checked - first_checked,
+                            pgm_eavs - first_eavs - 3));
+    print_counters();
+    finish_test();
+  endtask
+
+  // --------------------------------------------------------------------------
   // reset_all: minimum-length resets from random states and across crossings
   // --------------------------------------------------------------------------
   task automatic recover(input int which);

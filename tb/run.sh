@@ -17,12 +17,12 @@ jobs=${JOBS:-2}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload idle reset_core reset_rx reset_tx reset_all config errors formats rate queue vanc)
+  tests+=(reset_tx_send)
   tests+=(scan_hold fifo_full)
-  tests+=(sram_ports)
+  tests+=(sram_ports end_order)
   for format in 1080i50 1080i59.94 720p50 720p59.94; do
     tests+=("power_full:$format" "power_idle:$format")
   done
-  tests+=(end_order)
 fi
 
 # ---- sources ----
