@@ -474,15 +474,16 @@ package anc_model_pkg;
       end
     endfunction
 
-    // the merge loses its measurements; the line on air and the next are lost
+    // The merge loses its measurements. Every plan made so far is discarded
+    // whenever it becomes ready, so the line on air and the next are lost.
+    // Their placed packets leave on no line and are not counted.
     function void reset_tx();
       len_hist.delete();
       hanc_hist.delete();
       active_hist.delete();
-      if (plans.exists(seq))
-        plans[seq].lost = 1;
-      if (plans.exists(seq + 1))
-        plans[seq + 1].lost = 1;
+      foreach (plans[line])
+        if (line >= seq)
+          plans[line].lost = 1;
     endfunction
 
     // ------------------------------------------------------------------------
