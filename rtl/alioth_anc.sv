@@ -183,6 +183,8 @@ module alioth_anc
   logic [11:0] prep_hanc;
   logic [11:0] prep_vanc;
   logic        prep_hold;
+  logic        prep_stale;
+  logic        tx_clear;
   logic        desc_valid;
   logic [31:0] desc_data;
   logic        load_done;
@@ -194,11 +196,13 @@ module alioth_anc
   logic [7:0]   plan_seq_y;
   logic [3:0]   plan_tag_y;
   logic [4:0]   plan_count_y;
+  logic         plan_stale_y;
   plan_t [15:0] plan_entry_y;
   logic         plan_valid_c;
   logic [7:0]   plan_seq_c;
   logic [3:0]   plan_tag_c;
   logic [4:0]   plan_count_c;
+  logic         plan_stale_c;
   plan_t [15:0] plan_entry_c;
   logic         plan_release;
 
@@ -521,6 +525,8 @@ module alioth_anc
     .prep_hanc     (prep_hanc),
     .prep_vanc     (prep_vanc),
     .prep_hold     (prep_hold),
+    .prep_stale    (prep_stale),
+    .tx_clear      (tx_clear),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .load_done     (load_done),
@@ -546,6 +552,8 @@ module alioth_anc
     .prep_hanc         (prep_hanc),
     .prep_vanc         (prep_vanc),
     .prep_hold         (prep_hold),
+    .prep_stale        (prep_stale),
+    .tx_clear          (tx_clear),
     .desc_valid        (desc_valid),
     .desc_data         (desc_data),
     .load_done         (load_done),
@@ -556,6 +564,7 @@ module alioth_anc
     .plan_seq          (plan_seq_y),
     .plan_tag          (plan_tag_y),
     .plan_count        (plan_count_y),
+    .plan_stale        (plan_stale_y),
     .plan_entry        (plan_entry_y),
     .plan_release      (plan_release),
     .cnt_drop_late     (cnt_drop_late_y),
@@ -577,6 +586,8 @@ module alioth_anc
     .prep_hanc         (prep_hanc),
     .prep_vanc         (prep_vanc),
     .prep_hold         (prep_hold),
+    .prep_stale        (prep_stale),
+    .tx_clear          (tx_clear),
     .desc_valid        (desc_valid),
     .desc_data         (desc_data),
     .load_done         (load_done),
@@ -587,6 +598,7 @@ module alioth_anc
     .plan_seq          (plan_seq_c),
     .plan_tag          (plan_tag_c),
     .plan_count        (plan_count_c),
+    .plan_stale        (plan_stale_c),
     .plan_entry        (plan_entry_c),
     .plan_release      (plan_release),
     .cnt_drop_late     (cnt_drop_late_c),
@@ -606,11 +618,13 @@ module alioth_anc
     .plan_seq_y   (plan_seq_y),
     .plan_tag_y   (plan_tag_y),
     .plan_count_y (plan_count_y),
+    .plan_stale_y (plan_stale_y),
     .plan_entry_y (plan_entry_y),
     .plan_valid_c (plan_valid_c),
     .plan_seq_c   (plan_seq_c),
     .plan_tag_c   (plan_tag_c),
     .plan_count_c (plan_count_c),
+    .plan_stale_c (plan_stale_c),
     .plan_entry_c (plan_entry_c),
     .plan_release (plan_release),
     .bank_rd_en   (bank_rd_en),

@@ -14,11 +14,13 @@ module anc_builder
   input  logic [7:0]       plan_seq_y,
   input  logic [3:0]       plan_tag_y,
   input  logic [4:0]       plan_count_y,
+  input  logic             plan_stale_y,
   input  plan_t [15:0]     plan_entry_y,
   input  logic             plan_valid_c,
   input  logic [7:0]       plan_seq_c,
   input  logic [3:0]       plan_tag_c,
   input  logic [4:0]       plan_count_c,
+  input  logic             plan_stale_c,
   input  plan_t [15:0]     plan_entry_c,
   output logic             plan_release,
 
@@ -92,12 +94,14 @@ module anc_builder
   logic cg_en_q;
   logic gclk;
   logic plans_ready;
+  logic plans_stale;
   logic flush_any;
   logic line_q;
   logic release_q;
   logic pipe_busy;
 
   assign plans_ready = plan_valid_y & plan_valid_c;
+  assign plans_stale = plan_stale_y | plan_stale_c;
   assign flush_any   = flush_y | flush_c;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,8 +129,10 @@ module anc_builder
   logic [7:0] done_seq_q;
   logic       done_any_q;
 
-  assign line_start = ~line_q & ~release_q & plans_ready & ~flush_any;
-  assign line_drop  = ~release_q & plans_ready & flush_any;
+  // A pair of plans taken before a transmit-side clear is dropped whenever
+  // it becomes ready, also long after the clear has ended.
+  assign line_start = ~line_q & ~release_q & plans_ready & ~flush_any & ~plans_stale;
+  assign line_drop  = ~release_q & plans_ready & (flush_any | plans_stale);
   assign line_end   = line_q & (&eol_done_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin

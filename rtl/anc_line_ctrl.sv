@@ -42,6 +42,8 @@ module anc_line_ctrl (
   output logic [11:0] prep_hanc,
   output logic [11:0] prep_vanc,
   output logic        prep_hold,
+  output logic        prep_stale,
+  output logic        tx_clear,
   output logic        desc_valid,
   output logic [31:0] desc_data,
   output logic        load_done,
@@ -81,7 +83,6 @@ module anc_line_ctrl (
   // Transmit-side clear
   // ----------------------------------------------------------------------------
   logic tx_running;
-  logic tx_clear;
 
   anc_sync #(
     .WIDTH       (1),
@@ -168,8 +169,11 @@ module anc_line_ctrl (
   // Event capture and handshake
   // ----------------------------------------------------------------------------
   // The merge holds the event fields until it sees the acknowledge, which is
-  // returned at the edge that captures them.
+  // returned at the edge that captures them. A transmit-side clear marks the
+  // event in hand as stale until the next event, so that the plan taken from
+  // it is dropped when it becomes ready, however late that is.
   logic        ack_q;
+  logic        stale_q;
   logic [7:0]  seq_q;
   logic [10:0] line_q;
   logic [3:0]  tag_q;
@@ -182,15 +186,18 @@ module anc_line_ctrl (
     if (!rst_n) begin
       toggle_seen_q <= 1'b0;
       ack_q         <= 1'b0;
+      stale_q       <= 1'b0;
       seq_q         <= 8'd0;
       stable_q      <= 1'b0;
       line_q        <= 11'd0;
     end else if (tx_clear) begin
       toggle_seen_q <= 1'b0;
       ack_q         <= 1'b0;
+      stale_q       <= 1'b1;
     end else if (event_seen) begin
       toggle_seen_q <= toggle_late_q;
       ack_q         <= toggle_late_q;
+      stale_q       <= 1'b0;
       seq_q         <= seq_q + 8'd1;
       stable_q      <= ev_stable;
       line_q        <= ev_line;
@@ -463,6 +470,7 @@ module anc_line_ctrl (
   assign prep_hanc     = plan_hanc_q;
   assign prep_vanc     = plan_vanc_q;
   assign prep_hold     = plan_hold_q;
+  assign prep_stale    = stale_q;
   assign desc_valid    = valid_pipe_q[2];
   assign desc_data     = desc_rd_data;
   assign load_done     = load_done_q;

@@ -19,6 +19,8 @@ module anc_packer
   input  logic [11:0]  prep_hanc,
   input  logic [11:0]  prep_vanc,
   input  logic         prep_hold,
+  input  logic         prep_stale,
+  input  logic         tx_clear,
   input  logic         desc_valid,
   input  logic [31:0]  desc_data,
   input  logic         load_done,
@@ -33,6 +35,7 @@ module anc_packer
   output logic [7:0]   plan_seq,
   output logic [3:0]   plan_tag,
   output logic [4:0]   plan_count,
+  output logic         plan_stale,
   output plan_t [15:0] plan_entry,
   input  logic         plan_release,
 
@@ -84,6 +87,7 @@ module anc_packer
   logic        hold_line_q;
   logic [7:0]  line_seq_q;
   logic [3:0]  line_tag_q;
+  logic        line_stale_q;
   logic [3:0]  placements_q;
   logic [4:0]  copy_index_q;
 
@@ -91,6 +95,7 @@ module anc_packer
   logic [7:0]  plan_seq_q;
   logic [3:0]  plan_tag_q;
   logic [4:0]  plan_count_q;
+  logic        plan_stale_q;
   plan_t [SLOTS-1:0] plan_entry_q;
 
   logic [4:0]  cnt_drop_late_q;
@@ -398,6 +403,18 @@ module anc_packer
     end
   end
 
+  // A transmit-side clear while the line is in hand marks its plan, which
+  // the builder then drops. The gate is open in every state but idle.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stale_q <= 1'b0;
+    end else if ((state_q == ST_IDLE) & prep) begin
+      line_stale_q <= prep_stale;
+    end else if (tx_clear) begin
+      line_stale_q <= 1'b1;
+    end
+  end
+
   // remaining lengths
   always_ff @(posedge gclk) begin
     if ((state_q == ST_IDLE) & prep) begin
@@ -446,10 +463,12 @@ module anc_packer
       plan_seq_q   <= '0;
       plan_tag_q   <= '0;
       plan_count_q <= '0;
+      plan_stale_q <= 1'b0;
     end else if (copy_finish) begin
       plan_seq_q   <= line_seq_q;
       plan_tag_q   <= line_tag_q;
       plan_count_q <= copy_index_q;
+      plan_stale_q <= line_stale_q;
     end
   end
 
@@ -493,6 +512,7 @@ module anc_packer
   assign plan_seq          = plan_seq_q;
   assign plan_tag          = plan_tag_q;
   assign plan_count        = plan_count_q;
+  assign plan_stale        = plan_stale_q;
   assign plan_entry        = plan_entry_q;
   assign cnt_drop_late     = cnt_drop_late_q;
   assign cnt_drop_cand     = cnt_drop_cand_q;
