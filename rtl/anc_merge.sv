@@ -804,16 +804,11 @@ module anc_merge
     end
   end
 
-  always_ff @(posedge event_gclk or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
-      ev_line_q   <= '0;
-      ev_tag_q    <= '0;
-      ev_hanc_q   <= '0;
-      ev_active_q <= '0;
-      ev_stable_q <= 1'b0;
-      ev_v_q      <= 1'b0;
-      ev_cut_q    <= '0;
-    end else if (send) begin
+  // The fields have no reset, so that they hold through a transmit reset.
+  // The core may take an event whose toggle it saw just before the reset
+  // reached it, and then still reads that event's own fields.
+  always_ff @(posedge event_gclk) begin
+    if (send) begin
       ev_line_q   <= {program_word[Y][5:2], line_low_q};
       ev_tag_q    <= tag_q;
       ev_hanc_q   <= hanc_length_q;
