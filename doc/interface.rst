@@ -314,9 +314,10 @@ rst_core_n      cfg_in_ready and cfg_out_valid are low, and a response packet in
                 transmit side keeps running.
 rst_rx_n        Received words are ignored. A packet in progress in either parser is dropped
                 without being counted. Queued packets are kept and sent.
-rst_tx_n        tx_y and tx_c are 0 and line events stop. The line being built is lost; later
-                lines are planned again once line events resume. Queued packets for lines that
-                pass while no events arrive are handled by the late rules.
+rst_tx_n        tx_y and tx_c are 0 and line events stop. The line being built is lost, and so is
+                the next line if it has been planned. Later lines are planned again once line
+                events resume. The packets of the plans so lost are not counted. Queued packets
+                for lines that pass while no events arrive are handled by the late rules.
 ==============  ==================================================================================
 
 The first transfer after a reset ends can come in the first cycle after

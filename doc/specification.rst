@@ -103,8 +103,9 @@ rst_core_n      core domain (registers, filter table,        rx FIFO write side 
 rst_rx_n        rx capture, packet extraction, rx FIFO       rx FIFO read side, both parsers'   53.9 ns
                 write side                                   packet in progress (clk_core)
 rst_tx_n        merge, tx FIFO read sides                    tx FIFO write sides, builder's     53.9 ns
-                                                             line in progress, line event
-                                                             receiver (clk_core)
+                                                             line in progress, plans taken
+                                                             before it, line event receiver
+                                                             (clk_core)
 ==============  ===========================================  ================================  ===============
 
 What each reset alone does at the ports is given in the interface
@@ -411,7 +412,9 @@ words, EAV to EAV, that holds its SAV is complete. For an incomplete line
 the event carries lengths of 0 and is not stable. The tag and the V bit are
 those of the EAV that sends the event. If the core domain has not taken an
 event by the next LN1, that event is skipped and its cut count is added to
-the next one.
+the next one. The merge holds an event's fields until the core domain takes
+it, also through a transmit reset, so an event taken just as the reset
+reaches the core domain still carries its own fields.
 
 On each event the line control steps ``seq`` to ``N``, and prepares the plan
 of line ``N + 1``. Its video line number is the event's line number plus 1,
@@ -543,8 +546,11 @@ Bits        Field    Meaning
 When the builder has handed over a line's end-of-line marker for both
 streams, it releases the plans and reports the line as finished to the
 writer, which frees ring space by it. A transmit-side clear drops the line
-in progress, and any pair of plans that becomes ready while the clear is
-held, and these lines then count as finished.
+in progress. It also marks every plan taken at a line event before it, in
+the line control and in both packers, and the builder drops each pair of
+plans so marked whenever it becomes ready, also after the clear has ended.
+Nothing planned before the clear therefore reaches the transmit FIFOs. The
+dropped lines count as finished, and their packets are not counted.
 
 9 Transmit FIFOs and merge
 ==========================
