@@ -41,13 +41,15 @@ lef  = "$flow_dir/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 # Extra bench runs
 # ------------------------------------------------------------------------------
 
-# The run that fills the rx FIFO, as in the other revisions, from the copy
+# The runs beyond the design's twelve, as in the other revisions, from the copy
 [[extra_bench]]
 top      = "alioth_anc_tb"
 files    = ["build/metal/src/model/anc_model_pkg.sv", "build/metal/src/tb/anc_bench_pkg.sv",
             "build/metal/src/tb/alioth_anc_tb.sv"]
 inc      = ["build/metal/src/tb"]
-plusargs = ["+test=fifo_full +seed=1"]
+plusargs = ["+test=fifo_full +seed=1",
+            "+test=reset_tx_send +seed=1",
+            "+test=end_order +seed=1"]
 
 # ------------------------------------------------------------------------------
 # Faults of the new logic
