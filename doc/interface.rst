@@ -294,6 +294,10 @@ being loaded
 Two reads in one host packet stream               Responses leave in request order.
 A line event arrives while the previous line is   The older line is skipped. Its slot is closed and freed, and
 still being prepared                              its descriptors are dropped and counted in DROP_LATE.
+``rst_tx_n`` asserted as the core takes a line    Whether the core takes the event or loses it depends on the
+event                                             cycle and is free. Either way no packet is sent on the line that
+                                                  the event would plan, and lines are planned again from the third
+                                                  event after the release.
 ================================================  ===============================================================
 
 6 Resets
