@@ -224,10 +224,10 @@ picture: $(BUILD)/2_place.odb $(BUILD)/6_final.odb
 	STAGE=2_place IMAGE=doc/figures/placed.png WIDTH=1200 $(PICTURE) flow/picture.tcl
 	STAGE=6_final IMAGE=doc/figures/layout.png $(PICTURE) flow/picture.tcl
 
-# The metal revision's GDS with its spare groups marked, drawn by KLayout
-picture-spares: $(METAL)/6_final.gds
+# The base revision's GDS with its spare groups marked, drawn by KLayout
+picture-spares: $(BUILD)/6_final.gds
 	mkdir -p doc/figures
-	$(PYTHON_EXE) flow/spares_picture.py $(METAL)/6_final.gds $(METAL)/6_final.def doc/figures/layout_spares.png
+	$(PYTHON_EXE) flow/spares_picture.py $(BUILD)/6_final.gds $(BUILD)/6_final.def doc/figures/layout_spares.png
 
 # ------------------------------------------------------------------------------
 # Sign-off
