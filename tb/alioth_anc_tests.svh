@@ -1318,10 +1318,10 @@
   // --------------------------------------------------------------------------
   // Each case fills one line's slot to 15 with DC = 0 packets on Y, then ends
   // a Y and a C packet for that line with their CS words in one received word
-  // or one word apart. The packet that ends first, or Y when both end in the
-  // same word, takes the 16th place, and the other is dropped.
+  // or up to two words apart. The packet that ends first, or Y when both end
+  // in the same word, takes the 16th place, and the other is dropped.
   localparam int ORDER_FILL  = 15;
-  localparam int ORDER_CASES = 17;
+  localparam int ORDER_CASES = 20;
 
   anc_packet order_y[$];
   anc_packet order_c[$];
@@ -1382,9 +1382,9 @@
   endtask
 
   task automatic test_end_order();
-    int          y_counts[ORDER_CASES] = '{0, 1, 2, 2, 4, 4, 5, 5, 0, 3, 0, 1, 1, 3, 2, 1, 5};
-    int          c_counts[ORDER_CASES] = '{1, 3, 0, 3, 0, 3, 0, 3, 0, 5, 1, 0, 1, 2, 0, 3, 0};
-    int          leads[ORDER_CASES]    = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, -1, -1};
+    int          y_counts[ORDER_CASES] = '{0, 1, 2, 2, 4, 4, 5, 5, 0, 3, 0, 1, 1, 3, 2, 0, 1, 2, 1, 5};
+    int          c_counts[ORDER_CASES] = '{1, 3, 0, 3, 0, 3, 0, 3, 0, 5, 1, 0, 1, 2, 0, 0, 1, 0, 3, 0};
+    int          leads[ORDER_CASES]    = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2, 2, 2, -1, -1};
     logic [31:0] data;
     real         accept_time;
     rx_total  = 2640;
