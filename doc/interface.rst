@@ -282,9 +282,9 @@ Counter event in the cycle it is read             The response carries the value
 Counter event in the cycle it is cleared          The counter reads 1 afterwards (the clear, then the event).
 Both parsers reserve in one bank in one cycle     The Y packet is served first and takes the lower addresses.
 Y and C packets for one slot end together (CS     The Y descriptor is written first, so it takes the slot's last
-words in the same clk_rx cycle)                   place and leads among equal classes. Descriptors of packets that
-                                                  end in different cycles are written in the order of their CS
-                                                  words, whatever their lengths and header order.
+words in the same clk_rx cycle)                   place and comes first among equal classes. Descriptors of packets
+                                                  that end in different cycles are written in the order of their
+                                                  CS words, whatever their lengths and header order.
 Carried and new descriptors for one line          Held and carried candidates lead their class. New descriptors
                                                   follow in the order of their packets' ends.
 A packet's checksum is checked after its          Treated as late: carried to the next line with CARRY set if its

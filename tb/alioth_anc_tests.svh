@@ -1325,7 +1325,7 @@
 
   anc_packet order_y[$];
   anc_packet order_c[$];
-  int        order_lead[$];
+  int        order_ahead[$];
   anc_packet order_fill[$];
 
   // every word of the span is clear of the line events
@@ -1336,9 +1336,9 @@
     return 1;
   endfunction
 
-  // C's CS word comes lead words before Y's, so a C packet with the larger
+  // C's CS word comes ahead words before Y's, so a C packet with the larger
   // data count also has the earlier header
-  task automatic order_case(input int y_count, input int c_count, input int lead);
+  task automatic order_case(input int y_count, input int c_count, input int ahead);
     real       start;
     int        first;
     int        last;
@@ -1366,7 +1366,7 @@
     end
 
     y_at = first + ORDER_FILL * 7;
-    c_at = y_at + y_count - c_count - lead;
+    c_at = y_at + y_count - c_count - ahead;
     packet = make_packet(STREAM_Y, SPACE_HANC, 8'h30, 8'h02, y_count);
     request = send(packet);
     request.exact_time = start + y_at * rx_period_ns - 0.5;
@@ -1375,7 +1375,7 @@
     request = send(packet);
     request.exact_time = start + c_at * rx_period_ns - 0.5;
     order_c.push_back(packet);
-    order_lead.push_back(lead);
+    order_ahead.push_back(ahead);
 
     while (rx_cur.start_time < start - 1.0)
       @(posedge clk_rx);
@@ -1384,7 +1384,7 @@
   task automatic test_end_order();
     int          y_counts[ORDER_CASES] = '{0, 1, 2, 2, 4, 4, 5, 5, 0, 3, 0, 1, 1, 3, 2, 0, 1, 2, 1, 5};
     int          c_counts[ORDER_CASES] = '{1, 3, 0, 3, 0, 3, 0, 3, 0, 5, 1, 0, 1, 2, 0, 0, 1, 0, 3, 0};
-    int          leads[ORDER_CASES]    = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2, 2, 2, -1, -1};
+    int          aheads[ORDER_CASES]   = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2, 2, 2, -1, -1};
     logic [31:0] data;
     real         accept_time;
     rx_total  = 2640;
@@ -1395,7 +1395,7 @@
     host_write(8'h41, entry(8'h30, 8'h02, 0, 1, 1, 0, 0, 1, 0));
     wait_lines(1);
     for (int k = 0; k < ORDER_CASES; k++)
-      order_case(y_counts[k], c_counts[k], leads[k]);
+      order_case(y_counts[k], c_counts[k], aheads[k]);
     wait_sent(2);
     drain(4);
 
@@ -1403,10 +1403,10 @@
     foreach (order_y[k]) begin
       anc_packet first;
       anc_packet second;
-      first  = order_lead[k] > 0 ? order_c[k] : order_y[k];
-      second = order_lead[k] > 0 ? order_y[k] : order_c[k];
+      first  = order_ahead[k] > 0 ? order_c[k] : order_y[k];
+      second = order_ahead[k] > 0 ? order_y[k] : order_c[k];
       $display("NOTE: order case %0d: Y DC %0d, C DC %0d, C's CS %0d words ahead, line %0d, %s first", k,
-               order_y[k].dc(), order_c[k].dc(), order_lead[k], order_y[k].line, order_lead[k] > 0 ? "C" : "Y");
+               order_y[k].dc(), order_c[k].dc(), order_ahead[k], order_y[k].line, order_ahead[k] > 0 ? "C" : "Y");
       if (first.fate != FATE_QUEUED || second.fate != FATE_DROPPED)
         bench_error($sformatf("order case %0d: fates %0d of the first and %0d of the second", k, first.fate,
                               second.fate));
