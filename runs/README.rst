@@ -85,8 +85,8 @@ eco-11      20c6839  signoff       0.4337              0.1331               0   
 metal-sg-1  20c6839  signoff                                                0
 metal-3     84007c6  route         0.269               0.143                0
 verify-3    079bd1a  signoff       0.7387              0.1331               0      516789      46199
-power-4     a7d3803  analysis
-power-5     a7d3803  analysis
+power-4     23d8afb  analysis
+power-5     23d8afb  analysis
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12

@@ -66,5 +66,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-27-signoff-metal-1,20c6839,signoff,,,,,0,,,same checkout; metal revision SIGNOFF FAIL: electrical (38 slew pins at ss up to 2.98 ns and 1 capacitance pin) clocks (22 clock pins over 150 ps at tt) equiv and rtl (3 class bits); timing frozen drc lvs pass
 2026-12-27-metal-3,84007c6,route,0.269,,0.143,,0,,,trial plan on spare-4's ECO revision with repeaters and both ports' groups first: transition guard fails (1.86 and 1.70 ns on the lookup registers' next-state nets)
 2026-12-27-verify-3,079bd1a,signoff,0.7387,,0.1331,,0,516789,46199,fresh clone of 079bd1a (record of signoff-18 and eco-11): make signoff SIGNOFF PASS (31) and make eco-signoff SIGNOFF PASS (32) with the record compared; the base's own checks pass
-2026-12-28-power-4,a7d3803,analysis,,,,,,,,idle power check at the four formats on the base layout of 435a700 at 12.5 ns: worst 1080i59.94 17.9% (2.481 of 13.895 mW); 720p59.94 15.7% 1080i50 14.5% 720p50 13.5%; idle over workload 13.9%; own extraction
-2026-12-28-power-5,a7d3803,analysis,,,,,,,,same check on the ECO layout at 12.0 ns: worst 1080i59.94 17.4% (2.502 of 14.346 mW); 720p59.94 15.3% 1080i50 14.2% 720p50 13.2%; idle over workload 13.6%
+2026-12-28-power-4,23d8afb,analysis,,,,,,,,idle power check at the four formats on the base layout of 435a700 at 12.5 ns: worst 1080i59.94 17.9% (2.481 of 13.895 mW); 720p59.94 15.7% 1080i50 14.5% 720p50 13.5%; idle over workload 13.9%; own extraction
+2026-12-28-power-5,23d8afb,analysis,,,,,,,,same check on the ECO layout at 12.0 ns: worst 1080i59.94 17.4% (2.502 of 14.346 mW); 720p59.94 15.3% 1080i50 14.2% 720p50 13.2%; idle over workload 13.6%

@@ -18,8 +18,8 @@ The check now runs ``power_full`` and ``power_idle`` at each of the four
 formats and judges the worst one (block specification, section 11.2, for
 the load and the method). Runs power-4 and power-5 are its first runs, on
 the base and ECO layouts built from the RTL and flow of commit 435a700
-(unchanged up to 3116e5c), with the bench of commit bd0236f and the check
-of commit a7d3803. The layouts stood in the build folder of another
+(unchanged up to 3116e5c), with the bench of commit 865a193 and the check
+of commit 23d8afb. The layouts stood in the build folder of another
 checkout, named LAYOUT below, and were read in place.
 
 ==========  ==========================  ===========  ==============================  ===========
@@ -131,7 +131,7 @@ About 230 registers are clocked on nearly every cycle at idle and take
 synchronizers of the core units), 3.5 to 5 uW each. Of the registers named
 as synchronizers or Gray pointers, 166 take 0.32 mW.
 
-With ``+no_packets`` (bench of commit 8ca0c66, built in
+With ``+no_packets`` (bench of commit 9702e85, built in
 ``build/analysis``), the idle run at 1080i59.94 on the base layout reads
 2.290 mW on V = 0 lines and 2.534 mW on V = 1 lines, 2.30 mW for the
 frame and 16.6% of full load. The unmatched packets take 0.18 mW of the
@@ -176,7 +176,7 @@ idle to meet 15%.
 ---------------
 
 The check was run once on a bench that drops a figure. In a copy of
-commit a7d3803's checkout (``build/demo/checkout``, given as
+commit 23d8afb's checkout (``build/demo/checkout``, given as
 ``BENCH_ROOT``), ``power_idle`` printed no ``power_v1_end_ns`` at
 720p59.94. The check stopped as soon as that run ended, 11 min 11 s after
 its start with the bench build, and failed as follows (the layout's
