@@ -388,8 +388,11 @@ packets of the other stream that ended before it and are not yet queued,
 and the descriptor waits for them, even when its own entries were written
 first. The parsers take one word pair per cycle, so this is the order of
 the CS words at the ports. A waiting descriptor holds up the queue behind
-it, and a packet that ends while its descriptor cannot enter a full queue
-is dropped and counted in ``DROP_QUEUE``.
+it. Each stream holds one finished descriptor that has not yet entered the
+queue, so a packet that finishes while its stream's previous descriptor
+still waits is dropped and counted in ``DROP_QUEUE``. That happens when the
+queue is full, and also, with room in the queue, while the previous
+descriptor waits for the other stream's earlier packet.
 
 A line is late when it lies before ``open``, or when it is the line whose
 load starts or is running. The slot is sampled for the load in the cycle of
