@@ -106,7 +106,12 @@ layout of commit 5ba47fe (``runs/``), and S5 by run signoff-12:
   (signoff-3), so the video path alone is about 12% of full load. Release
   1.2 reads 13.8% (run signoff-12, section 7, E17): the video logic
   stands beside its pins, the video trees need no group buffers, and a
-  deleted packet's body no longer crosses the rx FIFO.
+  deleted packet's body no longer crosses the rx FIFO. Those figures took
+  the ``workload`` run, whose packet load is three to five times that of
+  any supported format, as full load. Judged at each supported format
+  (specification, section 11.2), idle reads 17.7% of full load at
+  1080i59.94 in the base revision (run signoff-20), so the limit is not
+  met.
 
 4 Review of the clock distribution change
 =========================================
@@ -238,9 +243,11 @@ D16    serious   A span split after routing adds a stage and takes   Spans are s
 D17    moderate  Write spans run beside video nets; crosstalk is     The video registers left the channel, but the       none                        open
                  not checked.                                        video port nets still run beside the spans, as in
                                                                      release 1.0. Sign-off has no crosstalk check.
-D18    serious   The candidates also cut full-load power, so 15%     The budget of section 11.2 gives full load beside   idle power check,           closed
-                 needs more than 1.63 mW, and the expected savings   idle for each layout. Release 1.2 meets 15%         runs signoff-9,
-                 leave the share near 18%.                           (13.8%, section 11.2).                              signoff-12
+D18    serious   The candidates also cut full-load power, so 15%     Section 11.2 gives full load beside idle at each    idle power check, runs      open
+                 needs more than 1.63 mW, and the expected savings   supported format. At the worst, 1080i59.94, idle    signoff-20 and eco-13
+                 leave the share near 18%.                           is 17.7% of full load in the base revision and
+                                                                     17.3% in the ECO revision (runs signoff-20 and
+                                                                     eco-13), over the limit.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 
 6 Findings on release 1.0
@@ -360,11 +367,10 @@ E16    minor     The scan ports are on the north edge, 1.1 mm from   The chains 
                  the video chains.                                   chain now ends on a register behind a clock gate,   idle power check
                                                                      so its scan output net stays quiet at idle (0.035
                                                                      mW on chain 7 before).
-E17    serious   The planned savings add up to 0.39 mW against the   Measured per layout in section 11.2. The gates      idle power check of         closed
-                 0.58 mW needed; the crossing pointers were left     lifted off the video leaves (0.28 mW) and the rx    signoff-12 and eco-5
-                 out.                                                FIFO's write side dropping deleted bodies were
-                                                                     added; idle is 13.8% in the base revision and
-                                                                     13.5% in the ECO revision.
+E17    serious   The planned savings add up to 0.39 mW against the   The gates lifted off the video leaves (0.28 mW)     idle power check, runs      open
+                 0.58 mW needed; the crossing pointers were left     and the rx FIFO's write side dropping deleted       signoff-20 and eco-13
+                 out.                                                bodies were added. Judged at the supported formats
+                                                                     (section 11.2), the limit is missed, as in D18.
 E18    minor     Section 12.4 was not among the reviewed sections;   Section 12.4 gives the comparison. The rows follow  specification 12.2 and      closed
                  the bank rows' sums and release 1.1's channel rows  the 6.9 um pin grid, so the channel heights are     12.4
                  were misstated.                                     rounded; the channel rows of release 1.1 are 49
@@ -784,3 +790,94 @@ writing one, so no figure above comes from sign-off. Metal-2's endpoint
 tables do not name their corner. Their setup figures fit ss and their
 hold figures lie between the ff and ss summaries, so they were taken as
 ss and ff.
+
+12 Review of the two repairs of the transmit-side clear and the descriptor order
+================================================================================
+
+Two defects of the function were repaired in the RTL, and the base and ECO
+revisions were laid out again from it: a transmit-side clear now discards
+every plan taken at a line event before it, whenever that plan becomes
+ready (specification, sections 2.3, 7.1 and 8; interface specification,
+sections 5 and 6), and the queue writer writes descriptors in the order in
+which their packets end, Y first within one cycle (specification, section
+6.3). The change was reviewed from the requirements, those sections and
+the RTL diff. The clear was worked through a unit harness of the line
+control, both packers and the builder, with a clear at every core cycle
+from 0 to 110 after a line event, a second clear 0 to 60 cycles later,
+three delays of the first event after the clear and three plan sizes
+(7,992 runs), and through a four-state simulation of the merge's line
+event fields from an unknown start under each reset. The writer was worked
+through a random harness of 200,000 cycles a run, seeds 1 to 9, in three
+load modes, against end order, the bank-write rule, accounting and
+drain. Six findings were reported, none of them serious.
+
+The findings are listed in the following table.
+
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+M1     medium    With the builder holding a line, the packers wait   STATUS_M1
+                 with the next plan and the load of the line after
+                 it waits for them. A clear then marks the event in
+                 hand as stale, but the first event after the clear
+                 can be taken in the wake or start cycle of that
+                 load and clear the mark before the packers sample
+                 it, so a plan made from an event before the clear
+                 is built with its old tag into the Y tx FIFO. At
+                 the ports this needs a held builder and two line
+                 starts within about 100 words around the reset.
+M2     minor     With the same start, the first event after the      STATUS_M2
+                 clear can arrive before the stale line's load
+                 starts. The line is then skipped and its
+                 descriptors are counted in ``DROP_LATE``, which
+                 the interface specification excludes for plans
+                 lost to the clear.
+M3     minor     Interface specification section 6 said the next     Section 6 now says that the line whose event was    document                    closed
+                 line is lost "if it has been planned". The line     taken before the reset is lost, even if it is
+                 whose event was taken before the reset is lost      planned after the reset ends.
+                 even when its plan is made after the reset ends.
+M4     minor     "Their packets are not counted" holds for the       The specification and interface specification say   document                    closed
+                 packets placed on a dropped line. Packets that      so.
+                 missed it carry or are counted as usual.
+M5     minor     Section 6.3 named only a full queue as the cause    Section 6.3 states that each stream holds one       document                    closed
+                 of a dropped descriptor. A packet that finishes     waiting descriptor, and that a packet finishing
+                 while its stream's previous descriptor waits for    behind it is dropped, also with room in the queue.
+                 the other stream's earlier packet is dropped with
+                 room in the queue (writer harness, seed 9).
+M6     minor     Section 2.3 says that a synchronized clear opens    STATUS_M6
+                 the clock gate of the unit that it clears. The
+                 packers' gate does not open on the transmit-side
+                 clear, so an idle packer takes the mark at its
+                 next preparation.
+=====  ========  ==================================================  ==================================================  ==========================  ===========
+
+The following cases were worked through and found closing.
+
+==============================  ================================================================================================
+Case                            Result
+==============================  ================================================================================================
+Clear with idle packers         No stale plan started and no fresh plan dropped in the 7,992 harness runs, which place the clear
+                                at the line event, the load, the preparation, placement, the copy to the plan register, the
+                                release of a plan and a line being built, and two clears close together. The harness fails on
+                                the packer's mark never cleared and on the builder ignoring the marks.
+Three synchronizers of          ``tx_clear``, ``flush_y`` and ``flush_c`` come from separate synchronizers and differ by at most
+the clear                       one cycle, and a copy to the plan register in the clear's first cycle is still dropped by the
+                                flush.
+Merge event fields without      From an unknown start, 301 events taken under the power-up reset, ``rst_tx_n`` alone,
+reset                           ``rst_core_n`` alone and all three, none with an unknown field, and ``tx_y`` and ``tx_c`` never
+                                unknown after reset. The fields are written at the edge that flips the toggle, which either reset
+                                forces to 0, so no event is taken before a send.
+Writer end order                Descriptors in end order with Y first on ties, each after its last bank entry, every packet
+                                accounted for and the writer drained, over 27 harness runs with up to about 2,200 same-cycle ends
+                                a run, checksum failures and cut packets. The marks point only at packets that ended earlier, so
+                                they cannot wait on each other, and a core reset clears them.
+==============================  ================================================================================================
+
+The merge's handling of stale tags after M1 was reasoned from section 9.3
+and not simulated, and the writer harness approximates the parsers'
+timing (at least 7 cycles between ends of one stream) and pulses no core
+reset. The full testbench was run for seeds 1 to 3 and the two new runs
+for seeds 1 to 10. ``scan_hold`` fails at seed 3, where the writer's
+``done_after_finish`` assertion fires about 108 cycles into the test-mode
+stretch, on the RTL before the repairs as well. That failure is listed in
+the README and was not diagnosed.
