@@ -169,11 +169,8 @@ module anc_line_ctrl (
   // Event capture and handshake
   // ----------------------------------------------------------------------------
   // The merge holds the event fields until it sees the acknowledge, which is
-  // returned at the edge that captures them. A transmit-side clear marks the
-  // event in hand as stale until the next event, so that the plan taken from
-  // it is dropped when it becomes ready, however late that is.
+  // returned at the edge that captures them.
   logic        ack_q;
-  logic        stale_q;
   logic [7:0]  seq_q;
   logic [10:0] line_q;
   logic [3:0]  tag_q;
@@ -186,18 +183,15 @@ module anc_line_ctrl (
     if (!rst_n) begin
       toggle_seen_q <= 1'b0;
       ack_q         <= 1'b0;
-      stale_q       <= 1'b0;
       seq_q         <= 8'd0;
       stable_q      <= 1'b0;
       line_q        <= 11'd0;
     end else if (tx_clear) begin
       toggle_seen_q <= 1'b0;
       ack_q         <= 1'b0;
-      stale_q       <= 1'b1;
     end else if (event_seen) begin
       toggle_seen_q <= toggle_late_q;
       ack_q         <= toggle_late_q;
-      stale_q       <= 1'b0;
       seq_q         <= seq_q + 8'd1;
       stable_q      <= ev_stable;
       line_q        <= ev_line;
@@ -342,6 +336,7 @@ module anc_line_ctrl (
   logic       busy_q;
   logic [4:0] drop_late_q;
   logic       read_issue;
+  logic       load_stale_q;
   state_t     state_next;
 
   // Reset treats line 1 as already loaded, so the first event plans line 2.
@@ -422,7 +417,7 @@ module anc_line_ctrl (
 
       // skipped line, slot count known
       if (state_q == ST_CLOSE) begin
-        drop_late_q <= slot_count;
+        drop_late_q <= load_stale_q ? 5'd0 : slot_count;
         load_end_q  <= 1'b1;
         busy_q      <= 1'b0;
       end
@@ -451,6 +446,38 @@ module anc_line_ctrl (
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Stale marks
+  // ----------------------------------------------------------------------------
+  // A transmit-side clear marks every line whose event came before it. The
+  // count of such lines still due survives later events, and each load or
+  // skip takes its mark when it is committed, so that an event taken between
+  // the commit and prep cannot turn a stale line into a fresh one.
+  logic       commit;
+  logic [1:0] stale_lines_q;
+
+  assign commit = (state_q == ST_WAKE) & (state_next != ST_IDLE);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_lines_q <= 2'd0;
+    end else if (tx_clear) begin
+      stale_lines_q <= lag[1:0] + 2'd1 - {1'b0, commit};
+    end else if (commit & (stale_lines_q != 2'd0)) begin
+      stale_lines_q <= stale_lines_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_stale_q <= 1'b0;
+    end else if (commit) begin
+      load_stale_q <= tx_clear | (stale_lines_q != 2'd0);
+    end else if (tx_clear) begin
+      load_stale_q <= 1'b1;
+    end
+  end
+
   assign pulse_any = load_start_q | load_end_q | load_done_q | prep_q | (|drop_late_q) | (|cut_count_q);
 
   // ----------------------------------------------------------------------------
@@ -470,7 +497,7 @@ module anc_line_ctrl (
   assign prep_hanc     = plan_hanc_q;
   assign prep_vanc     = plan_vanc_q;
   assign prep_hold     = plan_hold_q;
-  assign prep_stale    = stale_q;
+  assign prep_stale    = load_stale_q;
   assign desc_valid    = valid_pipe_q[2];
   assign desc_data     = desc_rd_data;
   assign load_done     = load_done_q;
