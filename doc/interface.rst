@@ -319,9 +319,12 @@ rst_core_n      cfg_in_ready and cfg_out_valid are low, and a response packet in
 rst_rx_n        Received words are ignored. A packet in progress in either parser is dropped
                 without being counted. Queued packets are kept and sent.
 rst_tx_n        tx_y and tx_c are 0 and line events stop. The line being built is lost, and so is
-                the next line if it has been planned. Later lines are planned again once line
-                events resume. The packets of the plans so lost are not counted. Queued packets
-                for lines that pass while no events arrive are handled by the late rules.
+                every line whose line event was taken before the reset, also when that line is
+                planned after the reset has ended. Later lines are planned again once line events
+                resume. Packets placed in the lost lines are not counted, and neither are the
+                packets of a lost line that is skipped. Packets that missed a lost line carry, or
+                are counted in DROP_LATE and DROP_CAND, as on any other line. Queued packets for
+                lines that pass while no events arrive are handled by the late rules.
 ==============  ==================================================================================
 
 The first transfer after a reset ends can come in the first cycle after

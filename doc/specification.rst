@@ -81,7 +81,10 @@ synchronous clear of that side of the crossing and of the work in progress
 behind it. Assertion and release are both synchronized in the neighbouring
 domain, so no flop of a running domain is cleared asynchronously by another
 domain's reset. A synchronized clear also opens the clock gate of the unit
-that it clears.
+that it clears. The packers are the exception, because an idle packer holds
+no line. Their gates stay closed on a transmit-side clear, and an idle
+packer takes the mark of a line lost to that clear with the line's load
+(section 8).
 
 In ``test_mode`` every synchronizer is bypassed. Each flop then takes its
 reset straight from its own domain's port, and the cross-domain clears are
@@ -493,8 +496,10 @@ released the previous one, and only then accepts the next line. If a line
 event arrives while the previous line is still being prepared, the older
 pending line is skipped if its load has not started; a load that has
 started runs to its end. The skipped line's slot is closed and freed, and
-its descriptors are dropped and counted in ``DROP_LATE``. Carried
-candidates stay for the next line that is planned.
+its descriptors are dropped and counted in ``DROP_LATE``, unless a
+transmit-side clear has marked the line (section 8). The descriptors of a
+marked line are dropped without being counted. Carried candidates stay for
+the next line that is planned.
 
 After reset ``seq`` is 0 and ``open`` is 2, as if line 1 had been loaded,
 so the first line event plans line 2. The frame length is unknown until the
@@ -549,11 +554,17 @@ Bits        Field    Meaning
 When the builder has handed over a line's end-of-line marker for both
 streams, it releases the plans and reports the line as finished to the
 writer, which frees ring space by it. A transmit-side clear drops the line
-in progress. It also marks every plan taken at a line event before it, in
-the line control and in both packers, and the builder drops each pair of
-plans so marked whenever it becomes ready, also after the clear has ended.
-Nothing planned before the clear therefore reaches the transmit FIFOs. The
-dropped lines count as finished, and their packets are not counted.
+in progress. It also marks every line whose line event was taken before it.
+The line control keeps the mark of such a line until the line's load is
+started or skipped, and then holds it with that load, so that an event
+taken after the clear cannot remove it. Each packer marks the line in hand
+while it sees the clear and carries the mark into its plan register. The
+builder drops each pair of plans so marked whenever it becomes ready, also
+after the clear has ended. Nothing planned before the clear therefore
+reaches the transmit FIFOs. The dropped lines count as finished, and the
+packets placed in them are not counted. Packets that missed a dropped line
+carry, or are counted in ``DROP_LATE`` and ``DROP_CAND``, as on any other
+line.
 
 9 Transmit FIFOs and merge
 ==========================
