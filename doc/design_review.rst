@@ -816,18 +816,18 @@ The findings are listed in the following table.
 =====  ========  ==================================================  ==================================================  ==========================  ===========
 Case   Severity  Failing case                                        Fix or answer                                       Covered by                  Status
 =====  ========  ==================================================  ==================================================  ==========================  ===========
-M1     medium    With the builder holding a line, the packers wait   STATUS_M1
-                 with the next plan and the load of the line after
-                 it waits for them. A clear then marks the event in
-                 hand as stale, but the first event after the clear
-                 can be taken in the wake or start cycle of that
-                 load and clear the mark before the packers sample
+M1     medium    With the builder holding a line, the packers wait   The clear now records how many lines are due from   unit bench ``tb/units``      closed
+                 with the next plan and the load of the line after   events before it, and each load or skip takes its   (``tb/run_units.sh``)
+                 it waits for them. A clear then marks the event in  mark when it is committed, so a later event cannot
+                 hand as stale, but the first event after the clear  clear it (section 8). No run at the ports reaches
+                 can be taken in the wake or start cycle of that     the window; a unit bench of the line control, both
+                 load and clear the mark before the packers sample   packers and the builder sweeps it.
                  it, so a plan made from an event before the clear
                  is built with its old tag into the Y tx FIFO. At
                  the ports this needs a held builder and two line
                  starts within about 100 words around the reset.
-M2     minor     With the same start, the first event after the      STATUS_M2
-                 clear can arrive before the stale line's load
+M2     minor     With the same start, the first event after the      A skipped line whose mark is set counts nothing     unit bench ``tb/units``      closed
+                 clear can arrive before the stale line's load       (section 7.3).
                  starts. The line is then skipped and its
                  descriptors are counted in ``DROP_LATE``, which
                  the interface specification excludes for plans
@@ -844,8 +844,8 @@ M5     minor     Section 6.3 named only a full queue as the cause    Section 6.3
                  while its stream's previous descriptor waits for    behind it is dropped, also with room in the queue.
                  the other stream's earlier packet is dropped with
                  room in the queue (writer harness, seed 9).
-M6     minor     Section 2.3 says that a synchronized clear opens    STATUS_M6
-                 the clock gate of the unit that it clears. The
+M6     minor     Section 2.3 says that a synchronized clear opens    Section 2.3 names the exception: the packers take   document                    closed
+                 the clock gate of the unit that it clears. The      the mark at their next preparation.
                  packers' gate does not open on the transmit-side
                  clear, so an idle packer takes the mark at its
                  next preparation.
