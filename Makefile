@@ -192,9 +192,9 @@ bench:
 	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_bench
 
 # Every testbench run in Verilator, with the probes inside the design that
-# sign-off's bench may not have
+# sign-off's bench may not have, then the unit testbenches
 tb:
-	BUILD=build/tb JOBS=$(THREADS) tb/run.sh
+	BUILD=build/tb JOBS=$(THREADS) tb/run.sh && BUILD=build/tb_units JOBS=$(THREADS) tb/run_units.sh
 
 # Through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
