@@ -109,7 +109,7 @@ layout of commit 5ba47fe (``runs/``), and S5 by run signoff-12:
   deleted packet's body no longer crosses the rx FIFO. Those figures took
   the ``workload`` run, whose packet load is three to five times that of
   any supported format, as full load. Judged at each supported format
-  (specification, section 11.2), idle reads 17.7% of full load at
+  (specification, section 11.2), idle reads 18.2% of full load at
   1080i59.94 in the base revision (run signoff-20), so the limit is not
   met.
 
@@ -245,8 +245,8 @@ D17    moderate  Write spans run beside video nets; crosstalk is     The video r
                                                                      release 1.0. Sign-off has no crosstalk check.
 D18    serious   The candidates also cut full-load power, so 15%     Section 11.2 gives full load beside idle at each    idle power check, runs      open
                  needs more than 1.63 mW, and the expected savings   supported format. At the worst, 1080i59.94, idle    signoff-20 and eco-13
-                 leave the share near 18%.                           is 17.7% of full load in the base revision and
-                                                                     17.3% in the ECO revision (runs signoff-20 and
+                 leave the share near 18%.                           is 18.2% of full load in the base revision and
+                                                                     17.7% in the ECO revision (runs signoff-20 and
                                                                      eco-13), over the limit.
 =====  ========  ==================================================  ==================================================  ==========================  ========
 

@@ -813,31 +813,29 @@ the idle frame figure over the full-load frame figure, and the limit
 applies at the worst format. SRAM power is left out, as the limit asks.
 
 The results are given in the following table for the base revision at
-12.5 ns (run power-4) and the ECO revision at 12.0 ns (run power-5). Both
-used parasitics that the check extracted from the final layout with the
-nominal rules, because no sign-off SPEF of these layouts was at hand.
+12.5 ns (run signoff-20) and the ECO revision at 12.0 ns (run eco-13),
+with sign-off's parasitics at tt_025C_1v80.
 
 =============  ========  ========  ========  ========  ========  ========  ========  =======
 Format         Revision  Full      Full      Full      Idle      Idle      Idle      Idle
                          V = 0     V = 1     frame     V = 0     V = 1     frame     share
                          (mW)      (mW)      (mW)      (mW)      (mW)      (mW)
 =============  ========  ========  ========  ========  ========  ========  ========  =======
-1080i50        base      17.68     18.57     17.71     2.53      3.51      2.57      14.5%
-1080i59.94     base      13.63     20.32     13.90     2.44      3.55      2.48      17.9%
-720p50         base      19.87     21.31     19.93     2.66      3.45      2.69      13.5%
-720p59.94      base      16.24     23.51     16.53     2.56      3.50      2.59      15.7%
-1080i50        ECO       18.24     19.16     18.28     2.55      3.54      2.59      14.2%
-1080i59.94     ECO       14.07     20.95     14.35     2.46      3.57      2.50      17.4%
-720p50         ECO       20.50     21.98     20.56     2.68      3.46      2.71      13.2%
-720p59.94      ECO       16.76     24.24     17.06     2.57      3.52      2.61      15.3%
+1080i50        base      17.62     18.49     17.66     2.58      3.61      2.62      14.8%
+1080i59.94     base      13.58     20.21     13.85     2.47      3.64      2.52      18.2%
+720p50         base      19.82     21.19     19.87     2.71      3.54      2.75      13.8%
+720p59.94      base      16.18     23.38     16.47     2.60      3.59      2.64      16.0%
+1080i50        ECO       18.18     19.07     18.22     2.60      3.63      2.64      14.5%
+1080i59.94     ECO       14.02     20.84     14.30     2.49      3.66      2.54      17.7%
+720p50         ECO       20.44     21.86     20.49     2.73      3.56      2.77      13.5%
+720p59.94      ECO       16.70     24.10     17.00     2.62      3.61      2.66      15.6%
 =============  ========  ========  ========  ========  ========  ========  ========  =======
 
 The limit is not met. It is met at 1080i50 and 720p50 and missed at
-720p59.94 and at 1080i59.94, the worst format, with 17.9% in the base
-revision and 17.4% in the ECO revision. At 1080i59.94 the base revision's
-idle of 2.48 mW stands against 2.08 mW allowed (15% of 13.90 mW). The gap
-is 0.40 mW of a saving at idle alone, or 0.47 mW of one that full load
-shares.
+720p59.94 and at 1080i59.94, the worst format, with 18.2% in the base
+revision and 17.7% in the ECO revision. At 1080i59.94 the base revision's
+idle of 2.52 mW stands against 2.08 mW allowed (15% of 13.85 mW). The gap
+is 0.44 mW of a saving at idle alone.
 
 Idle power hardly depends on the format (2.44 to 2.66 mW on V = 0 lines),
 but full load does. Over the four formats the full-load figure of V = 0
@@ -851,7 +849,10 @@ run, 13.9% in the base revision and 13.6% in the ECO revision, is printed
 by the check but not judged.
 
 The budget of the worst format is given in the following table, as frame
-figures of run power-4 (base) and run power-5 (ECO).
+figures of run power-4 (base) and run power-5 (ECO). Those runs read the
+layouts of commit 435a700, before the repairs of sections 6.3 and 8, with
+the check's own extraction, so their shares differ from the table above by
+the scatter between layouts.
 
 =============================================  ========  ========  ========  ========
 Share                                          Base      Base      ECO       ECO
@@ -885,7 +886,7 @@ end-of-line markers) and on the headers of unmatched packets the remaining
 0.3 mW.
 
 With video alone and no packet received (``power_idle`` with
-``+no_packets``), idle at 1080i59.94 is 2.29 mW on V = 0 lines and
+``+no_packets``, run power-4), idle at 1080i59.94 is 2.29 mW on V = 0 lines and
 2.53 mW on V = 1 lines in the base revision, 2.30 mW for the frame and
 16.6% of full load. The unmatched packets of the idle run thus take
 0.18 mW of the frame figure, and the limit is missed without them too.
@@ -1957,34 +1958,32 @@ spans or elsewhere (design review D17 and K4).
 19.4 Result
 -----------
 
-The metal revision of the clean-checkout build of 20c6839 is not signed
-off (run signoff-metal-1). Setup and hold are met at every corner, and the
-frozen table passes with no exception: every cell, the fill, the pins, the
-outline, met5 and via4 are the ECO revision's. The bench, gate-level
-simulation, crossings, routing, antennas, LVS, IR and power pass. Four
-checks fail:
+The metal revision is not signed off. On the ECO revision of the repaired
+RTL (run eco-13) the plan takes 24 spare cells from 6 groups, and the
+stage stops at its transition guard with six changed nets over 0.68 ns at
+ss, the worst 0.933 ns (run metal-5). No sign-off runs on a metal
+revision that the stage does not write. The function checks of the
+patched RTL pass (run metal-bench-2), but for one of the 35 faults of the
+new logic: ``flt_default_reset_one`` (a default register that resets to
+1) is not caught. The class output that it changes is read only with a
+lookup's result, and the lookup loads the register at the same edge, so
+the fault cannot be seen at the ports, and no bench run can catch it. It
+stays listed.
 
-- electrical: 38 pins over the 0.75 ns transition at ss, the worst 2.98 ns
-  at the C port's group 284 um from its lookup register, on the register's
-  next-state net, which an ``a31oi_1`` drives; one pin over its
-  capacitance limit (an ``a31oi_1`` output at 84 fF against 40 fF);
-- clocks: 22 register clock pins over 150 ps of transition at tt, the
-  worst 215 ps at the new register of that group, on the lookup registers'
-  leaf clock net, which the change routes again whole;
-- equiv and rtl: the next states of three class bits differ from the
-  patched design's, because the plan moved their hold loops' pins onto the
-  widened class outputs; the plan now searches the registers' own logic
-  ten levels deep, which keeps those pins in the plan of trial spare-4's
-  ECO revision. No equivalence check has run on that plan.
-
-- faults: 34 of the 35 faults of the new logic are caught by the bench;
-  ``flt_default_reset_one`` (a default register that resets to 1) is not.
-  The class output that it changes is read only with a lookup's result,
-  and the lookup loads the register in the same edge, so the fault cannot
-  be seen at the ports, and no bench run can catch it. It stays listed.
-
-The scan flush (8,155 chain members, the three new registers among them),
-the four-state reset and the clock report pass on the metal revision.
+The last metal revision that sign-off judged, on the layout before the
+repairs (run signoff-metal-1), met setup and hold at every corner and
+passed the frozen table with no exception, the bench, gate-level
+simulation, crossings, routing, antennas, LVS, IR and power. Its
+electrical check found 38 pins over the 0.75 ns transition at ss (worst
+2.98 ns, at the C port's group 284 um from its lookup register, on the
+register's next-state net, which an ``a31oi_1`` drives) and one pin over
+its capacitance limit. Its clock check found 22 register clock pins over
+150 ps of transition at tt, on the lookup registers' leaf clock net, which
+the change routes again whole. Its equivalence check found three class
+bits whose hold loops' pins the plan had moved. The plan now searches the
+registers' own logic ten levels deep, and no equivalence check has run on
+that plan. The scan flush, the four-state reset and the clock report
+passed on it.
 
 The transition misses follow from the reach of section 18.2, which holds
 behind an x2 driver and not behind the design's x1 cells. With the plan of

@@ -87,6 +87,15 @@ metal-3     84007c6  route         0.269               0.143                0
 verify-3    079bd1a  signoff       0.7387              0.1331               0      516789      46199
 power-4     23d8afb  analysis
 power-5     23d8afb  analysis
+signoff-19  d37444c  signoff       0.8471              0.1234               0      525798      47738
+eco-12      d37444c  signoff       0.3708              0.1234               0      526176      47783
+metal-4     d37444c  route
+metal-b-2   d37444c  analysis
+ci-1        8f62012  analysis
+signoff-20  bfe95b1  signoff       0.7283              0.1228               0      520339      46820
+eco-13      bfe95b1  signoff       0.3564              0.1228               0      520574      46865
+metal-5     bfe95b1  route         0.014               0.126
+ci-2        58c0382  analysis
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -129,7 +138,11 @@ trial metal-3 and run verify-3, a fresh clone of the commit that holds
 their record; the metal revision failed, and release 1.5 was not made.
 Runs power-4 and power-5 are the idle power check at the four supported
 formats on the base and ECO layouts, recorded together, and have no
-layout figures of their own.
+layout figures of their own. Runs signoff-19 and eco-12 (the first layout
+of the repaired RTL), metal-4, metal-bench-2 (row metal-b-2), ci-1,
+signoff-20 and eco-13 (the layout with the line control's per-line marks,
+which wrote the record), metal-5 and ci-2 are recorded together in run
+record signoff-19. Rows ci-1 and ci-2 are CI runs from fresh clones.
 
 The ECO round's guard tests (eco-guards-1, commit fc0621d, and
 eco-guards-2, on release 1.4's base) and the metal stage's guard test

@@ -68,3 +68,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-27-verify-3,079bd1a,signoff,0.7387,,0.1331,,0,516789,46199,fresh clone of 079bd1a (record of signoff-18 and eco-11): make signoff SIGNOFF PASS (31) and make eco-signoff SIGNOFF PASS (32) with the record compared; the base's own checks pass
 2026-12-28-power-4,23d8afb,analysis,,,,,,,,idle power check at the four formats on the base layout of 435a700 at 12.5 ns: worst 1080i59.94 17.9% (2.481 of 13.895 mW); 720p59.94 15.7% 1080i50 14.5% 720p50 13.5%; idle over workload 13.9%; own extraction
 2026-12-28-power-5,23d8afb,analysis,,,,,,,,same check on the ECO layout at 12.0 ns: worst 1080i59.94 17.4% (2.502 of 14.346 mW); 720p59.94 15.3% 1080i50 14.2% 720p50 13.2%; idle over workload 13.6%
+2026-12-28-signoff-19,d37444c,signoff,0.8471,,0.1234,,0,525798,47738,first layout of the repaired RTL (transmit-side clear and descriptor order): SIGNOFF PASS (30); idle at the worst format 1080i59.94 17.7% (2.464 of 13.906 mW) over 15%
+2026-12-28-eco-12,d37444c,signoff,0.3708,,0.1234,,0,526176,47783,ECO revision of signoff-19 at 12.0 ns: 45 cells added; SIGNOFF PASS (31); idle 17.3% at 1080i59.94
+2026-12-28-metal-4,d37444c,route,,,,,,,,make metal on eco-12: 24 spares from 5 groups; transition guard fails with 10 changed nets over 0.68 ns (worst u_filter._03635_ 2.271 ns)
+2026-12-28-metal-bench-2,d37444c,analysis,,,,,,,,metal revision's function checks on the patched repaired RTL: lock design bench mutants pass; faults 34 of 35 (flt_default_reset_one not caught)
+2026-12-28-ci-1,8f62012,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME: pass in 1491 s on a machine loaded by other jobs; sign-off part with coverage 1489 s
+2026-12-28-signoff-20,bfe95b1,signoff,0.7283,,0.1228,,0,520339,46820,layout of the repaired RTL with the line control's per-line marks (review M1 and M2): SIGNOFF PASS (30) with --record; idle at the worst format 1080i59.94 18.2% (2.518 of 13.850 mW) over 15%
+2026-12-28-eco-13,bfe95b1,signoff,0.3564,,0.1228,,0,520574,46865,ECO revision of signoff-20 at 12.0 ns: 45 cells added; SIGNOFF PASS (31) with --record; idle 17.7% at 1080i59.94 (2.538 of 14.296 mW)
+2026-12-28-metal-5,bfe95b1,route,0.014,,0.126,,,,,make metal on eco-13: 24 spares from 6 groups; transition guard fails with 6 changed nets over 0.68 ns (worst u_config._1148_ 0.933 ns); setup and hold from the stage's own extraction
+2026-12-28-ci-2,58c0382,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME: CI2_NOTE
