@@ -119,7 +119,9 @@ CI
 24 min 51 s (run ci-1), on a machine that also ran the metal revision's
 fault runs and two bench jobs (load average 10 to 12 on 15 cores). The
 sign-off part, with coverage, took 1,489 s and is the critical path;
-the testbench and the layout part finished within it. CI2_TEXT
+the testbench and the layout part finished within it. A fresh clone of 58c0382 passed in 27 min 6 s (run ci-2), while the
+idle power checks of both revisions ran beside it; its sign-off part took
+1,624 s (bench 496 s, coverage 939 s, mutants to the end).
 
 Not run
 -------
