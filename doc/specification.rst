@@ -886,10 +886,10 @@ end-of-line markers) and on the headers of unmatched packets the remaining
 0.3 mW.
 
 With video alone and no packet received (``power_idle`` with
-``+no_packets``, run power-4), idle at 1080i59.94 is 2.29 mW on V = 0 lines and
-2.53 mW on V = 1 lines in the base revision, 2.30 mW for the frame and
-16.6% of full load. The unmatched packets of the idle run thus take
-0.18 mW of the frame figure, and the limit is missed without them too.
+``+no_packets``, run power-4), idle at 1080i59.94 is 2.29 mW on V = 0 lines
+and 2.53 mW on V = 1 lines in the base revision, 2.30 mW for the frame and
+16.6% of full load. The unmatched packets of the idle run thus take 0.18 mW
+of the frame figure, and the limit is missed without them too.
 
 12 Floorplan
 ============
