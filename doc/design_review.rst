@@ -121,7 +121,7 @@ capture gates at the clock entry driving the macros' clock pins, the filter
 table's gate beside its root gate, and the designed trunk) was reviewed
 before its layout was signed off, by a reader who had only the requirements
 and the changed sections of the specification. The reader worked the cases
-that the closure issue named and reported thirteen findings, listed in the
+that the closure change named and reported thirteen findings, listed in the
 following table with the run or check that covers each. Runs signoff-7 and
 eco-2 are the sign-off runs of the base and ECO revisions on the layout of
 this change (``runs/``).
@@ -187,7 +187,7 @@ The floorplan and clock distribution change of release 1.1 (sections 11,
 a reader who had only the requirements and those sections. The sections
 then placed the video registers in the rows of the middle channels and in a
 strip at the band's edge. The reader worked the six cases that the power
-issue named and one more, and reported eighteen findings. The first trial
+change named and one more, and reported eighteen findings. The first trial
 layout (run route-12) bore out D1, D4 and D7 in another form: spread along
 the channel, the video nets took more repair power than the trees saved.
 The video logic therefore stands whole in strips at the band's edges, and
@@ -293,7 +293,7 @@ F3     moderate  Mutant survivor 108 (the ``write_bin_q[2:0] ==      ``full`` ca
 The floorplan change of release 1.2 (sections 11, 12, 13 and 14 of the
 specification, with the two ways of section 12.2) was reviewed before its
 first layout by a reader who had only the requirements and those sections.
-The reader worked the seven cases that the power issue named through both
+The reader worked the seven cases that the power change named through both
 ways and one case of its own, and reported eighteen findings, five of them
 serious; the reader expected way a to be the better. Both ways were then
 built to the clock tree stage and globally routed (run floorplan-1), and
