@@ -187,9 +187,13 @@ ci:
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow equivalence check-floorplan early
 
-# Lock, design, testbench, mutants and coverage through the sign-off command
+# Lock, design, testbench, mutants and coverage through the sign-off command.
+# These checks are the longest part of make ci and run alone after its first
+# minutes, so they take more jobs than the layout's pinned thread count.
+BENCH_JOBS ?= 14
+
 bench:
-	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_bench
+	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/signoff_bench
 
 # Every testbench run in Verilator, with the probes inside the design that
 # sign-off's bench may not have, then the unit testbenches
