@@ -77,3 +77,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-28-eco-13,bfe95b1,signoff,0.3564,,0.1228,,0,520574,46865,ECO revision of signoff-20 at 12.0 ns: 45 cells added; SIGNOFF PASS (31) with --record; idle 17.7% at 1080i59.94 (2.538 of 14.296 mW)
 2026-12-28-metal-5,bfe95b1,route,0.014,,0.126,,,,,make metal on eco-13: 24 spares from 6 groups; transition guard fails with 6 changed nets over 0.68 ns (worst u_config._1148_ 0.933 ns); setup and hold from the stage's own extraction
 2026-12-28-ci-2,58c0382,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME: pass in 1626 s while the idle power checks of both revisions ran beside it; sign-off part 1624 s
+2026-12-28-ci-3,93d80cd,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME on an otherwise idle machine: pass in 1338 s; sign-off part at 8 jobs 1336 s (coverage 388 s; bench 755 s; mutants to the end)
+2026-12-28-ci-4,df585ac,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME on an otherwise idle machine with sign-off's function checks at 14 jobs: pass in 1011 s (bench 394 s; coverage 400 s; mutants 1009 s)

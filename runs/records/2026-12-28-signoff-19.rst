@@ -121,7 +121,14 @@ fault runs and two bench jobs (load average 10 to 12 on 15 cores). The
 sign-off part, with coverage, took 1,489 s and is the critical path;
 the testbench and the layout part finished within it. A fresh clone of 58c0382 passed in 27 min 6 s (run ci-2), while the
 idle power checks of both revisions ran beside it; its sign-off part took
-1,624 s (bench 496 s, coverage 939 s, mutants to the end).
+1,624 s (bench 496 s, coverage 939 s, mutants to the end). A fresh
+clone of 93d80cd passed in 22 min 18 s on an otherwise idle machine (run
+ci-3): coverage ended at 388 s, the bench at 755 s and mutants at 1,336 s,
+while the testbench (71 s and the unit bench's 30 s) and the layout part
+ended within the first minutes. Sign-off's function checks therefore take
+14 jobs in ``make ci`` since commit df585ac, and a fresh clone of df585ac
+passed in 16 min 51 s on an otherwise idle machine (run ci-4): bench 394 s,
+coverage 400 s, mutants to 1,009 s.
 
 Not run
 -------
