@@ -754,10 +754,13 @@
         end
 
         // cut by SAV inside the ADF, after it, after the DID or the SDID
-        // (before the DC), and right after the DC
+        // (before the DC), and right after the DC; each cut packet is
+        // followed on its stream by a good one, which must be parsed from
+        // its own DID whatever header position the cut left
         for (int cut = 1; cut <= 6; cut++) begin
           request = send(make_packet(s, SPACE_HANC, round == 0 ? 8'h42 : 8'h74, 8'h00, 20));
           request.cut_len = cut;
+          void'(send(make_packet(s, SPACE_HANC, 8'h42, 8'h02, 4 + cut)));
         end
       end
       wait_sent(60);
