@@ -196,9 +196,10 @@ bench:
 	signoff run signoff/alioth_anc.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/signoff_bench
 
 # Every testbench run in Verilator, with the probes inside the design that
-# sign-off's bench may not have, then the unit testbenches
+# sign-off's bench may not have, then the unit testbenches and the merge's
+# formal miter
 tb:
-	BUILD=build/tb JOBS=$(THREADS) tb/run.sh && BUILD=build/tb_units JOBS=$(THREADS) tb/run_units.sh
+	BUILD=build/tb JOBS=$(THREADS) tb/run.sh && BUILD=build/tb_units JOBS=$(THREADS) tb/run_units.sh && BUILD=build/formal tb/formal/run.sh
 
 # Through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
