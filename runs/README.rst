@@ -98,6 +98,11 @@ metal-5     bfe95b1  route         0.014               0.126
 ci-2        58c0382  analysis
 ci-3        93d80cd  analysis
 ci-4        df585ac  analysis
+mut-1       7e38530  analysis
+mut-2       7e38530  analysis
+formal-1    4bfda1d  analysis
+signoff-21  7e38530  signoff       0.7283              0.1228               0      520339      46820
+eco-14      7e38530  signoff       0.3564              0.1228               0      520574      46865
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -144,7 +149,11 @@ layout figures of their own. Runs signoff-19 and eco-12 (the first layout
 of the repaired RTL), metal-4, metal-bench-2 (row metal-b-2), ci-1,
 signoff-20 and eco-13 (the layout with the line control's per-line marks,
 which wrote the record), metal-5 and ci-2 to ci-4 are recorded together in run
-record signoff-19. Rows ci-1 to ci-4 are CI runs from fresh clones.
+record signoff-19. Rows ci-1 to ci-4 are CI runs from fresh clones. Runs mut-1 and mut-2 (two
+one-line faults run through every run of the testbench), formal-1 (the
+merge's formal miter), signoff-21 and eco-14 (the layouts laid again from a
+fresh build folder, with the record unchanged) are recorded together in run
+record signoff-21.
 
 The ECO round's guard tests (eco-guards-1, commit fc0621d, and
 eco-guards-2, on release 1.4's base) and the metal stage's guard test

@@ -79,3 +79,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-28-ci-2,58c0382,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME: pass in 1626 s while the idle power checks of both revisions ran beside it; sign-off part 1624 s
 2026-12-28-ci-3,93d80cd,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME on an otherwise idle machine: pass in 1338 s; sign-off part at 8 jobs 1336 s (coverage 388 s; bench 755 s; mutants to the end)
 2026-12-28-ci-4,df585ac,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME on an otherwise idle machine with sign-off's function checks at 14 jobs: pass in 1011 s (bench 394 s; coverage 400 s; mutants 1009 s)
+2026-12-28-mut-1,7e38530,analysis,,,,,,,,tb/run.sh on a copy with anc_parser line 225 removed: errors fails (lines 125 Y and 152 C lose the kept packet after a packet cut after two ADF words); 24 other runs pass
+2026-12-28-mut-2,7e38530,analysis,,,,,,,,tb/run.sh on a copy with anc_merge line 389 (vanc_cancel) removed: all 25 runs pass; no output can show it (formal-1)
+2026-12-28-formal-1,4bfda1d,analysis,,,,,,,,tb/formal/run.sh: miter of anc_merge without vanc_cancel proven equal by k-induction (depth 6; yices and z3); cover reached; both bad inputs fail as required; 39 s
+2026-12-28-signoff-21,7e38530,signoff,0.7283,,0.1228,,0,520339,46820,base from a fresh build folder with the errors run's kept packets after truncations: SIGNOFF PASS (30) with --record; runs/signoff.csv unchanged; idle 18.2% at 1080i59.94 (2.518 of 13.850 mW)
+2026-12-28-eco-14,7e38530,signoff,0.3564,,0.1228,,0,520574,46865,ECO revision of signoff-21 at 12.0 ns: 45 cells added; SIGNOFF PASS (31) with --record; runs/signoff.csv unchanged; idle 17.7% at 1080i59.94 (2.538 of 14.296 mW)
