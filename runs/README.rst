@@ -103,6 +103,7 @@ mut-2       7e38530  analysis
 formal-1    4bfda1d  analysis
 signoff-21  7e38530  signoff       0.7283              0.1228               0      520339      46820
 eco-14      7e38530  signoff       0.3564              0.1228               0      520574      46865
+ci-5        1a324eb  analysis
 ==========  =======  ============  ========  ========  =========  ========  =====  ==========  =====
 
 Row power-1 stands for the thirteen trial layouts of release 1.1 (route-12
@@ -152,8 +153,8 @@ which wrote the record), metal-5 and ci-2 to ci-4 are recorded together in run
 record signoff-19. Rows ci-1 to ci-4 are CI runs from fresh clones. Runs mut-1 and mut-2 (two
 one-line faults run through every run of the testbench), formal-1 (the
 merge's formal miter), signoff-21 and eco-14 (the layouts laid again from a
-fresh build folder, with the record unchanged) are recorded together in run
-record signoff-21.
+fresh build folder, with the record unchanged) and ci-5 are recorded
+together in run record signoff-21.
 
 The ECO round's guard tests (eco-guards-1, commit fc0621d, and
 eco-guards-2, on release 1.4's base) and the metal stage's guard test

@@ -84,3 +84,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 2026-12-28-formal-1,4bfda1d,analysis,,,,,,,,tb/formal/run.sh: miter of anc_merge without vanc_cancel proven equal by k-induction (depth 6; yices and z3); cover reached; both bad inputs fail as required; 39 s
 2026-12-28-signoff-21,7e38530,signoff,0.7283,,0.1228,,0,520339,46820,base from a fresh build folder with the errors run's kept packets after truncations: SIGNOFF PASS (30) with --record; runs/signoff.csv unchanged; idle 18.2% at 1080i59.94 (2.518 of 13.850 mW)
 2026-12-28-eco-14,7e38530,signoff,0.3564,,0.1228,,0,520574,46865,ECO revision of signoff-21 at 12.0 ns: 45 cells added; SIGNOFF PASS (31) with --record; runs/signoff.csv unchanged; idle 17.7% at 1080i59.94 (2.538 of 14.296 mW)
+2026-12-28-ci-5,1a324eb,analysis,,,,,,,,.ci/run from a fresh clone with an empty HOME on an otherwise idle machine: pass in 662 s, with the formal miter in make tb

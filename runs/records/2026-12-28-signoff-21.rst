@@ -41,6 +41,8 @@ signoff-21        7e38530  ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
                            30 of 30 and control 20 of 20 caught (3 proved equivalent, 2 set
                            aside)
 eco-14            7e38530  ``make eco-signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS (31)
+ci-5              1a324eb  ``.ci/run`` from a fresh clone with an empty HOME on an otherwise
+                           idle machine: pass in 662 s, ``FORMAL PASS`` in its ``make tb``
 ================  =======  =====================================================================
 
 Runs signoff-21 and eco-14 laid out the base and ECO revisions again from
